@@ -1,0 +1,65 @@
+Floralan-CCD design review
+==========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below names a failing case worked
+through the plan, its severity, the fix that the specification carries and
+the test or run that covers it. Later findings from the project's own work
+follow the same form. No requirement was eased.
+
+.. table:: Findings on the plan
+
+   ===== ========================================= ======== ============================================= =======================================
+   id    failing case                              severity fix                                           covered by
+   ===== ========================================= ======== ============================================= =======================================
+   R1    R, Q, abs(Q), two compares and the        serious  register the rotated value at the lane, form  the model's schedule report for the
+         min select in one stage after a 150 um             R and Q in one stage and abs(Q) in the next,   chosen order and depth, and placed
+         wire need 550 to 710 ps at SS, against             keep only compare and select in the           timing at SS with the recurrence and
+         about 560 ps                                       recurrence, and charge the stages to the       rotator-to-lane paths listed
+                                                            256-cycle budget
+   R2    slot events sent as toggles lose state    serious  per-slot full and consumed levels in a        the Murphi slot model with resets, and
+         when one domain resets alone, so a slot            four-phase handshake, both sides reset        the bench runs with each reset alone in
+         is never freed or stale frames pair                together, no beat taken until both sides are  mid-traffic and an access right after it
+                                                            out of reset
+   R3    latency differs by one cycle with the     serious  release only in one pkt_clk phase, learnt     the bench's latency-identity check with
+         pkt_clk phase at release                           from a sampled pkt_clk toggle flop, with an   releases on both arrival parities
+                                                            even combine and decode length
+   R4    a starved decoder shows 2,121 cycles a    serious  codeword_cycles across a deliberate backlog,  the workload run's figures
+         codeword, and latency from the last beat           latency from release as bounded by port
+         counts queueing and the timeout                    events, never queueing or timeout
+   R5    frame 0 after 65,535 compares below the   serious  serial-number arithmetic in every comparison  bench runs that start near frame 65,530,
+         last release and output stops                      within a stated window                        and the Murphi model at a small width
+   R6    a write toggle at even parity is missed   serious  only copy of timeout and offset in dec,       bench runs with cfg_rst_n and dec_rst_n
+         after a reset of cfg or dec alone                  four-phase level handshake reset on both      alone between register writes and reads
+                                                            sides, reads answered from dec
+   R7    macro rows leave the lanes 7,900 to       serious  macros in columns of up to three in facing    the floorplan's region report and the
+         10,500 um2 for 8,500 to 9,750 needed               pairs, one lane region of about 110 x 110 um  first placement's congestion
+   R8    channels sized from pin counts get no     serious  every channel with cells at least 14 um,      the early sign-off run on the placed
+         well taps under 14 um                              narrower gaps hard-blocked                    database in CI, and the floorplan check
+   R9    62 lanes need two passes per circulant    minor    LANES is 64 or 32 only                        the elaboration check of the parameter
+         and miss the latency bound
+   R10   front-end errors have no path to the      minor    counters in the front ends, read through a    bench runs that send each link error and
+         register port                                      snapshot handshake                            read the counters
+   ===== ========================================= ======== ============================================= =======================================
+
+.. table:: Findings of a second reading of the plan
+
+   ===== ========================================= ======== ============================================= =======================================
+   id    failing case                              severity fix                                           covered by
+   ===== ========================================= ======== ============================================= =======================================
+   S1    with toggles from dec to pkt, a reset of  serious  full and done levels per output slot, dec     bench reset runs for dec and pkt in the
+         dec or pkt alone resends the last                  names the next slot, pkt finishes a started   middle of a packet, and the Murphi slot
+         codeword, and a dec reset mid-packet               packet after a dec reset, dec empties both    model
+         cuts it without TLAST                              slots while pkt is in reset
+   S2    after an outage of more than 32,768       serious  a copy counts as already released only when   the bench's outage run and the release
+         frames every new frame compares as                 it lies up to 7 frames behind the last        model's test
+         older and is dropped for 36 ms                     release; any other frame is new and the jump
+                                                            is counted as a gap
+   S3    with two codewords of skew, one lost      serious  a lone copy is released at once when the      the bench's lost-copy run with skew, and
+         copy on the leading link holds later               other link already holds a later frame, so    the release model's test
+         frames back until the leading link                 the leading link's slots drain
+         overflows, and it repeats
+   S4    an offset write during a decode makes     serious  the decoder copies the offset when a decode   the bench's offset-change run, checked
+         the subtracted message differ from the             starts and uses only that copy                against the model with one offset per
+         one added in the previous iteration                                                              decode
+   ===== ========================================= ======== ============================================= =======================================

@@ -1,0 +1,499 @@
+Floralan-CCD specification
+==========================
+
+Floralan-CCD (block ``ccd``) is the dual-link code-combining LDPC decoder of a
+LEO user-terminal modem. During a make-before-break handover both satellites
+send the same codewords. The block takes the two copies from two
+demodulators, aligns them by frame number, adds their soft values and decodes
+the sum once. Decoded information bits leave on a 32-bit AXI4-Stream.
+
+The block is one flat ASAP7 partition. It is signed off at 1.45 GHz on
+dec_clk at the SS corner (0.63 V, 100 C). The ports and registers are
+specified in the interface document (*Floralan-CCD interface*). This
+document is the plan of the block: its code, arithmetic, schedule, release
+rules, clocking, resets, floorplan and size.
+
+Data flow
+---------
+
+Each link has a front end (``fe``, instances ``u_fea`` and ``u_feb``) on its
+receive clock. It packs 16 beats of four 5-bit LLRs into a 320-bit row and
+writes 32 rows into one of four codeword slots of its buffer (``fe_buf``,
+five two-clock 128x64 macros). When a codeword is complete the front end
+raises the slot's full level and holds its frame number.
+
+The alignment controller (``align``, dec_clk) keeps a table of the slots of
+each link, pairs copies by frame number and releases one codeword at a time,
+in frame order. The combiner (``comb``, dec_clk) reads row j of both copies
+in one cycle (640 bits over ten macros), clamps and adds the values, and
+writes 448 bits (64 values of 7 bits) into the free slot of the APP memory
+(seven 64x64 macros, one per bit plane).
+
+The decoder (``dec``, dec_clk) runs eight iterations of a layered offset
+min-sum schedule on that slot, exactly 256 cycles each. In the last
+iteration every write-back of an information column also writes its hard
+decisions into the output buffer (``out_buf``, one 64x64 macro, two slots of
+24 words). The output unit (``out``) sends the 1,536 bits as 48 beats on
+pkt_clk. The register unit (``regs``, cfg_clk) serves the register port.
+
+.. table:: Units
+
+   ======== ============================== =============================================
+   unit     clock                          memories
+   ======== ============================== =============================================
+   fe (x2)  rxa_clk, rxb_clk               5 x fakeregfile_128x64 each (read on dec_clk)
+   align    dec_clk                        none
+   comb     dec_clk                        none
+   dec      dec_clk                        7 x fakeregfile_64x64 (APP),
+                                           2 x fakeregfile_128x64 (check records)
+   out      dec_clk write, pkt_clk read    1 x fakeregfile_64x64
+   regs     cfg_clk                        none
+   ======== ============================== =============================================
+
+Throughput
+~~~~~~~~~~
+
+A decode takes exactly 2,048 dec_clk cycles, and the next decode starts the
+cycle after the previous one ends when codewords are queued. The block
+therefore accepts one codeword per 2,048 cycles, 1.41 us, which is
+2,048 / 1.41 us = 1.45 G soft values per second. One link delivers a
+codeword every 512 beats at 350 MHz (1.463 us, 2,121 dec_clk cycles), so a
+decoder fed by the links alone is idle for 73 cycles of every codeword.
+
+The code
+--------
+
+The code is a rate-3/4 quasi-cyclic LDPC code of length 2,048 with 64x64
+circulants. Its base matrix has 8 rows (layers) and 32 block columns.
+Block columns 0 to 23 carry the 1,536 information bits and columns 24 to 31
+the 512 parity bits. Bit n of the codeword is bit n mod 64 of block column
+n / 64.
+
+A circulant with shift s in layer l and column c connects check row r
+(0 to 63) of layer l to bit (r + s) mod 64 of column c.
+
+Every layer has exactly 12 circulants. Layers 1 to 7 hold 10 information
+circulants and the parity circulants of columns 23 + l and 24 + l. Layer 0
+holds 11 information circulants and the parity circulant of column 24. All
+parity circulants have shift 0, so the parity part is a staircase. Nine
+information columns have degree 4 and fifteen have degree 3 (81 circulants).
+The information shifts are drawn by the reference model's generator with a
+fixed seed under the rule that the base matrix has no 4-cycle, that is
+s(l1,c1) - s(l1,c2) + s(l2,c2) - s(l2,c1) is never 0 mod 64. The generated
+table of the model is the only copy of the matrix. The code ROM of the RTL
+(``ccd_code_rom``) and the test cases are generated from it.
+
+The encoder follows from the staircase. Let s_l be the XOR over the
+information circulants of layer l of the information block rotated by the
+circulant's shift. Then p_24 = s_0 and p_(24+l) = s_l XOR p_(23+l).
+
+Arithmetic
+----------
+
+.. table:: Fixed-point formats
+
+   ============== ============================== =====================================
+   quantity       format                         notes
+   ============== ============================== =====================================
+   LLR in         5-bit two's complement         positive means bit 0; -16 is clamped to -15
+   channel value  7-bit two's complement         a + b, or a alone, range -30 to 30
+   APP            7-bit two's complement         saturated to -63 .. 63
+   Q              7-bit two's complement         Q = sat(APP - R_old)
+   magnitude      5 bits unsigned                mag = min(abs(Q), 31)
+   check record   26 bits in a 32-bit slot       min1, min2, pos, 12 signs
+   message R      sign and 5-bit magnitude       from a record and the offset
+   offset         3 bits unsigned, 0 to 7        reset value 1
+   ============== ============================== =====================================
+
+A check record holds min1 ([4:0]), min2 ([9:5]), the position of min1 in
+the layer's processing order (pos, [13:10]) and the sign of Q at each of the
+12 positions (sign, [25:14]). Bits [31:26] are 0.
+
+The message of position k from a record is formed as follows. Take
+m = min2 when k = pos and m = min1 otherwise, subtract the offset and limit
+at 0. Its sign is the XOR of all 12 signs with sign[k].
+
+For each position k of a layer, in processing order, the decoder computes
+Q = sat(APP - R_old) and updates the record. The update starts at
+min1 = min2 = 31 and pos = 0. When mag < min1, min2 takes min1, min1 takes
+mag and pos takes k. Otherwise, when mag < min2, min2 takes mag. After the
+last position each APP becomes sat(Q + R_new), with R_new from the new
+record. Iteration 0 of every decode takes every old message as 0 and reads
+no record.
+
+The decoder copies the offset register when a decode starts and uses only
+that copy, for old and new messages alike, until the decode ends. A write
+of the offset therefore takes effect with the next decode. With two offsets
+in one decode, the message added to the APP in one iteration would differ
+from the one subtracted in the next, and part of a check's own message would
+stay in Q.
+
+The hard decision of a bit is 1 when its final APP is negative. The decoder
+always runs eight iterations. In iteration 7 each lane forms the parity of
+the hard decisions of its check over the 12 updated positions of every
+layer, and flags every position whose updated sign differs from the sign it
+was read with. Status ``ok`` is 1 when every parity is 0 and no sign
+changed during iteration 7. The final hard decisions then satisfy all 512
+checks.
+
+Decoder schedule
+----------------
+
+One layer is processed one circulant (position) a cycle with 64 lanes. Lane
+r serves check row r. The stages of one position issued in cycle t are:
+
+.. table:: Position pipeline
+
+   ========= ========================================================
+   cycle     stage
+   ========= ========================================================
+   t         APP read address at the seven macros
+   t+1       read data registered beside the macros
+   t+2, t+3  rotation by the shift in two registered stages
+   t+4       rotated value registered at the lane
+   t+5       old message and Q registered
+   t+6       magnitude registered, Q pushed into the lane's FIFO
+   t+7       min1, min2 and pos updated (the one-cycle recurrence)
+   ========= ========================================================
+
+The recurrence holds only the compare and select. The registered stage at
+the lane gives the wire from the rotators to the farthest lane a cycle of
+its own.
+
+The write-back of position k of a layer whose last position issued in cycle
+t_last starts in cycle t_last + 8 + k. Q is taken from the FIFO, the new
+APP is registered, rotated back in two stages, registered beside the macros
+and written at the end of cycle t_last + 11 + k. A read of the same column
+sees the new value when it issues in cycle t_last + 12 + k or later.
+
+The sequencer issues positions in the order of the code ROM and never
+reorders. It stalls a position until all of these hold:
+
+1. Position 0 of layer l+1 issues 16 or more cycles after position 0 of
+   layer l. Sixteen cycles are the check-record bandwidth: one layer's 64
+   records take 16 reads and 16 writes of four records.
+2. Position 11 of layer l+1 issues 16 or more cycles after position 11 of
+   layer l, so that the store chain has emptied.
+3. A position whose column still has a write-back in flight waits until the
+   cycle after that write (column hazard scoreboard).
+4. Layer 0 of iteration i issues no earlier than decode cycle 256 i.
+
+Check records move through two shift chains of record registers along the
+lanes, four lanes a cycle. Reads of the records of layer l+1 issue in cycles
+t_first(l) + 3 to t_first(l) + 18, and the load chain passes them to the
+lanes' current-record registers at the end of cycle t_first(l+1) + 4. The new
+records of layer l enter the store chain at the end of cycle t_last(l) + 8
+and are written in cycles t_last(l) + 9 to t_last(l) + 24.
+
+Cycle budget
+~~~~~~~~~~~~
+
+An iteration is padded to 256 cycles. Eight layers at the record pitch take
+8 x 16 = 128 cycles. The last layer adds 11 cycles of issue and 23 cycles
+of pipeline until its last write, and the column hazards add stalls. The
+combiner needs the last 48 cycles of an iteration, so at most 208 cycles may
+be active. The reference model simulates the issue rules for the column
+order that it chose and reports the figures below. They are the same for
+every iteration, because the schedule does not depend on the data.
+
+.. table:: Schedule per iteration (reference model, chosen column order)
+
+   ======================================= ===========
+   figure                                  cycles
+   ======================================= ===========
+   record pitch, 8 layers                  128
+   stall cycles                            see model report
+   last APP write of the iteration         see model report
+   idle cycles at the end                  at least 48
+   ======================================= ===========
+
+Every stage added to the read-update-write loop delays each hazard by one
+cycle and is charged against the same 208 cycles.
+
+Release, combine and latency
+----------------------------
+
+Frame numbers
+~~~~~~~~~~~~~
+
+Frame numbers are 16 bits and wrap. Every comparison is serial-number
+arithmetic. The forward distance of frame f from the last released frame L
+is (f - L - 1) mod 65,536. A copy is already released when
+(L - f) mod 65,536 is 7 or less, so the window behind L is 8 frames. Every
+other frame is new, however far ahead it lies. The window covers twice the
+skew that four slots per link can hold. A frame that arrives after a long
+outage, more than 32,768 frames after L, is therefore accepted and the
+jump is counted as a gap.
+
+After a reset of dec, L is not valid. The first copy to arrive then sets L
+to its frame number minus 1.
+
+Table and rules
+~~~~~~~~~~~~~~~
+
+``align`` keeps a table of four entries per link, one per front-end slot.
+When a slot's full level rises, align takes its frame number. The copy is a
+duplicate, dropped at once and counted, if it is already released or equals
+a frame that waits in the same link's table. Otherwise it waits.
+
+The head is the waiting frame of least forward distance over both links.
+The head is released:
+
+- paired, when both links hold it;
+- alone, when the other link holds some waiting frame. Each link delivers
+  in frame order, so that link has skipped the head;
+- alone, when the head timer reaches the programmed timeout. The timer
+  counts dec_clk cycles and restarts whenever the head changes. A write of
+  the timeout is compared at once, so a lower value can release a waiting
+  copy in the next cycles.
+
+The second rule stops a lost copy on the leading link from cascading. When
+link A leads by two codewords and loses frame 10, link B's frame 10 finds
+A's frames 11 and 12 waiting and is released on arrival, so A's slots drain
+and its next frames are not lost.
+
+On release, the gap flag of the codeword is set when the head differs from
+L + 1, and the gap counter adds the forward distance. L takes the head.
+Align is a sequential controller that handles one event at a time, so no
+table update is pipelined.
+
+Release timing
+~~~~~~~~~~~~~~
+
+A release is also held until the output slot that the codeword will use is
+empty, and until the decoder can take it. The combine started by a release
+in cycle R reads row j of both copies in cycle R + 1 + j, and every APP
+write lands by the end of cycle R + 38. The decode starts in cycle R + 40.
+The next release may happen exactly 2,048 cycles after R, when the combine
+then writes into the free APP slot during the idle cycles of the running
+decode's iteration 7, or in any later allowed cycle.
+
+Allowed cycles fix the phase of pkt_clk. dec samples a pkt_clk toggle flop
+every cycle (a timed 2:1 path) and a cycle is allowed when the sample
+differs from the previous one. A release at exactly R + 2,048 is always
+allowed because 2,048 is even. Since the combine and the decode are both an
+even number of cycles, the first output word of every codeword meets the
+same pkt_clk edge relative to its release.
+
+Latency
+~~~~~~~
+
+.. table:: Release to first output word
+
+   ========================================== ============== =========
+   step                                       dec_clk cycles running
+   ========================================== ============== =========
+   combine, release to decode cycle 0         40             40
+   iterations 0 to 6                          1,792          1,832
+   iteration 7 up to its last APP write       see model       
+   status and slot handshake to first TVALID  see interface  
+   ========================================== ============== =========
+
+The release-to-first-word latency is one constant, below the 2,150 cycles
+that the link layer allows. It holds for every codeword, because every step
+above has a fixed length.
+
+Release is internal. When the decoder is idle and the output slot is empty,
+the release cycle follows from port events: it lies a fixed number of
+dec_clk cycles after the first dec_clk edge that follows the rx_clk edge that
+samples the completing copy's 512th beat, plus the uncertainty of the
+two-flop synchronizer (one cycle) and of the allowed phase (one cycle). The
+interface document gives the number. A testbench measures latency from that
+port event, which bounds the latency from release from above. Queueing and
+the timeout are never part of it.
+
+Output back-pressure
+~~~~~~~~~~~~~~~~~~~~
+
+Codeword n uses output slot n mod 2, and a release needs its slot to be
+empty. Under a full backlog the next release into the same slot comes 4,096
+cycles after codeword n's release, that is 4,096 - L cycles after its first
+TVALID, where L is the latency. The AXI sink may therefore hold TREADY low
+for up to 1,000 pkt_clk cycles per codeword in total (2,000 dec_clk cycles,
+which needs L at most 2,096) without loss of throughput. Longer
+back-pressure holds releases back. It never changes the latency from release
+to first word, and no codeword is lost, since the front-end buffers fill and
+then count overflows.
+
+Clocks and crossings
+--------------------
+
+.. table:: Clocks
+
+   ========= =========== ============ ==========================================
+   clock     frequency   period (ps)  source
+   ========= =========== ============ ==========================================
+   dec_clk   1.45 GHz    689.66       terminal PLL
+   pkt_clk   725 MHz     1,379.31     same PLL, 2:1, edge aligned at the pins
+   rxa_clk   350 MHz     2,857.14     demodulator A, asynchronous
+   rxb_clk   350 MHz     2,857.14     demodulator B, asynchronous
+   cfg_clk   100 MHz     10,000       asynchronous
+   ========= =========== ============ ==========================================
+
+.. table:: Crossings
+
+   ================== ========================================================
+   from, to           scheme
+   ================== ========================================================
+   rx link to dec     per-slot full level through a two-flop synchronizer,
+                      frame number held in the slot register (qualified)
+   dec to rx link     per-slot consumed level through a two-flop synchronizer
+   rx link to dec,    inside the two-clock macro, ordered by the slot
+   through fe_buf     handshake
+   rx link to cfg     front-end counter read on a four-phase level handshake,
+                      data held (qualified)
+   cfg to dec         register write or read request on a four-phase level
+                      handshake, address and data held (qualified)
+   dec to cfg         read data held under the acknowledge level (qualified)
+   dec to pkt         synchronous 2:1, timed, levels only
+   each reset         two-flop synchronizer in each domain that uses it
+   ================== ========================================================
+
+Every asynchronous crossing carries levels, never toggles or pulses, so each
+side recovers its state after its own reset. The dec-to-pkt output
+handshake uses levels too: dec raises full[s] for output slot s, pkt raises
+done[s] after the last beat of that slot, dec then lowers full[s], and pkt
+lowers done[s]. A slot is empty for dec when both are low. dec also tells
+pkt which slot to send next.
+
+In the shift mode all five clock pins carry one 100 MHz clock in phase, so
+every crossing is a timed hold path.
+
+Resets
+------
+
+Each reset pin is active low and asynchronous. Every domain that uses it
+synchronizes it with two plain flops and applies it synchronously. Datapath
+flops have no reset. The two sides of every handshake are reset together:
+
+- a front end is held in reset while its own reset or dec_rst_n,
+  synchronized into its clock, is asserted;
+- align clears a link's table while that link's reset, synchronized into
+  dec, is asserted;
+- the cfg side of a register handshake is held in reset while the far
+  domain's reset, synchronized into cfg_clk, is asserted, and the far side
+  while cfg_rst_n, synchronized into the far clock, is asserted;
+- dec empties both output slots while pkt_rst_n, synchronized into dec_clk,
+  is asserted.
+
+A link accepts no beat until both of its sides are out of reset.
+
+.. table:: A reset of one domain alone
+
+   =========== ================================================================
+   reset       effect
+   =========== ================================================================
+   rxa_rst_n   front end A and align's table of link A clear. Copies of link A
+               in the buffer are lost, and a waiting copy of link B is
+               released alone by the usual rules. A combine already started
+               completes, because the buffer contents do not change until the
+               front end writes again.
+   rxb_rst_n   the same for link B.
+   dec_rst_n   align, comb, dec, dec's registers (timeout and offset return to
+               their reset values) and both front ends clear. The codewords in
+               the buffers, the combine and the decode are lost. pkt finishes
+               a packet that it has started, and then sends nothing until dec
+               loads a slot again.
+   pkt_rst_n   the AXI output stops at once (TVALID low). dec empties both
+               output slots, and a codeword that completes during the reset
+               is dropped. Decoding goes on.
+   cfg_rst_n   the register port and the cfg sides of its handshakes clear.
+               Timeout and offset keep their values, because their only copy
+               is in dec.
+   =========== ================================================================
+
+.. table:: Minimum reset length
+
+   =========== ============ ===================================================
+   reset       minimum      reason
+   =========== ============ ===================================================
+   rxa_rst_n   50 ns        reaches rxa, dec and cfg; five cycles of cfg_clk
+   rxb_rst_n   50 ns        the same
+   dec_rst_n   50 ns        reaches dec, both links and cfg; five cfg_clk cycles
+   pkt_rst_n   10 ns        reaches pkt and dec; seven pkt_clk cycles
+   cfg_rst_n   50 ns        reaches cfg, dec and both links; five cfg_clk cycles
+   =========== ============ ===================================================
+
+Each length covers the two-flop synchronizer of every domain that the reset
+reaches, at that domain's slowest clock, plus the synchronous reset of the
+flops behind it.
+
+Floorplan
+---------
+
+Data flows from west to east. The links enter on the west edge, link A in
+the north half and link B in the south half. The AXI port, pkt_clk and
+dec_clk are on the east edge. The register port and scan are on the south
+edge.
+
+::
+
+   west                                                                 east
+   rxa_*  [A0] W1 [B0]  [A3] W2 [B3]   [P0] R [P3]   [P6]                [O]  m_axis_*
+          [A1]    [B1]  [A4]    [B4]   [P1]   [P4]   [C0]   lanes             pkt_clk
+   rxb_*  [A2]    [B2]                 [P2]   [P5]   [C1]                     dec_clk
+                              south: regs, cfg_*, scan_*
+
+Macros stand in columns of up to three and face each other across channels
+of at least 14 um, because rows narrower than that beside a macro get no
+well taps. Narrower gaps are hard-blocked. A0 to A4 and B0 to B4 are the
+front-end buffers. Channels W1 and W2 hold the combiner slice and the row
+logic of their macro column. P0 to P6 are the APP planes, with the read and
+write rotators of planes 0 to 5 in channel R. C0 and C1 are the check
+memories, which face the lane region where the record chains start and end.
+O is the output buffer beside the AXI pins. Macros keep orientation R0 or
+MY, so their M4 pins stay horizontal.
+
+The die is a 2.2:1 rectangle whose core is 62% full at the start (standard
+cells after scan insertion plus macros). The macros take 5,243 um2 (twelve
+128x64 at 8.36 x 33.6 um and eight 64x64 at 8.36 x 28.0 um).
+
+Power uses M1 and M2 follow-pins, M5 and M6 straps, and M7 straps as the
+block's supply pins. Each SRAM gets M5 straps over its M4 rails. M8 and M9
+belong to the modem top's grid.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock pin roots its own tree. All five trees are built to one
+insertion delay of at most 380 ps, with at most 60 ps of skew within each
+domain and between dec_clk and pkt_clk, SRAM clock pins included. SRAM clock
+pins hang on the register tree with a planned early offset inside the skew
+window that gives their 50 ps input hold. The lanes, the front-end row
+registers and the combiner sit behind ICG clock gates whose test enable is
+``scan_en``.
+
+Scan
+~~~~
+
+Flops are swapped to scan flops after the floorplan and stitched by
+placement after global placement into 16 chains, each inside one clock
+domain. Reset and crossing synchronizer flops are left out. ``scan_en`` has
+a buffer tree.
+
+Size
+----
+
+.. table:: Cell estimate
+
+   ====================================================== ===============
+   unit                                                   cells, estimate
+   ====================================================== ===============
+   64 lanes                                               45,000
+   rotators                                               7,000
+   sequencer, scoreboard, ROM, record chains, syndrome    3,000
+   front ends                                             2,000
+   combiner                                               2,500
+   align, regs, out, synchronizers                        3,300
+   synthesized                                            about 63,000
+   clock trees, hold and repair buffers                   about 15,000
+   as placed                                              about 78,000
+   ====================================================== ===============
+
+``LANES`` is 64, the planned size. The schedule needs a whole number of
+passes over a 64-row circulant, so the only other value is 32, with
+iterations padded to 512 cycles and a latency bound of 4,200 cycles. The
+RTL builds 64 lanes and rejects every other value at elaboration. The
+32-lane variant is specified here but not built. LANES goes to 32 only if
+64 lanes would not fit sign-off on one level (about 110,000 synthesized
+cells) or land far off 85,000 cells as placed.
