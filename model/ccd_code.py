@@ -92,12 +92,12 @@ def forbidden_shifts(shift, layer, column):
         if other == layer or shift[other][column] < 0:
             continue
 
-        # four-cycles through (layer, column) and (other, column)
+        # collect four-cycles through both layers
         for mate in rows[layer]:
             if mate != column and shift[other][mate] >= 0:
                 four.add((shift[layer][mate] - shift[other][mate] + shift[other][column]) % Z)
 
-        # six-cycles layer-column-other-far-third-mate
+        # collect six-cycles through a third layer
         for far in rows[other]:
             if far == column:
                 continue
@@ -226,10 +226,6 @@ def check_structure(shift):
 def rotate(block, s):
     # row r takes bit (r + s) mod Z
     return np.roll(block, -s)
-
-
-def unrotate(block, s):
-    return np.roll(block, s)
 
 
 def encode(info_bits, shift):

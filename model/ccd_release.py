@@ -37,12 +37,6 @@ class Release:
 
 
 @dataclass
-class Entry:
-    frame: int
-    since: int
-
-
-@dataclass
 class Link:
     name: str
     slot_free_at: list
@@ -104,23 +98,23 @@ class ReleaseModel:
     def arrive(self, link, slot, frame, cycle):
         if self.last_released is None:
             self.last_released = (frame - 1) % FRAME_MODULUS
-        same_link = any(entry.frame == frame for entry in link.table.values())
+        same_link = frame in link.table.values()
         if self.behind(frame) < self.behind_window or same_link:
             self.count("duplicate")
             link.slot_free_at[slot] = cycle + DUPLICATE_FREE_DELAY
             return
-        link.table[slot] = Entry(frame, cycle)
+        link.table[slot] = frame
 
     def find_head(self, cycle):
-        waiting = [entry.frame for link in self.links.values() for entry in link.table.values()]
+        waiting = [frame for link in self.links.values() for frame in link.table.values()]
         head = min(waiting, key=self.forward) if waiting else None
         if head != self.head:
             self.head = head
             self.head_since = cycle
 
     def holder(self, link, frame):
-        for slot, entry in link.table.items():
-            if entry.frame == frame:
+        for slot, waiting in link.table.items():
+            if waiting == frame:
                 return slot
         return None
 

@@ -147,7 +147,7 @@ def port_conflicts(result):
         if reads.get(land) == column:
             problems.append(f"APP read and write of column {column} in cycle {land}")
 
-    # check memory ports
+    # check the check-memory ports
     record_reads = {}
     record_writes = {}
     for (iteration, layer), cycle in result["first"].items():

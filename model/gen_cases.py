@@ -20,7 +20,7 @@ OFFSET = 1
 OFFSET_HIGH = 3
 OFFSET_HIGH_CODEWORDS = 4
 
-# Es/N0 of link A and B in dB and the demodulator gain of each link (LLR = round(gain * y))
+# Es/N0 in dB and demodulator gain of link A and B per codeword (LLR = round(gain * y))
 CHANNELS = [
     (6.0, 6.0, 4, 4),
     (1.0, 1.0, 4, 4),

@@ -44,7 +44,7 @@ def corrupt_table(table):
 
 
 def scalar_decode(channel, offset, table):
-    # one check row at a time with plain integers
+    # decode one check row at a time with plain integers
     def saturate(value):
         return max(-63, min(63, value))
 
@@ -225,7 +225,7 @@ def test_decoder_zero_noise_ends_ok():
     channel = decoder.combine(np.where(codewords == 0, 4, -4))
     assert decoding_problems(info, channel, TABLE) == []
 
-    # a word of the corrupted code is no codeword of this one
+    # decode a word of the corrupted code, which fails this code's checks
     wrong = np.array([code.encode(i, corrupt_shift(SHIFT)) for i in info])
     assert decoding_problems(info, decoder.combine(np.where(wrong == 0, 4, -4)), TABLE) != []
 
@@ -304,7 +304,7 @@ def test_schedule_keeps_idle_cycles():
     assert all(s["idle"] >= schedule.MIN_IDLE for s in summaries)
     assert len({(s["active"], s["stalls"]) for s in summaries}) == 1
 
-    # shared columns first in the later layer stall every layer
+    # reverse the order so that every shared column stalls
     reversed_table = [list(reversed(row)) for row in TABLE]
     bad = schedule.simulate(reversed_table)
     assert schedule.check_schedule(bad) != []
@@ -385,7 +385,7 @@ def duplicate_problems(releases, counters):
 
 
 def test_release_drops_duplicates():
-    # link B repeats a released frame and a frame that still waits
+    # repeat a released frame and a waiting frame on link B
     script = [release.Transmission("a", PERIOD * n, f) for n, f in enumerate([10, 11, 12])]
     script.append(release.Transmission("a", PERIOD * 6, 13))
     script += [release.Transmission("b", PERIOD * n + 300, f) for n, f in enumerate([10, 11, 9, 13, 13])]
@@ -420,7 +420,7 @@ def lone_problems(releases, counters, timeout):
     if counters["single"] != 2:
         problems.append(f"single count {counters['single']}")
 
-    # frame 2 goes when link B's frame 3 arrives, frame 4 only after the timeout
+    # expect frame 2 on link B's frame 3 and frame 4 after the timeout
     arrival_b3 = PERIOD * 1 + 300 + round(release.BEATS * release.DEC_CYCLES_PER_BEAT) + release.ARRIVAL_DELAY
     if releases[1].cycle > arrival_b3 + 2:
         problems.append("frame 2 waited after link B skipped it")
@@ -443,7 +443,7 @@ def front_end_problems(counters):
 
 
 def test_release_front_end_counters():
-    # four waiting copies fill link A, so the fifth start overflows
+    # fill the four slots of link A so that the fifth start overflows
     long_cycles = round(600 * release.DEC_CYCLES_PER_BEAT) + 20
     script = [release.Transmission("a", 0, 1, beats=100),
               release.Transmission("a", 1000, 1, beats=600),
