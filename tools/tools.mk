@@ -1,0 +1,21 @@
+# Tool commands of the flow
+
+SYNTH_THREADS := 8
+PNR_THREADS := 8
+SIM_THREADS := 4
+EQUIV_THREADS := 4
+
+# Synthesis: script, output folder, constraints, then the sources
+SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+
+# Placement and routing: a flow script, run to its end
+PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
+
+# Pictures: the router's databases are read as DEF
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
+
+# Simulation
+SIMULATE = poppy sim
+
+# Equivalence: one job file
+EQUIVALENCE = eqcheck --config
