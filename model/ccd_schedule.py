@@ -237,7 +237,7 @@ def format_report(result):
         cells = " ".join(f"{k}:{c}/{s}" for k, (c, s) in enumerate(table[layer]))
         lines.append(f"  layer {layer}: {cells}")
 
-    lines += ["", "Per layer (iteration 0, relative to the iteration start)",
+    lines += ["", "Per layer (relative to the iteration start, the same in every iteration)",
               "  layer  t_first  t_last  stalls  pitch_wait  first_write  last_write"]
     for layer in range(code.LAYERS):
         t_first = result["first"][(0, layer)]
@@ -273,6 +273,12 @@ def format_report(result):
 
 def check_schedule(result):
     problems = list(port_conflicts(result))
+    for (iteration, layer), cycle in result["first"].items():
+        if cycle - ITERATION_CYCLES * iteration != result["first"][(0, layer)]:
+            problems.append(f"iteration {iteration} layer {layer} starts off the iteration 0 pattern")
+    for (iteration, layer), cycle in result["last"].items():
+        if cycle - ITERATION_CYCLES * iteration != result["last"][(0, layer)]:
+            problems.append(f"iteration {iteration} layer {layer} ends off the iteration 0 pattern")
     for iteration in range(result["iterations"]):
         s = iteration_summary(result, iteration)
         if s["idle"] < MIN_IDLE:

@@ -307,7 +307,9 @@ def test_schedule_keeps_idle_cycles():
     # reverse the order so that every shared column stalls
     reversed_table = [list(reversed(row)) for row in TABLE]
     bad = schedule.simulate(reversed_table)
-    assert schedule.check_schedule(bad) != []
+    problems = schedule.check_schedule(bad)
+    assert any("idle cycles" in p for p in problems)
+    assert any("iteration 0 pattern" in p for p in problems)
     assert schedule.iteration_summary(bad, 0)["stalls"] > 0
 
 
