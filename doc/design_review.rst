@@ -63,3 +63,18 @@ follow the same form. No requirement was eased.
          the subtracted message differ from the             starts and uses only that copy                against the model with one offset per
          one added in the previous iteration                                                              decode
    ===== ========================================= ======== ============================================= =======================================
+
+.. table:: Findings of the project's own work
+
+   ===== ========================================= ======== ============================================= =======================================
+   id    failing case                              severity fix                                           covered by
+   ===== ========================================= ======== ============================================= =======================================
+   M1    with LLRs scaled as round(6 y), 2 to 4 of minor    none in the design, since the 7-bit APP is    the reference model's scale study; the
+         400 combined codewords fail where each             the requirement's. The specification asks     test cases use the stated scale
+         copy alone decodes, because two copies             the demodulators for an LLR scale near 4 per
+         saturate the 7-bit APP                             unit amplitude
+   M2    a copy more than 8 frames behind the last minor    none. It lies beyond the four codewords of    the release model's test of the window
+         release is taken as a new frame almost             skew that the buffers hold, and a later
+         65,536 ahead, released with a gap                  frame cannot be told from it
+   ===== ========================================= ======== ============================================= =======================================
+

@@ -128,6 +128,15 @@ in one decode, the message added to the APP in one iteration would differ
 from the one subtracted in the next, and part of a check's own message would
 stay in Q.
 
+Two full-scale copies add up to 30 of the APP's 63 units, so the APP
+saturates sooner on a combined codeword than on one copy. The reference
+model shows the cost. With the demodulators' LLR scaled as round(4 y) for a
+received amplitude y of unit mean, no combined codeword failed that a single
+copy decoded. With round(6 y) and 2.5 to 3 dB per link, 2 to 4 of 400
+combined codewords failed while each copy alone decoded, and a 127-unit APP
+removed these failures. The demodulators should therefore keep their LLR
+scale near 4 per unit amplitude. The test cases use that scale.
+
 The hard decision of a bit is 1 when its final APP is negative. The decoder
 always runs eight iterations. In iteration 7 each lane forms the parity of
 the hard decisions of its check over the 12 updated positions of every
@@ -202,13 +211,25 @@ every iteration, because the schedule does not depend on the data.
    figure                                  cycles
    ======================================= ===========
    record pitch, 8 layers                  128
-   stall cycles                            see model report
-   last APP write of the iteration         see model report
-   idle cycles at the end                  at least 48
+   hazard stall cycles                     0
+   waits for the record pitch              4 in each of layers 1 to 7
+   last APP write (cycle of the iteration) 145
+   active cycles                           146
+   idle cycles at the end                  110, of 48 needed
+   deepest lane FIFO occupancy             12 entries
    ======================================= ===========
 
+No information column stands in two consecutive layers, so neighbouring
+layers share only their staircase parity column. That column comes first in
+layer l+1 and last in layer l, and the smallest hazard margin is 4 cycles.
 Every stage added to the read-update-write loop delays each hazard by one
-cycle and is charged against the same 208 cycles.
+cycle and is charged against the same 208 cycles. The scoreboard never
+stalls with this code, and reversing the order of every layer would cost 126
+stall cycles an iteration.
+
+The record reads that run during iteration 0 fetch the records that the
+previous codeword left. The lanes ignore them, because iteration 0 takes
+every old message as 0.
 
 Release, combine and latency
 ----------------------------
@@ -227,6 +248,11 @@ jump is counted as a gap.
 
 After a reset of dec, L is not valid. The first copy to arrive then sets L
 to its frame number minus 1.
+
+A copy that lags more than 8 frames behind L cannot be told from one that
+comes after an outage, so it is taken as new. It is released with the gap
+flag set, the gap counter adds almost 65,536 and L moves back. This happens
+only beyond the specified skew of four codewords.
 
 Table and rules
 ~~~~~~~~~~~~~~~
@@ -285,7 +311,7 @@ Latency
    ========================================== ============== =========
    combine, release to decode cycle 0         40             40
    iterations 0 to 6                          1,792          1,832
-   iteration 7 up to its last APP write       see model       
+   iteration 7 up to its last APP write       146            1,978
    status and slot handshake to first TVALID  see interface  
    ========================================== ============== =========
 
