@@ -59,7 +59,7 @@ sources=(
 
 # Build the testbench
 echo "building dec_tb in $out"
-if verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+if verilator --binary --timing --assert --x-assign unique --x-initial unique -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module dec_tb --Mdir "$out/obj" -o dec_tb "${sources[@]}" > "$out/build.log" 2>&1; then
   pass "testbench builds"
 else
@@ -88,7 +88,7 @@ if [ -f "$cases/cw_out_off3_ab.hex" ]; then
 fi
 echo "model cases in $cases: $codewords codewords, $offset3 at offset 3"
 
-common=(+schedule="$out/out_writes.hex" +done_cycle="$done_cycle" +cases="$cases")
+common=(+verilator+rand+reset+2 +verilator+seed+${DEC_SEED:-1} +schedule="$out/out_writes.hex" +done_cycle="$done_cycle" +cases="$cases")
 
 # Run the decodes
 echo "running decodes"
