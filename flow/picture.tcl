@@ -1,0 +1,15 @@
+# Picture of a layout stage
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+
+# Draw the stage's DEF with its cells and pins, without wires
+read_def $::env(DEF)
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} $::env(PICTURE_FILE)
+puts "picture: $::env(PICTURE_FILE)"
