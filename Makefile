@@ -55,11 +55,11 @@ $(BUILD)/place/ccd.odb: $(BUILD)/stamps/place.sum
 	@STAGE_DIR=$(BUILD)/place FLOORPLAN_DB=$(BUILD)/floorplan/ccd.odb SDC=$(FUNC_SDC) \
 	  $(PNR) -log $(BUILD)/place/log.txt flow/place.tcl > /dev/null || \
 	  { tail -20 $(BUILD)/place/log.txt; exit 1; }
-	@grep -E '^(Clock |Scan enable)' $(BUILD)/place/log.txt
+	@grep -E '^(Clock |Scan enable|Flavours)' $(BUILD)/place/log.txt
 
 # Sign-off's early checks on the placed layout
 early: $(BUILD)/place/ccd.odb
-	signoff run signoff/ccd.toml --early $(BUILD)/place/ccd.def
+	signoff run signoff/ccd.toml --early $(BUILD)/place/ccd.def --out $(BUILD)/signoff/early
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place/ccd.odb

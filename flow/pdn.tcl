@@ -27,3 +27,5 @@ add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS

@@ -35,6 +35,18 @@ estimate_parasitics -placement
 source flow/timing_report.tcl
 report_clock_timing $out
 
+# Report the threshold flavours
+set flavours {R 0 L 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    dict incr flavours $flavour
+  }
+}
+set counted [tcl::mathop::+ {*}[dict values $flavours]]
+puts [format "Flavours: RVT %.1f%%, LVT %.1f%%, SLVT %.1f%% of %d cells" \
+  [expr {100.0 * [dict get $flavours R] / $counted}] [expr {100.0 * [dict get $flavours L] / $counted}] \
+  [expr {100.0 * [dict get $flavours SL] / $counted}] $counted]
+
 # Report the regions
 source flow/regions.tcl
 report_regions [ord::get_db_block]

@@ -150,17 +150,18 @@ dict for {number chain} $chains {
   puts [format "Scan chain %2d: %-8s %5d flops" $number $domain [llength $members]]
 }
 
-# Build the scan enable tree: split the loads by place until each buffer drives at most 32
+# Build the scan enable tree: split the loads by place into groups of at most 48, one buffer each
 proc split_loads {loads limit} {
-  if {[llength $loads] <= $limit} {
+  set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+  if {$groups <= 1} {
     return [list $loads]
   }
   set xs [lmap load $loads { lindex $load 1 }]
   set ys [lmap load $loads { lindex $load 2 }]
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_loads [lrange $sorted $half end] $limit]
+  set cut [expr {int(round([llength $sorted] * double($groups / 2) / $groups))}]
+  concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $limit] [split_loads [lrange $sorted $cut end] $limit]
 }
 
 # Gather the scan enable loads behind any buffers that placement put in, and drop those buffers
@@ -193,9 +194,9 @@ foreach term [enable_loads $enable_net] {
 }
 set level 0
 set buffers 0
-while {[llength $loads] > 32} {
+while {[llength $loads] > 48} {
   set next {}
-  foreach group [split_loads $loads 32] {
+  foreach group [split_loads $loads 48] {
     set net [odb::dbNet_create $block "scan_en_tree${level}_$buffers"]
     set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]

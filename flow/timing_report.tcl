@@ -5,7 +5,6 @@ proc report_clock_timing {out} {
   report_tns
   report_wns
   report_worst_slack -min
-  set summary {}
   foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     set ends [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
     set tns 0.0
@@ -17,10 +16,10 @@ proc report_clock_timing {out} {
     puts [format "Clock %-8s WNS %8.1f ps  TNS %10.1f ps  failing ends %d" $clock \
       [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [llength $ends]]
     foreach end [find_timing_paths -path_group $clock -path_delay max -group_path_count 5] {
-      set pins [[$end path] pins]
+      set pins [lmap pin [[$end path] pins] { expr {[sta::is_clock $pin] ? [continue] : $pin} }]
       set levels [expr {[llength [lmap pin $pins { expr {[$pin is_driver] ? $pin : [continue]} }]] - 1}]
       puts [format "  %8.1f ps  %2d levels  %s -> %s" [sta::time_sta_ui [$end slack]] $levels \
-        [get_full_name [lindex $pins 0]] [get_full_name [lindex $pins end]]]
+        [get_full_name [$end startpoint]] [get_full_name [lindex $pins 0]]]
     }
     report_checks -path_group $clock -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 \
       > $out/timing_$clock.rpt
