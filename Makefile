@@ -67,7 +67,7 @@ check-floorplan: $(BUILD)/place/ccd.odb
 
 # Pictures of the floorplan and the placement
 pictures: $(BUILD)/place/ccd.odb
-	@mkdir -p $(BUILD)/pictures
+	@mkdir -p $(BUILD)/pictures runs
 	@for stage in floorplan place; do \
 	  DEF=$(BUILD)/$$stage/ccd.def PICTURE_FILE=$(BUILD)/pictures/$$stage.png $(PICTURE) flow/picture.tcl > /dev/null && \
 	  convert $(BUILD)/pictures/$$stage.png -resize 800x -posterize 4 -colors 8 runs/$$stage.png && \

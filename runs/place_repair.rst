@@ -1,0 +1,70 @@
+Placement timing and its repair
+===============================
+
+The first placement of the full design (``place-1``) ran global placement,
+scan stitching, port buffering, ``repair_design`` and detailed placement, and
+timed the result at SS with the functional constraints: scan flops, clock
+gates, 5% derates and 3% setup uncertainty, with ideal clocks.
+
+Failing paths
+-------------
+
+dec_clk missed by 168.2 ps (TNS -1,561.8 ps over 25 ends). The other clocks
+met. The two kinds of failing path were:
+
+- Inside a lane, ``u_dec.g_group[6].u_group.g_lane[1].u_lane.sign_history_q[11]``
+  to ``writeback_sign[0]``, 6 levels, 795 ps of arrival. The cells were the
+  ones synthesis chose for an estimated wire: an ``INVxp67`` driving 8.3 fF
+  (137 ps), an ``AO32x1`` driving 12 loads (172 ps, 237 ps of slew).
+- ``u_comb.sum_q[50][3]`` to ``scan_out[0]`` (-158.7 ps). The chain that
+  ended there had been ordered from south to north, so its last flop stood
+  near the north edge, 120 um from the scan pins.
+
+Diagnosis and fix
+-----------------
+
+Neither path is deep. The first lost its time to drive strength on placed
+wires, which only sizing after placement can mend, so placement now runs
+``repair_timing -setup`` after ``repair_design``. The second was the chain
+order: each chain now runs north through the west half of its strip and
+back south through the east half, so both ends lie near the south edge.
+
+Before and after
+----------------
+
+=========  ==============  ==============  ==============  ==============
+Run        dec_clk WNS     dec_clk TNS     pkt_clk WNS     hold WNS
+=========  ==============  ==============  ==============  ==============
+place-1    -168.2 ps       -1,561.8 ps     202.1 ps        not read
+place-2    +18.0 ps        0               241.3 ps        +19.3 ps
+place-3    +25.1 ps        0               242.5 ps        +21.5 ps
+place-4    +27.8 ps        0               202.1 ps        +21.5 ps
+=========  ==============  ==============  ==============  ==============
+
+``place-3`` and ``place-4`` ran from a clean checkout of the commits named in
+``runs.csv``. ``place-4`` is the current state: die 272.052 x 123.660 um,
+87,496 placed cells besides taps and SRAMs (15,473 um2, 63.7% of the core
+with the SRAMs), SLVT 3.4% of the cells, global placement overflow 0.099.
+
+The worst dec_clk paths of ``place-4`` are the lane write-back adders, for
+example ``u_dec.g_group[1].u_group.g_lane[5].u_lane.pos_zero_q`` to
+``app_out[0]``: 15 levels, two ``FAx1`` carries of 37 and 38 ps, 610 ps of
+arrival against 638 ps required. Next is ``u_align.event_frame_q[0]`` to
+``u_align.duplicate_q`` with 14 levels (+28.3 ps).
+
+Region utilization of ``place-4``:
+
+====================  ==========  ==========  ============
+Region                Free um2    Cells um2   Utilization
+====================  ==========  ==========  ============
+Link channel W1       1,879       1,099       58.5%
+Link channel W2       1,017       424         41.7%
+South of links        1,767       921         52.1%
+Rotator channel R     1,635       1,029       62.9%
+South of planes       1,609       1,064       66.1%
+Lanes                 18,470      10,916      59.1%
+====================  ==========  ==========  ============
+
+Not run: clock tree synthesis, routing and sign-off timing. These slacks
+use ideal clocks and placement wire estimates, so the tree's skew and the
+routed wires are still to come off them.

@@ -1,0 +1,6 @@
+run,source,stage,dec_clk_wns_ps,dec_clk_tns_ps,pkt_clk_wns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,record
+synth-1,fb45ff1,synthesis,2,,,,,,12490,76433,synth_first.rst
+place-1,fb45ff1 and decoder edits in progress,placement,-168.2,-1561.8,202.1,,,,,,place_repair.rst
+place-2,decoder edits in progress,placement,18.0,0,241.3,19.3,,,,86491,place_repair.rst
+place-3,227b23c,placement,25.1,0,242.5,21.5,0.099,,15557,88159,place_repair.rst
+place-4,dc4b20b,placement,27.8,0,202.1,21.5,0.099,,15473,87496,place_repair.rst
