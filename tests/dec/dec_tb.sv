@@ -59,6 +59,7 @@ module dec_tb;
   int schedule_writes = 0;
   int corrupt = 0;
   int early_start = 0;
+  int early_write = 0;
   int passed = 0;
   int failed = 0;
   int record;
@@ -230,6 +231,7 @@ module dec_tb;
     void'($value$plusargs("offset3=%d", offset3_codewords));
     void'($value$plusargs("corrupt=%d", corrupt));
     void'($value$plusargs("early_start=%d", early_start));
+    void'($value$plusargs("early_write=%d", early_write));
 
     // Read the expected out_buf write schedule of iteration 7
     for (int index = 0; index < WRITES_MAX; index++) begin
@@ -275,6 +277,15 @@ module dec_tb;
       pulse_start(1'b0, record);
       repeat (100) @(negedge clk);
       pulse_start(1'b1, record);
+      repeat (10) @(negedge clk);
+    end
+
+    // Combiner write in the active part of an iteration, which the sequencer must refuse
+    if (early_write != 0) begin
+      write_slot(1'b0, -1, 1'b0, 1'b0, 30);
+      pulse_start(1'b0, record);
+      repeat (100) @(negedge clk);
+      write_slot(1'b1, -1, 1'b0, 1'b0, 30);
       repeat (10) @(negedge clk);
     end
 
@@ -326,6 +337,19 @@ module dec_tb;
     wait (!busy);
     repeat (2) @(negedge clk);
     check_decode(second_record, "back-to-back second", words_ab, second_codeword, codewords > 1 ? ok_bits[1][0] : 1'b1);
+
+    // Reset in the middle of a decode, then decode again
+    $display("decode: reset in iteration 3, then a new decode");
+    write_slot(1'b0, first_codeword, 1'b1, 1'b1, 30);
+    pulse_start(1'b0, record);
+    repeat (900) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    check(!busy && !out_write_enable && !done, "reset stops the decode");
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    single_decode(1'b1, first_codeword, 1'b1, 1'b1, 30, record);
+    check_decode(record, "after reset", words_ab, first_codeword, codewords > 1 ? ok_bits[0][0] : 1'b1);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -124,4 +124,14 @@ else
   fail "start during a decode trips the assertion"
 fi
 
+# A combiner write in the active part of an iteration must trip the sequencer's assertion
+echo "running with a combiner write in iteration 0"
+if "$out/obj/dec_tb" "${common[@]}" +codewords=0 +early_write=1 > "$out/write.log" 2>&1; then
+  fail "combiner write during the active part trips the assertion"
+elif grep -q "combiner write during the active part" "$out/write.log"; then
+  pass "combiner write during the active part trips the assertion"
+else
+  fail "combiner write during the active part trips the assertion"
+fi
+
 finish
