@@ -234,6 +234,28 @@ def check_layers(checker, layout, top):
                    else f"above {top}: {', '.join(above)}")
 
 
+def check_settings(checker, flow, top):
+    limit = LAYERS.index(top)
+    used = set()
+    for name in ("wires.tcl", "pdn.tcl", "floorplan.tcl"):
+        path = os.path.join(flow, name)
+        if not os.path.isfile(path):
+            raise CheckError(f"{path} is missing")
+        with open(path) as handle:
+            text = handle.read()
+        for low, high in re.findall(r"set_routing_layers\b.*?-signal (M\d)-(M\d)", text):
+            used.update({low, high})
+        for low, high in re.findall(r"-clock (M\d)-(M\d)", text):
+            used.update({low, high})
+        used.update(re.findall(r"-(?:layer|pins|hor_layers|ver_layers) \{?(M\d)", text))
+    if not used:
+        raise CheckError(f"no layer settings found in {flow}")
+    above = sorted(layer for layer in used if LAYERS.index(layer) > limit)
+    checker.report("flow layer settings", not above,
+                   f"routing, grid and pin layers of the flow scripts are {', '.join(sorted(used))}" if not above
+                   else f"above {top}: {', '.join(above)}")
+
+
 def check_scan(checker, layout):
     components = layout["components"]
     pin_net = {}
@@ -353,6 +375,7 @@ def main():
     parser.add_argument("--halo", type=float, default=1.0, help="keep-out around macros in um")
     parser.add_argument("--channel", type=float, default=14.0, help="least channel width with cells in um")
     parser.add_argument("--top-layer", default="M7", help="highest layer for pins, grid and wires")
+    parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
     args = parser.parse_args()
 
     checker = Checker()
@@ -367,6 +390,7 @@ def main():
         check_macros(checker, placed, sizes, args.halo, args.channel)
         check_pins(checker, placed)
         check_layers(checker, placed, args.top_layer)
+        check_settings(checker, args.flow, args.top_layer)
         check_scan(checker, placed)
     except (CheckError, KeyError, ValueError, OSError) as error:
         print(f"FAIL  input: {error}")
