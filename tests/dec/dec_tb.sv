@@ -52,9 +52,13 @@ module dec_tb;
   logic [3:0]  ok_bits [0:CODEWORDS_MAX - 1];
   logic [3:0]  ok_off3_bits [0:CODEWORDS_MAX - 1];
   logic [15:0] write_schedule [0:WRITES_MAX - 1];
+  logic [6:0]  channel [0:CODEWORDS_MAX * 2048 - 1];
+  logic [31:0] channel_words [0:CODEWORDS_MAX * 48 - 1];
+  logic [3:0]  channel_cases [0:CODEWORDS_MAX - 1];
 
   int codewords = 0;
   int offset3_codewords = 0;
+  int channel_count = 0;
   int done_cycle = -1;
   int schedule_writes = 0;
   int corrupt = 0;
@@ -127,6 +131,22 @@ module dec_tb;
         value = codeword < 0 ? 7'(constant) : channel_value(codeword, 64 * column + row, use_a, use_b);
         for (int plane = 0; plane < 7; plane++) begin
           comb_write_data[64 * plane + row] = value[plane];
+        end
+      end
+    end
+    @(negedge clk);
+    comb_write_enable = 1'b0;
+  endtask
+
+  // Write one APP slot straight from a channel case
+  task automatic write_channel(input bit slot, input int index);
+    for (int column = 0; column < 32; column++) begin
+      @(negedge clk);
+      comb_write_enable = 1'b1;
+      comb_write_address = {slot, 5'(column)};
+      for (int row = 0; row < 64; row++) begin
+        for (int plane = 0; plane < 7; plane++) begin
+          comb_write_data[64 * plane + row] = channel[index * 2048 + 64 * column + row][plane];
         end
       end
     end
@@ -229,6 +249,7 @@ module dec_tb;
     end
     void'($value$plusargs("codewords=%d", codewords));
     void'($value$plusargs("offset3=%d", offset3_codewords));
+    void'($value$plusargs("channels=%d", channel_count));
     void'($value$plusargs("corrupt=%d", corrupt));
     void'($value$plusargs("early_start=%d", early_start));
     void'($value$plusargs("early_write=%d", early_write));
@@ -257,6 +278,11 @@ module dec_tb;
     if (offset3_codewords > 0) begin
       $readmemh({cases_dir, "/cw_out_off3_ab.hex"}, words_off3_ab);
       $readmemh({cases_dir, "/cw_ok_off3.hex"}, ok_off3_bits);
+    end
+    if (channel_count > 0) begin
+      $readmemh({cases_dir, "/dec_channel.hex"}, channel);
+      $readmemh({cases_dir, "/dec_words.hex"}, channel_words);
+      $readmemh({cases_dir, "/dec_cases.hex"}, channel_cases);
     end
 
     repeat (4) @(negedge clk);
@@ -298,6 +324,19 @@ module dec_tb;
       check_decode(record, $sformatf("codeword %0d a", codeword), words_a, codeword, ok_bits[codeword][1]);
       single_decode(1'b0, codeword, 1'b0, 1'b1, 0, record);
       check_decode(record, $sformatf("codeword %0d b", codeword), words_b, codeword, ok_bits[codeword][2]);
+    end
+
+    // Channel cases at every offset, with saturated and random values
+    for (int index = 0; index < channel_count; index++) begin
+      $display("decode: channel case %0d at offset %0d", index, channel_cases[index][2:0]);
+      write_channel(1'(index), index);
+      offset = channel_cases[index][2:0];
+      repeat (2) @(negedge clk);
+      pulse_start(1'(index), record);
+      offset = 3'd1;
+      wait (!busy);
+      repeat (2) @(negedge clk);
+      check_decode(record, $sformatf("channel case %0d", index), channel_words, index, channel_cases[index][3]);
     end
 
     // Offset 3 copied at start, with the live value changed mid-decode

@@ -86,13 +86,17 @@ fi
 if [ -f "$cases/cw_out_off3_ab.hex" ]; then
   offset3=$(grep -c '^[0-9a-fA-F]' "$cases/cw_ok_off3.hex")
 fi
-echo "model cases in $cases: $codewords codewords, $offset3 at offset 3"
+channels=0
+if [ -f "$cases/dec_cases.hex" ]; then
+  channels=$(grep -c '^[0-9a-fA-F]' "$cases/dec_cases.hex")
+fi
+echo "model cases in $cases: $codewords codewords, $offset3 at offset 3, $channels channel cases"
 
 common=(+verilator+rand+reset+2 +verilator+seed+${DEC_SEED:-1} +schedule="$out/out_writes.hex" +done_cycle="$done_cycle" +cases="$cases")
 
 # Run the decodes
 echo "running decodes"
-"$out/obj/dec_tb" "${common[@]}" +codewords="$codewords" +offset3="$offset3" > "$out/run.log" 2>&1
+"$out/obj/dec_tb" "${common[@]}" +codewords="$codewords" +offset3="$offset3" +channels="$channels" > "$out/run.log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL|decode:|expecting)|^  ' "$out/run.log"
 tb_passed=$(sed -n 's/^\([0-9]*\) passed, \([0-9]*\) failed$/\1/p' "$out/run.log")
