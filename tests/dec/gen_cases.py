@@ -36,7 +36,7 @@ def build_cases():
         ("uniform values, no codeword", 0, rng.randint(-30, 31, code.N).astype(np.int16)),
         ("all-ones codeword at -30", 1, np.full(code.N, -30, dtype=np.int16)),
         ("random signs at 30, no codeword", 7, (30 - 60 * rng.randint(0, 2, code.N)).astype(np.int16)),
-        ("weak noisy codeword", 3, noisy_codeword(rng, shift, 1.0, 3)),
+        ("weak noisy codeword", 6, noisy_codeword(rng, shift, 1.0, 3)),
     ]
 
     # Flip signs of strong and of weak codewords
