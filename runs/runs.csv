@@ -4,3 +4,4 @@ place-1,fb45ff1 and decoder edits in progress,placement,-168.2,-1561.8,202.1,,,,
 place-2,decoder edits in progress,placement,18.0,0,241.3,19.3,,,,86491,place_repair.rst
 place-3,227b23c,placement,25.1,0,242.5,21.5,0.099,,15557,88159,place_repair.rst
 place-4,dc4b20b,placement,27.8,0,202.1,21.5,0.099,,15473,87496,place_repair.rst
+cts-trial,dc4b20b,trial clock tree on place-4 (not in the flow),20.2,0,127.7,-73.4,,,,,cts_trial.rst
