@@ -5,7 +5,6 @@ include tools/tools.mk
 BUILD := build
 RTL := $(filter-out rtl/ccd_clock_gate.sv,$(sort $(wildcard rtl/*.sv))) flow/synth/ccd_clock_gate.sv
 FUNC_SDC := constraints/ccd_func.sdc
-SHIFT_SDC := constraints/ccd_shift.sdc
 FLOW_COMMON := flow/libraries.tcl flow/wires.tcl flow/regions.tcl tools/tools.mk
 STAMP := scripts/stamp.sh
 

@@ -30,6 +30,6 @@ What this shows for the tree stage:
   ``u_dec.u_store_chain`` (153 ps), loses 272 ps to skew.
 - The SRAM clock pins hang on a separate macro tree
   (``u_out.u_ram.u_macro/rclk`` at 257 ps against its flops at 219 ps).
-- Hold misses by up to 73.4 ps with ideal hold repair still to come.
+- Hold misses by up to 73.4 ps before any hold repair.
 - The tree adds 2,139 buffers, which takes the design to about 89,600
   cells before hold repair.
