@@ -15,7 +15,7 @@ PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
 
 # Simulation
-SIMULATE = poppy sim
+SIMULATE = poppy sim --threads $(SIM_THREADS)
 
 # Equivalence: one job file
-EQUIVALENCE = eqcheck --config
+EQUIVALENCE = eqcheck --threads $(EQUIV_THREADS) --config
