@@ -17,5 +17,5 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
 # Simulation
 SIMULATE = poppy sim --threads $(SIM_THREADS)
 
-# Equivalence: one job file
-EQUIVALENCE = eqcheck --threads $(EQUIV_THREADS) --config
+# Equivalence: one job file, whose key threads takes $(EQUIV_THREADS); the checker reads no thread option beside it
+EQUIVALENCE = eqcheck --config
