@@ -60,18 +60,18 @@ set_input_delay {*}$outside -min 0 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wd
 set_output_delay {*}$outside -max 5000 [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 
-# Scan ports, half a period each way against the clock of their chain
+# Scan ports, a fifth of the period outside against the clock of their chain
 # Scan ports carry no functional data, but they stay timed so that no endpoint is left open.
 set chain_clocks {dec_clk dec_clk dec_clk dec_clk dec_clk dec_clk dec_clk dec_clk dec_clk dec_clk dec_clk dec_clk
                   pkt_clk rxa_clk rxb_clk cfg_clk}
-set half_periods {dec_clk 344.83 pkt_clk 689.66 rxa_clk 1428.57 rxb_clk 1428.57 cfg_clk 5000}
+set fifths {dec_clk 137.93 pkt_clk 275.86 rxa_clk 571.43 rxb_clk 571.43 cfg_clk 2000}
 for {set chain 0} {$chain < 16} {incr chain} {
   set clock [lindex $chain_clocks $chain]
-  set half [dict get $half_periods $clock]
+  set outside_delay [dict get $fifths $clock]
   set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max $half [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -max $outside_delay [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside -max $half [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -max $outside_delay [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
