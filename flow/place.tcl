@@ -50,6 +50,7 @@ puts [format "Flavours: RVT %.1f%%, LVT %.1f%%, SLVT %.1f%% of %d cells" \
 # Report the regions
 source flow/regions.tcl
 report_regions [ord::get_db_block]
+report_unit_regions [ord::get_db_block]
 
 # Save the placement
 write_db $out/ccd.odb

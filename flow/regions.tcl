@@ -100,3 +100,40 @@ proc report_regions {block} {
     puts "Region utilization counts placed cells only; $unplaced cells are not placed yet"
   }
 }
+
+# Name the region that holds a point, or "elsewhere"
+proc region_of {regions x y} {
+  foreach {name box} $regions {
+    if {$x >= [lindex $box 0] && $x < [lindex $box 2] && $y >= [lindex $box 1] && $y < [lindex $box 3]} {
+      return $name
+    }
+  }
+  return elsewhere
+}
+
+# Print where each unit's registers stand, to compare placement with the plan's regions
+proc report_unit_regions {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set regions [plan_regions]
+  set names [concat [dict keys $regions] elsewhere]
+  set counts {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(S?DFF|SDF)} [[$inst getMaster] getName]] || ![$inst isPlaced]} {
+      continue
+    }
+    set parts [split [string map {\\ ""} [$inst getName]] .]
+    set unit [lindex $parts 0]
+    if {$unit eq "u_dec"} {
+      append unit . [regsub {[[$].*} [lindex $parts 1] {}]
+    }
+    set box [$inst getBBox]
+    set region [region_of $regions [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    dict incr counts "$unit,$region"
+  }
+  set units [lsort -unique [lmap key [dict keys $counts] { lindex [split $key ,] 0 }]]
+  puts "Registers of each unit by region ([join $names {, }])"
+  foreach unit $units {
+    set row [lmap name $names { expr {[dict exists $counts "$unit,$name"] ? [dict get $counts "$unit,$name"] : 0} }]
+    puts [format "  %-24s %s" $unit [join [lmap value $row { format %6d $value }] ""]]
+  }
+}
