@@ -45,6 +45,7 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Return the centre of an instance in database units
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
