@@ -22,3 +22,15 @@ A file that is no DEF                  1          input: no units or die area
 The turned plane was made by editing a copy of the placed DEF
 (``FN`` to ``E`` for ``u_dec.g_plane[3].u_ram.u_macro``); nothing else
 changed.
+
+A false failure
+---------------
+
+On the layout of ``086972e`` the check failed two items: chains 3 and 11
+seemed to stop at ``u_lane.read_sign_q``, leaving 3,974 scan flops
+unstitched. The layout was right. In that lane ``read_sign_q`` drives the
+D pins of the twelve ``g_fifo[*].value_n[7]`` flops, and one of them is also
+the next flop of the chain, so its D and SI pins sit on the same net. The
+check marked an instance as seen by net, so it skipped the SI pin after the
+D pin. It now marks only the buffers that it follows, and passes on that
+layout; the five bad inputs above still fail it.

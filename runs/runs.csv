@@ -5,3 +5,4 @@ place-2,decoder edits in progress,placement,18.0,0,241.3,19.3,,,,86491,place_rep
 place-3,227b23c,placement,25.1,0,242.5,21.5,0.099,,15557,88159,place_repair.rst
 place-4,dc4b20b,placement,27.8,0,202.1,21.5,0.099,,15473,87496,place_repair.rst
 cts-trial,dc4b20b,trial clock tree on place-4 (not in the flow),20.2,0,127.7,-73.4,,,,,cts_trial.rst
+place-5,086972e,placement,5.2,0,225.6,20.1,0.100,,14930,82670,place_repair.rst

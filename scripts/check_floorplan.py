@@ -292,13 +292,13 @@ def check_scan(checker, layout):
         """Scan inputs reached from a net, through buffers and inverters."""
         reached = []
         for inst, pin in layout["nets"][net_name]["terms"]:
-            if inst == "PIN" or (inst, net_name) in seen:
+            if inst == "PIN":
                 continue
-            seen.add((inst, net_name))
             master = components[inst]["master"]
             if pin == "SI":
                 reached.append(inst)
-            elif pin == "A" and re.match(r"(BUF|HB|INV)", master):
+            elif pin == "A" and re.match(r"(BUF|HB|INV)", master) and inst not in seen:
+                seen.add(inst)
                 out = pin_net.get((inst, "Y"))
                 if out:
                     reached.extend(after_buffers(out, seen))
