@@ -33,3 +33,21 @@ What this shows for the tree stage:
 - Hold misses by up to 73.4 ps before any hold repair.
 - The tree adds 2,139 buffers, which takes the design to about 89,600
   cells before hold repair.
+
+Second trial, on ``place-5``
+----------------------------
+
+The same script on the placement of ``086972e`` built 1,500 dec_clk buffers
+(latency 397 to 422 ps, skew 25.1 ps) and met every clock after the setup
+repair (dec_clk +21.4 ps, pkt_clk +95.9 ps). Before any hold repair, 123
+ends missed hold:
+
+- 120 are scan inputs (``SI``) of lane, chain and rotator flops, where a
+  chain hops between gated branches of dec_clk. The SRAM-free functional
+  mode still times them, since the scan flop's hold arcs do not depend on
+  SE.
+- The worst, -113.1 ps, is the pkt_clk toggle flop sampled in dec_clk
+  (``u_out.phase_q`` to ``u_out.phase_sample_q``). The pkt_clk tree reached
+  its flops at 226 ps and the dec_clk tree at 427 ps; the two trees must be
+  built to one insertion delay, within the 60 ps that the plan allows
+  between them.

@@ -39,10 +39,11 @@ place-1    -168.2 ps       -1,561.8 ps     202.1 ps        not read
 place-2    +18.0 ps        0               241.3 ps        +19.3 ps
 place-3    +25.1 ps        0               242.5 ps        +21.5 ps
 place-4    +27.8 ps        0               202.1 ps        +21.5 ps
+place-5    +5.2 ps         0               225.6 ps        +20.1 ps
 =========  ==============  ==============  ==============  ==============
 
-``place-3`` and ``place-4`` ran from a clean checkout of the commits named in
-``runs.csv``. ``place-4`` is the current state: die 272.052 x 123.660 um,
+``place-3`` to ``place-5`` ran from a clean checkout of the commits named in
+``runs.csv``. ``place-4`` was: die 272.052 x 123.660 um,
 87,496 placed cells besides taps and SRAMs (15,473 um2, 63.7% of the core
 with the SRAMs), SLVT 3.4% of the cells, global placement overflow 0.099.
 
@@ -64,6 +65,16 @@ Rotator channel R     1,635       1,029       62.9%
 South of planes       1,609       1,064       66.1%
 Lanes                 18,470      10,916      59.1%
 ====================  ==========  ==========  ============
+
+``place-5``, on the RTL of ``086972e``, has a die of 268.488 x 122.040 um
+and 82,670 placed cells (14,930 um2). Its worst dec_clk path is new: the
+record load chain's bypass into a lane's old addend,
+``u_dec.u_load_chain.stage[4][39]`` to
+``u_dec.g_group[2].u_group.g_lane[1].u_lane.old_addend_q[0]``, 11 levels and
+621.5 ps of arrival (+5.2 ps). It decodes the position (``AND4x1``, 77 ps),
+selects the minimum, subtracts the offset through two ``FAx1`` carries (44
+and 52 ps) and forms the ones' complement addend. The lane write-back adder
+follows at +17.5 ps with 16 levels.
 
 Not run: clock tree synthesis, routing and sign-off timing. These slacks
 use ideal clocks and placement wire estimates, so the tree's skew and the
