@@ -43,8 +43,8 @@ repair (dec_clk +21.4 ps, pkt_clk +95.9 ps). Before any hold repair, 123
 ends missed hold:
 
 - 120 are scan inputs (``SI``) of lane, chain and rotator flops, where a
-  chain hops between gated branches of dec_clk. The SRAM-free functional
-  mode still times them, since the scan flop's hold arcs do not depend on
+  chain hops between gated branches of dec_clk. Functional mode still
+  times them, since the scan flop's hold arcs do not depend on
   SE.
 - The worst, -113.1 ps, is the pkt_clk toggle flop sampled in dec_clk
   (``u_out.phase_q`` to ``u_out.phase_sample_q``). The pkt_clk tree reached
