@@ -1,6 +1,7 @@
 # ccd functional mode
 
 # Clocks
+# dec_clk is exactly half of pkt_clk, 689.655 ps; at 689.66 ps the two would find no common period in reach.
 create_clock -name dec_clk -period 689.655 [get_ports dec_clk]
 create_clock -name pkt_clk -period 1379.31 [get_ports pkt_clk]
 create_clock -name rxa_clk -period 2857.14 [get_ports rxa_clk]
