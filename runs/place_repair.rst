@@ -40,9 +40,10 @@ place-2    +18.0 ps        0               241.3 ps        +19.3 ps
 place-3    +25.1 ps        0               242.5 ps        +21.5 ps
 place-4    +27.8 ps        0               202.1 ps        +21.5 ps
 place-5    +5.2 ps         0               225.6 ps        +20.1 ps
+place-6    +2.2 ps         0               198.1 ps        +22.7 ps
 =========  ==============  ==============  ==============  ==============
 
-``place-3`` to ``place-5`` ran from a clean checkout of the commits named in
+``place-3`` to ``place-6`` ran from a clean checkout of the commits named in
 ``runs.csv``. ``place-4`` was: die 272.052 x 123.660 um,
 87,496 placed cells besides taps and SRAMs (15,473 um2, 63.7% of the core
 with the SRAMs), SLVT 3.4% of the cells, global placement overflow 0.099.
@@ -75,6 +76,13 @@ record load chain's bypass into a lane's old addend,
 selects the minimum, subtracts the offset through two ``FAx1`` carries (44
 and 52 ps) and forms the ones' complement addend. The lane write-back adder
 follows at +17.5 ps with 16 levels.
+
+``place-6``, on the RTL of ``4f7ed62`` (76,218 synthesized cells), has a die
+of 267.894 x 121.770 um and 82,069 placed cells (14,862 um2). Its worst
+dec_clk paths are the lane's Q sum, now a plain sum that synthesis built as
+a ripple of ``FAx1`` carries: ``u_dec.g_group[7].u_group.g_lane[6].u_lane.old_carry_q``
+to ``q_q[5]``, 11 levels, six carries of 47 to 57 ps and a sum output of
+89 ps, 625.3 ps of arrival (+2.2 ps).
 
 Not run: clock tree synthesis, routing and sign-off timing. These slacks
 use ideal clocks and placement wire estimates, so the tree's skew and the

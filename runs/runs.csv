@@ -7,3 +7,4 @@ place-4,dc4b20b,placement,27.8,0,202.1,21.5,0.099,,15473,87496,place_repair.rst
 cts-trial,dc4b20b,trial clock tree on place-4 (not in the flow),20.2,0,127.7,-73.4,,,,,cts_trial.rst
 place-5,086972e,placement,5.2,0,225.6,20.1,0.100,,14930,82670,place_repair.rst
 cts-trial-2,086972e,trial clock tree on place-5 (not in the flow),21.4,0,95.9,-113.1,,,,,cts_trial.rst
+place-6,4f7ed62,placement,2.2,0,198.1,22.7,0.099,,14862,82069,place_repair.rst
