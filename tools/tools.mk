@@ -19,3 +19,10 @@ SIMULATE = poppy sim --threads $(SIM_THREADS)
 
 # Equivalence: one job file, whose key threads takes $(EQUIV_THREADS); the checker reads no thread option beside it
 EQUIVALENCE = eqcheck --config
+
+# Check that every tool of the flow is installed
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck openroad; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	  echo "tool: $$tool at $$(command -v $$tool)"; \
+	done
