@@ -8,7 +8,7 @@ FUNC_SDC := constraints/ccd_func.sdc
 FLOW_COMMON := flow/libraries.tcl flow/wires.tcl flow/regions.tcl tools/tools.mk
 STAMP := scripts/stamp.sh
 
-.PHONY: all synth floorplan place early check-floorplan pictures clean FORCE
+.PHONY: all synth floorplan place early check-floorplan pictures clean check signoff-function tools-check FORCE
 
 all: place check-floorplan
 
@@ -72,6 +72,16 @@ pictures: $(BUILD)/place/ccd.odb
 	  convert $(BUILD)/pictures/$$stage.png -resize 800x -posterize 4 -colors 8 runs/$$stage.png && \
 	  echo "picture: runs/$$stage.png"; \
 	done
+
+# Sign-off's function checks on the sources
+signoff-function:
+	signoff run signoff/ccd.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
+
+SIGNOFF_FUNCTION ?= lock,design,bench
+
+# Every check that CI runs
+check:
+	bash scripts/run_checks.sh
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/stamps
