@@ -170,9 +170,10 @@ the lane gives the wire from the rotators to the farthest lane a cycle of
 its own.
 
 The write-back of position k of a layer whose last position issued in cycle
-t_last starts in cycle t_last + 8 + k. Q is taken from the FIFO, the new
-APP is registered, rotated back in two stages, registered beside the macros
-and written at the end of cycle t_last + 11 + k. A read of the same column
+t_last starts in cycle t_last + 8 + k. Q is taken from the FIFO and the new
+APP is registered. It is rotated back in two registered stages, the second
+of which stands beside the macros, and written at the end of cycle
+t_last + 11 + k. A read of the same column
 sees the new value when it issues in cycle t_last + 12 + k or later.
 
 The sequencer issues positions in the order of the code ROM and never
