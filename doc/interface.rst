@@ -110,10 +110,10 @@ on every beat of a codeword:
 
 The output follows the AXI4-Stream rules. While m_axis_tvalid is high and
 m_axis_tready low, m_axis_tdata, m_axis_tlast and m_axis_tuser hold. Codewords
-leave in release order. The sink may hold m_axis_tready low for up to 1,000
-pkt_clk cycles per codeword in total without loss of throughput. Longer
-back-pressure delays later releases, never the latency of a released
-codeword.
+leave in release order. Under a backlog the sink may hold m_axis_tready low
+for up to 960 pkt_clk cycles per codeword on average without loss of
+throughput. Longer back-pressure delays later releases, never the latency of
+a released codeword.
 
 Latency
 ~~~~~~~
@@ -222,7 +222,8 @@ Resets at the ports
    dec_rst_n   no beat is taken on either link. Buffered codewords are lost.
                TIMEOUT, OFFSET and the dec counters return to their reset values.
                A packet under way on AXI completes. Frame numbering restarts.
-   pkt_rst_n   m_axis_tvalid goes low at once. Codewords waiting for output and
+   pkt_rst_n   m_axis_tvalid is low at the latest from the fourth pkt_clk edge after
+               pkt_rst_n falls (the reset synchronizer). Codewords waiting for output and
                one that completes during the reset are dropped. After the reset
                the next codeword starts with beat 0.
    cfg_rst_n   cfg_ack goes low. Register values in other domains stay.

@@ -333,14 +333,18 @@ Output back-pressure
 ~~~~~~~~~~~~~~~~~~~~
 
 Codeword n uses output slot n mod 2, and a release needs its slot to be
-empty. Under a full backlog the next release into the same slot comes 4,096
-cycles after codeword n's release, that is 4,096 - L cycles after its first
-TVALID, where L is the latency. The AXI sink may therefore hold TREADY low
-for up to 1,000 pkt_clk cycles per codeword in total (2,000 dec_clk cycles,
-which needs L at most 2,096) without loss of throughput. Longer
-back-pressure holds releases back. It never changes the latency from release
-to first word, and no codeword is lost, since the front-end buffers fill and
-then count overflows.
+empty. Under a full backlog a codeword is released every 2,048 dec_clk
+cycles, which is 1,024 pkt_clk cycles. The AXI port sends one codeword at a
+time in 48 beats, so the sink may hold TREADY low for up to 960 pkt_clk
+cycles per codeword on average without loss of throughput. That leaves 16
+cycles per codeword for the slot handshake. The second slot also absorbs a
+single longer stall: codeword n must have left by the release 4,096 cycles
+after its own, that is 4,096 - L dec_clk cycles after its first TVALID,
+where L is the latency.
+
+Longer back-pressure holds releases back. It never changes the latency from
+release to first word. The front-end buffers then fill, and further
+codewords are dropped and counted as overflows.
 
 Clocks and crossings
 --------------------
@@ -421,7 +425,8 @@ A link accepts no beat until both of its sides are out of reset.
                the buffers, the combine and the decode are lost. pkt finishes
                a packet that it has started, and then sends nothing until dec
                loads a slot again.
-   pkt_rst_n   the AXI output stops at once (TVALID low). dec empties both
+   pkt_rst_n   the AXI output stops (TVALID low) once the reset has passed its
+               synchronizer. dec empties both
                output slots, and a codeword that completes during the reset
                is dropped. Decoding goes on.
    cfg_rst_n   the register port and the cfg sides of its handshakes clear.
