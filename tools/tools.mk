@@ -17,6 +17,12 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
 # Simulation
 SIMULATE = poppy sim --threads $(SIM_THREADS)
 
+# Simulation of one top: $(call SIMULATE_TOP,TOP,FILE_LIST) followed by plusargs
+SIMULATE_TOP = $(SIMULATE) --top $(1) -f $(2)
+
+# The same for a netlist of the kit's cells, whose specify blocks are left out
+SIMULATE_NETLIST = $(SIMULATE) -nospecify --top $(1) -f $(2)
+
 # Equivalence: one job file, whose key threads takes $(EQUIV_THREADS); the checker reads no thread option beside it
 EQUIVALENCE = eqcheck --config
 
