@@ -9,6 +9,7 @@ FLOW_COMMON := flow/libraries.tcl flow/wires.tcl flow/regions.tcl tools/tools.mk
 STAMP := scripts/stamp.sh
 
 .PHONY: all synth floorplan place early check-floorplan pictures clean check signoff-function tools-check FORCE
+.PHONY: check-cells hold-report clock-report scan-sim reset-sim
 
 all: place check-floorplan
 
@@ -63,6 +64,70 @@ early: $(BUILD)/place/ccd.odb
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place/ccd.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/ccd.def --placed $(BUILD)/place/ccd.def
+
+# Own checks of the latest layout, beside sign-off's
+LAYOUT_DB ?= $(BUILD)/final/ccd.odb
+LAYOUT_DEF ?= $(BUILD)/final/ccd.def
+SRAM_MODELS := rtl/models/fakeregfile_128x64.v rtl/models/fakeregfile_64x64.v
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+hold-report clock-report $(BUILD)/sim/ccd.v: PNR_THREADS := 4
+
+check-cells:
+	python3 scripts/check_cells.py --def $(LAYOUT_DEF)
+
+hold-report:
+	@mkdir -p $(BUILD)/hold
+	@echo "hold report: $(LAYOUT_DB)"
+	@rm -f $(BUILD)/hold/summary.txt
+	@DATABASE=$(LAYOUT_DB) REPORT_DIR=$(BUILD)/hold $(PNR) scripts/hold_report.tcl > $(BUILD)/hold/log.txt 2>&1; \
+	  status=$$?; grep -E '^(reading|parasitics|hold buffers|buffer chains|FAIL  input|Error)' $(BUILD)/hold/log.txt; \
+	  cat $(BUILD)/hold/summary.txt 2> /dev/null; exit $$status
+
+clock-report:
+	@mkdir -p $(BUILD)/clock
+	@echo "clock report: $(LAYOUT_DB)"
+	@DATABASE=$(LAYOUT_DB) REPORT_DIR=$(BUILD)/clock $(PNR) scripts/clock_report.tcl > $(BUILD)/clock/log.txt 2>&1; \
+	  status=$$?; grep -E '^(reading|parasitics|tree of|clock sinks|PASS|FAIL|report|Error)' $(BUILD)/clock/log.txt; \
+	  exit $$status
+
+# Netlist of the layout, and run-time copies of the kit's cell models for each threshold flavour
+$(BUILD)/stamps/netlist.sum: FORCE
+	@$(STAMP) $@ $(LAYOUT_DB) scripts/write_netlist.tcl
+
+$(BUILD)/sim/ccd.v: $(BUILD)/stamps/netlist.sum
+	@mkdir -p $(BUILD)/sim
+	@DATABASE=$(LAYOUT_DB) NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(BUILD)/sim/netlist.log 2>&1 || \
+	  { tail -5 $(BUILD)/sim/netlist.log; exit 1; }
+	@echo "netlist: $@ from $(LAYOUT_DB)"
+
+$(BUILD)/sim/cells.f:
+	@mkdir -p $(BUILD)/sim/cells
+	@for model in $(CELL_MODELS)/asap7sc7p5t_*.v; do \
+	  for flavour in R L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(BUILD)/sim/cells/$$(basename $$model .v)_$$flavour.v; \
+	  done; \
+	done
+	@cp $(CELL_MODELS)/empty.v $(BUILD)/sim/cells/
+	@ls $(BUILD)/sim/cells/*.v > $@
+
+# Scan shift through every chain of the netlist
+scan-sim: $(BUILD)/sim/ccd.v $(BUILD)/sim/cells.f
+	@mkdir -p $(BUILD)/scan
+	python3 scripts/scan_chains.py --netlist $(BUILD)/sim/ccd.v --out $(BUILD)/scan/chains.hex
+	@cat $(BUILD)/sim/cells.f > $(BUILD)/scan/files.f
+	@printf '%s\n' $(SRAM_MODELS) $(BUILD)/sim/ccd.v tests/scan/scan_tb.sv >> $(BUILD)/scan/files.f
+	$(call SIMULATE_NETLIST,scan_tb,$(BUILD)/scan/files.f) +chains=$(BUILD)/scan/chains.hex
+
+# Reset in four states, on the RTL and on the netlist
+reset-sim: $(BUILD)/sim/ccd.v $(BUILD)/sim/cells.f
+	@mkdir -p $(BUILD)/reset
+	@printf '%s\n' $(sort $(wildcard rtl/*.sv)) $(SRAM_MODELS) tests/reset/reset_tb.sv > $(BUILD)/reset/rtl.f
+	@echo "reset: RTL"
+	$(call SIMULATE_TOP,reset_tb,$(BUILD)/reset/rtl.f)
+	@cat $(BUILD)/sim/cells.f > $(BUILD)/reset/netlist.f
+	@printf '%s\n' $(SRAM_MODELS) $(BUILD)/sim/ccd.v tests/reset/reset_tb.sv >> $(BUILD)/reset/netlist.f
+	@echo "reset: netlist of $(LAYOUT_DB)"
+	$(call SIMULATE_NETLIST,reset_tb,$(BUILD)/reset/netlist.f)
 
 # Pictures of the floorplan and the placement
 pictures: $(BUILD)/place/ccd.odb
