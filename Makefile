@@ -70,6 +70,7 @@ LAYOUT_DB ?= $(BUILD)/final/ccd.odb
 LAYOUT_DEF ?= $(BUILD)/final/ccd.def
 SRAM_MODELS := rtl/models/fakeregfile_128x64.v rtl/models/fakeregfile_64x64.v
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+TIME_LIMIT := timeout 1200
 hold-report clock-report $(BUILD)/sim/ccd.v: PNR_THREADS := 4
 
 check-cells:
@@ -79,14 +80,14 @@ hold-report:
 	@mkdir -p $(BUILD)/hold
 	@echo "hold report: $(LAYOUT_DB)"
 	@rm -f $(BUILD)/hold/summary.txt
-	@DATABASE=$(LAYOUT_DB) REPORT_DIR=$(BUILD)/hold $(PNR) scripts/hold_report.tcl > $(BUILD)/hold/log.txt 2>&1; \
+	@DATABASE=$(LAYOUT_DB) REPORT_DIR=$(BUILD)/hold $(TIME_LIMIT) $(PNR) scripts/hold_report.tcl > $(BUILD)/hold/log.txt 2>&1; \
 	  status=$$?; grep -E '^(reading|parasitics|hold buffers|buffer chains|FAIL  input|Error)' $(BUILD)/hold/log.txt; \
 	  cat $(BUILD)/hold/summary.txt 2> /dev/null; exit $$status
 
 clock-report:
 	@mkdir -p $(BUILD)/clock
 	@echo "clock report: $(LAYOUT_DB)"
-	@DATABASE=$(LAYOUT_DB) REPORT_DIR=$(BUILD)/clock $(PNR) scripts/clock_report.tcl > $(BUILD)/clock/log.txt 2>&1; \
+	@DATABASE=$(LAYOUT_DB) REPORT_DIR=$(BUILD)/clock $(TIME_LIMIT) $(PNR) scripts/clock_report.tcl > $(BUILD)/clock/log.txt 2>&1; \
 	  status=$$?; grep -E '^(reading|parasitics|tree of|clock sinks|PASS|FAIL|report|Error)' $(BUILD)/clock/log.txt; \
 	  exit $$status
 
@@ -116,18 +117,18 @@ scan-sim: $(BUILD)/sim/ccd.v $(BUILD)/sim/cells.f
 	python3 scripts/scan_chains.py --netlist $(BUILD)/sim/ccd.v --out $(BUILD)/scan/chains.hex
 	@cat $(BUILD)/sim/cells.f > $(BUILD)/scan/files.f
 	@printf '%s\n' $(SRAM_MODELS) $(BUILD)/sim/ccd.v tests/scan/scan_tb.sv >> $(BUILD)/scan/files.f
-	$(call SIMULATE_NETLIST,scan_tb,$(BUILD)/scan/files.f) +chains=$(BUILD)/scan/chains.hex
+	$(TIME_LIMIT) $(call SIMULATE_NETLIST,scan_tb,$(BUILD)/scan/files.f) +chains=$(BUILD)/scan/chains.hex
 
 # Reset in four states, on the RTL and on the netlist
 reset-sim: $(BUILD)/sim/ccd.v $(BUILD)/sim/cells.f
 	@mkdir -p $(BUILD)/reset
 	@printf '%s\n' $(sort $(wildcard rtl/*.sv)) $(SRAM_MODELS) tests/reset/reset_tb.sv > $(BUILD)/reset/rtl.f
 	@echo "reset: RTL"
-	$(call SIMULATE_TOP,reset_tb,$(BUILD)/reset/rtl.f)
+	$(TIME_LIMIT) $(call SIMULATE_TOP,reset_tb,$(BUILD)/reset/rtl.f)
 	@cat $(BUILD)/sim/cells.f > $(BUILD)/reset/netlist.f
 	@printf '%s\n' $(SRAM_MODELS) $(BUILD)/sim/ccd.v tests/reset/reset_tb.sv >> $(BUILD)/reset/netlist.f
 	@echo "reset: netlist of $(LAYOUT_DB)"
-	$(call SIMULATE_NETLIST,reset_tb,$(BUILD)/reset/netlist.f)
+	$(TIME_LIMIT) $(call SIMULATE_NETLIST,reset_tb,$(BUILD)/reset/netlist.f)
 
 # Pictures of the floorplan and the placement
 pictures: $(BUILD)/place/ccd.odb

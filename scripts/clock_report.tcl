@@ -98,15 +98,17 @@ foreach scene $scenes {
     lassign [lindex $members end] late_sink latest
     set skew [expr {$latest - $earliest}]
     set macros [lmap member $members { expr {[dict exists $macro_pins [lindex $member 0]] ? [lindex $member 1] : [continue]} }]
+    set registers [lmap member $members { expr {[dict exists $macro_pins [lindex $member 0]] ? [continue] : [lindex $member 1]} }]
     set macro_range [expr {[llength $macros] ? [format "%.1f to %.1f" [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]] : "none"}]
     set insertion_ok [expr {$latest <= $insertion_limit}]
     set skew_ok [expr {$skew <= $skew_limit}]
     if {!$insertion_ok || !$skew_ok} {
       incr misses
     }
-    set line [format "%s  %-8s %-15s %6d pins  insertion %6.1f %s  skew %6.1f %s  SRAM pins %s" \
+    set line [format "%s  %-8s %-15s %6d pins  insertion %6.1f %s  skew %6.1f %s  registers %.1f to %.1f, SRAM pins %s" \
       [expr {$insertion_ok && $skew_ok ? "PASS" : "FAIL"}] $scene $group [llength $members] \
-      $latest [expr {$insertion_ok ? "  " : "!!"}] $skew [expr {$skew_ok ? "  " : "!!"}] $macro_range]
+      $latest [expr {$insertion_ok ? "  " : "!!"}] $skew [expr {$skew_ok ? "  " : "!!"}] \
+      [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $macro_range]
     puts $line
     puts $report $line
     puts $report "      earliest $early_sink, latest $late_sink"
