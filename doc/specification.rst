@@ -409,6 +409,29 @@ flops have no reset. The two sides of every handshake are reset together:
 
 A link accepts no beat until both of its sides are out of reset.
 
+The Murphi model of the slot protocols (``model/murphi``) forced these
+rules, each from a counterexample:
+
+- pkt holds a busy level for the output slot that it is sending, and a slot
+  is empty for dec only when full, done and busy are all low. Otherwise a dec
+  reset during a stalled packet lets the next codeword overwrite that slot.
+- align empties a waiting entry whose full level falls, because a link reset
+  reaches the front end before its synchronized copy reaches align. An
+  entry that is being combined stays until it has been read.
+- The slot frame registers have no reset, so align can still capture a
+  frame whose full level it sees while the front end is already in reset.
+- A link reset does not stop a combine. The combine reads its 32 rows in 33
+  dec_clk cycles (48 ns), and a front end leaving reset writes its first row
+  no sooner than 16 beats later (46 ns at 350 MHz, plus its synchronizer), so
+  the rows that the combine reads are never overwritten.
+- The minimum length of rxa_rst_n, rxb_rst_n and dec_rst_n covers every
+  full and consumed synchronizer of the link, besides the reset
+  synchronizers.
+
+The model leaves out individual beats, counters, the gap flag, the pkt_clk
+phase and the length of the timeout, and it checks the input side and the
+output side in separate runs.
+
 .. table:: A reset of one domain alone
 
    =========== ================================================================
