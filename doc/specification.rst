@@ -421,7 +421,7 @@ rules, each from a counterexample:
 - The slot frame registers have no reset, so align can still capture a
   frame whose full level it sees while the front end is already in reset.
 - A link reset does not stop a combine. The combine reads its 32 rows in 33
-  dec_clk cycles (48 ns), and a front end leaving reset writes its first row
+  dec_clk cycles (23 ns), and a front end leaving reset writes its first row
   no sooner than 16 beats later (46 ns at 350 MHz, plus its synchronizer), so
   the rows that the combine reads are never overwritten.
 - The minimum length of rxa_rst_n, rxb_rst_n and dec_rst_n covers every
