@@ -135,7 +135,11 @@ module scan_tb;
     passed = 0;
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (measured[chain] != length[chain]) begin
+      if (measured[chain] < 0) begin
+        $error("FAIL chain %0d: no known bit came out in %0d shifts, the stitched order has %0d flops", chain, cycles,
+               length[chain]);
+        failed++;
+      end else if (measured[chain] != length[chain]) begin
         $error("FAIL chain %0d: the first known bit came out after %0d shifts, the stitched order has %0d flops",
                chain, measured[chain], length[chain]);
         failed++;
