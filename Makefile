@@ -9,6 +9,7 @@ FLOW_COMMON := flow/libraries.tcl flow/wires.tcl flow/regions.tcl tools/tools.mk
 STAMP := scripts/stamp.sh
 
 .PHONY: all synth floorplan place early check-floorplan pictures clean check signoff-function tools-check FORCE
+.PHONY: cts route gds
 .PHONY: check-cells hold-report clock-report scan-sim reset-sim
 
 all: place check-floorplan
@@ -64,6 +65,46 @@ early: $(BUILD)/place/ccd.odb
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place/ccd.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/ccd.def --placed $(BUILD)/place/ccd.def
+
+# Clock trees, repaired at both corners
+CTS_FLOW := flow/cts.tcl flow/corners.tcl flow/clock_report.tcl flow/timing_report.tcl flow/wires.tcl tools/tools.mk
+
+$(BUILD)/stamps/cts.sum: $(BUILD)/place/ccd.odb FORCE
+	@$(STAMP) $@ $(BUILD)/place/ccd.def $(FUNC_SDC) $(CTS_FLOW)
+
+cts: $(BUILD)/cts/ccd.odb
+
+$(BUILD)/cts/ccd.odb: $(BUILD)/stamps/cts.sum
+	@mkdir -p $(BUILD)/cts
+	@echo "clock trees: $(BUILD)/cts"
+	@STAGE_DIR=$(BUILD)/cts PLACE_DB=$(BUILD)/place/ccd.odb SDC=$(FUNC_SDC) \
+	  $(PNR) -log $(BUILD)/cts/log.txt flow/cts.tcl > /dev/null || \
+	  { rm -f $@; tail -20 $(BUILD)/cts/log.txt; exit 1; }
+	@grep -E '^(Root |Scene |Clock |Tree )' $(BUILD)/cts/log.txt
+
+# Global and detailed routing, fill and the routed netlist
+$(BUILD)/stamps/route.sum: $(BUILD)/cts/ccd.odb FORCE
+	@$(STAMP) $@ $(BUILD)/cts/ccd.def $(FUNC_SDC) flow/route.tcl $(CTS_FLOW)
+
+route: $(BUILD)/route/ccd.odb
+
+$(BUILD)/route/ccd.odb: $(BUILD)/stamps/route.sum
+	@mkdir -p $(BUILD)/route
+	@echo "routing: $(BUILD)/route"
+	@STAGE_DIR=$(BUILD)/route CTS_DB=$(BUILD)/cts/ccd.odb SDC=$(FUNC_SDC) \
+	  $(PNR) -log $(BUILD)/route/log.txt flow/route.tcl > /dev/null || \
+	  { rm -f $@; tail -20 $(BUILD)/route/log.txt; exit 1; }
+	@grep -E '^(Global route|Antenna|Tap cells|Router|Scene |Clock )' $(BUILD)/route/log.txt
+
+# GDS of a routed stage with the kit's cell layouts
+GDS_MERGE = klayout -zz -rd def_file=$(basename $<).def -rd gds_file=$@ -r flow/gds.py
+
+$(BUILD)/route/ccd.gds: $(BUILD)/route/ccd.odb flow/gds.py
+	@$(GDS_MERGE) > $(BUILD)/route/gds.log 2>&1 || { tail -20 $(BUILD)/route/gds.log; exit 1; }
+	@tail -1 $(BUILD)/route/gds.log
+
+gds: $(BUILD)/route/ccd.gds
+
 
 # Own checks of the latest layout, beside sign-off's
 LAYOUT_DB ?= $(BUILD)/final/ccd.odb
