@@ -129,15 +129,23 @@ synchronizer and one of the allowed phase).
 
 .. table:: From the completing beat to the first TVALID
 
-   ================================================ ================
-   step                                             dec_clk cycles
-   ================================================ ================
-   row write and full level in the front end        see RTL figure
-   full-level synchronizer into dec                 2 or 3
-   align decision                                   see RTL figure
-   allowed phase                                    0 or 1
-   release to first TVALID                          see RTL figure
-   ================================================ ================
+   ======================================================= =====================
+   step                                                    dec_clk cycle
+   ======================================================= =====================
+   the front end raises the slot's full level              2 rx_clk cycles after
+                                                           the sampling edge
+   full level at align's synchronizer output (F)           E + 10 or E + 11
+   release (R)                                             F + 8, or F + 9 off
+                                                           the allowed phase
+   first m_axis_tvalid                                     R + 1,986
+   ======================================================= =====================
+
+The release-to-first-word latency is therefore 1,986 dec_clk cycles, and the
+first TVALID comes 2,004 to 2,006 cycles after E. The testbench measured
+exactly that range on both arrival parities. The count from R is: decode
+cycle 0 at R + 40, the decoder's done pulse at R + 1,978, and four more
+cycles through the output slot handshake, the buffer read and the output
+register.
 
 Register port
 -------------
@@ -220,12 +228,15 @@ Resets at the ports
    rxa_rst_n   link A takes no beat. Its buffered codewords and counters clear.
                Link B's copies are released alone by the usual rules.
    dec_rst_n   no beat is taken on either link. Buffered codewords are lost.
-               TIMEOUT, OFFSET and the dec counters return to their reset values.
+               TIMEOUT, OFFSET, the dec counters and the link counters (RXA and RXB)
+               return to their reset values, because the front ends are held in
+               reset too.
                A packet under way on AXI completes. Frame numbering restarts.
    pkt_rst_n   m_axis_tvalid is low at the latest from the fourth pkt_clk edge after
                pkt_rst_n falls (the reset synchronizer). Codewords waiting for output and
-               one that completes during the reset are dropped. After the reset
-               the next codeword starts with beat 0.
+               one that completes during the reset are dropped. No codeword is
+               released during the reset. After it the next codeword starts
+               with beat 0.
    cfg_rst_n   cfg_ack goes low. Register values in other domains stay.
    =========== ======================================================================
 

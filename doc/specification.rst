@@ -281,8 +281,11 @@ and its next frames are not lost.
 
 On release, the gap flag of the codeword is set when the head differs from
 L + 1, and the gap counter adds the forward distance. L takes the head.
-Align is a sequential controller that handles one event at a time, so no
-table update is pipelined.
+Align handles one arrival per link at a time. Each link captures, classifies
+and enters its own copy in three cycles, and the head search restarts on
+every change of the table. No table update is pipelined, and the release
+comes a fixed number of cycles after the later arrival even when the two
+copies complete a few cycles apart.
 
 Release timing
 ~~~~~~~~~~~~~~
@@ -313,7 +316,7 @@ Latency
    combine, release to decode cycle 0         40             40
    iterations 0 to 6                          1,792          1,832
    iteration 7 up to its last APP write       146            1,978
-   status and slot handshake to first TVALID  see interface  
+   slot handshake, buffer read, output        8              1,986
    ========================================== ============== =========
 
 The release-to-first-word latency is one constant, below the 2,150 cycles
