@@ -22,8 +22,8 @@ Make target         What it measures                                           L
                     netlist, in four states
 ==================  =========================================================  =================================
 
-The targets read ``LAYOUT_DB`` and ``LAYOUT_DEF``, by default the final
-database. The two reports time the layout in the router's timing engine with
+The targets read ``LAYOUT_DB`` and ``LAYOUT_DEF``, by default the routed
+database that sign-off reads. The two reports time the layout in the router's timing engine with
 one scene for each mode and corner, on extracted wires once the layout is
 routed. The SRAMs' single typical view serves all three corners.
 
@@ -97,6 +97,12 @@ break the window. The earliest, ``u_dec.g_chk[1].u_ram.u_macro/wclk``, comes
 ``u_feb.g_bank[1].u_ram.u_macro``, comes 37 ps after the last. rxa_clk misses by
 12.8 ps at SS through its SRAM write clocks, and rxb_clk meets with 1.6 ps to
 spare.
+
+A later routed layout of the same scripts has two nets that touch another
+net's metal (``net5809`` and ``net5817``). Extraction refuses it, so
+``hold-report`` and ``clock-report`` stop there with exit 2 and no figures.
+On that layout ``check-cells`` gives SLVT 3.2% of 91,211 cells, and
+``scan-sim`` and ``reset-sim`` pass.
 
 Bad inputs
 ----------
