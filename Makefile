@@ -106,9 +106,9 @@ $(BUILD)/route/ccd.gds: $(BUILD)/route/ccd.odb flow/gds.py
 gds: $(BUILD)/route/ccd.gds
 
 
-# Own checks of the layout that sign-off reads, beside sign-off's
-LAYOUT_DB ?= $(BUILD)/route/ccd.odb
-LAYOUT_DEF ?= $(BUILD)/route/ccd.def
+# Own checks of the final layout, beside sign-off's
+LAYOUT_DB ?= $(BUILD)/final/ccd.odb
+LAYOUT_DEF ?= $(BUILD)/final/ccd.def
 SRAM_MODELS := rtl/models/fakeregfile_128x64.v rtl/models/fakeregfile_64x64.v
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 TIME_LIMIT := timeout 1200
