@@ -22,8 +22,8 @@ Make target         What it measures                                           L
                     netlist, in four states
 ==================  =========================================================  =================================
 
-The targets read ``LAYOUT_DB`` and ``LAYOUT_DEF``, by default the routed
-database that sign-off reads. The two reports time the layout in the router's timing engine with
+The targets read ``LAYOUT_DB`` and ``LAYOUT_DEF``, by default the final
+layout under ``build/final``. The two reports time the layout in the router's timing engine with
 one scene for each mode and corner, on extracted wires once the layout is
 routed. The SRAMs' single typical view serves all three corners.
 
