@@ -76,5 +76,9 @@ follow the same form. No requirement was eased.
    M2    a copy more than 8 frames behind the last minor    none. It lies beyond the four codewords of    the release model's test of the window
          release is taken as a new frame almost             skew that the buffers hold, and a later
          65,536 ahead, released with a gap                  frame cannot be told from it
+   M3    the store-chain rule of the sequencer     minor    none needed for this code. Rule 1 already     mutant 108 of the sign-off mutant run
+         (rule 2) never binds with this code, so            holds position 11 of each layer 16 cycles     survives, and is recorded with the
+         no simulation exercises it                         apart; a code with stalls inside a layer      mutant run
+                                                            would need a test ROM
    ===== ========================================= ======== ============================================= =======================================
 

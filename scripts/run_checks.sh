@@ -34,7 +34,7 @@ for step in $steps; do
         model)            run_check model python3 model/test_model.py ;;
         units)            run_check units bash tests/units/run.sh ;;
         dec)              run_check dec bash tests/dec/run.sh ;;
-        signoff-function) run_check signoff-function make signoff-function ;;
+        signoff-function) run_check signoff-function make signoff-function SIGNOFF_FUNCTION=lock,design,bench,coverage,mutants ;;
         synth)            run_check synth make synth ;;
         place)            run_check place make place ;;
         early)            run_check early make early ;;
