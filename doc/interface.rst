@@ -110,10 +110,10 @@ on every beat of a codeword:
 
 The output follows the AXI4-Stream rules. While m_axis_tvalid is high and
 m_axis_tready low, m_axis_tdata, m_axis_tlast and m_axis_tuser hold. Codewords
-leave in release order. Under a backlog the sink may hold m_axis_tready low
-for up to 960 pkt_clk cycles per codeword on average without loss of
-throughput. Longer back-pressure delays later releases, never the latency of
-a released codeword.
+leave in release order. The sink may hold m_axis_tready low for up to 960
+pkt_clk cycles in total during each codeword's packet. Within that the
+latency holds and no throughput is lost. Longer back-pressure delays the
+first word of the next codeword and then later releases.
 
 Latency
 ~~~~~~~
@@ -203,7 +203,7 @@ Where requests meet
                                                     releases the copy at once.
    offset written during a decode                   the running decode keeps the offset that it copied at its start.
                                                     The next decode to start uses the new value.
-   back-pressure during a packet                    the beat holds. Later releases wait only beyond the allowance.
+   back-pressure during a packet                    the beat holds. The next codeword waits only beyond the allowance.
    access while the target domain is in reset       cfg_ack is withheld until the domain is out of reset. The access
                                                     then completes on the domain's reset state, so a write to TIMEOUT or
                                                     OFFSET lands after dec's reset and is kept.

@@ -337,17 +337,17 @@ Output back-pressure
 
 Codeword n uses output slot n mod 2, and a release needs its slot to be
 empty. Under a full backlog a codeword is released every 2,048 dec_clk
-cycles, which is 1,024 pkt_clk cycles. The AXI port sends one codeword at a
-time in 48 beats, so the sink may hold TREADY low for up to 960 pkt_clk
-cycles per codeword on average without loss of throughput. That leaves 16
-cycles per codeword for the slot handshake. The second slot also absorbs a
-single longer stall: codeword n must have left by the release 4,096 cycles
-after its own, that is 4,096 - L dec_clk cycles after its first TVALID,
-where L is the latency.
+cycles, which is 1,024 pkt_clk cycles, and its first TVALID is due that long
+after the previous codeword's. The AXI port sends one codeword at a time in
+48 beats. The sink may therefore hold TREADY low for up to 960 pkt_clk cycles
+in total during each codeword's packet, which leaves 16 cycles for the slot
+handshake. Within that allowance the latency holds and no throughput is
+lost.
 
-Longer back-pressure holds releases back. It never changes the latency from
-release to first word. The front-end buffers then fill, and further
-codewords are dropped and counted as overflows.
+Longer back-pressure delays the first word of the next codeword, which waits
+for the stalled packet to end. Once both output slots are full it also holds
+releases back, the front-end buffers fill, and further codewords are dropped
+and counted as overflows.
 
 Clocks and crossings
 --------------------
