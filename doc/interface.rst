@@ -209,8 +209,9 @@ Where requests meet
                                                     OFFSET lands after dec's reset and is kept.
    target domain reset during an access             the handshake restarts after the domain leaves reset, then the
                                                     access completes as above.
-   cfg_rst_n during an access                       the access is abandoned and cfg_ack stays low. A write that dec had
-                                                    already taken stays written.
+   cfg_rst_n during an access                       the access is abandoned, and cfg_ack is low once the reset has
+                                                    passed its synchronizer. A write that dec had already taken stays
+                                                    written.
    access to a cfg register (ID, STATUS)            completes in any state of the other domains.
    two copies of one frame on one link              the later one is a duplicate.
    release and a new arrival in one cycle           the arrival is handled after the release, by the rules of the new
@@ -237,7 +238,9 @@ Resets at the ports
                one that completes during the reset are dropped. No codeword is
                released during the reset. After it the next codeword starts
                with beat 0.
-   cfg_rst_n   cfg_ack goes low. Register values in other domains stay.
+   cfg_rst_n   cfg_ack is low at the latest from the fourth cfg_clk edge after
+               cfg_rst_n falls (the reset synchronizer). Register values in other
+               domains stay.
    =========== ======================================================================
 
 A port may be used in the first cycle after a reset ends, and the outcome is
