@@ -65,7 +65,7 @@ set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 # Scan ports carry no functional data, but they stay timed so that no endpoint is left open.
 set chain_clocks {dec_clk dec_clk dec_clk dec_clk dec_clk dec_clk dec_clk dec_clk dec_clk dec_clk dec_clk dec_clk
                   pkt_clk rxa_clk rxb_clk cfg_clk}
-set fifths {dec_clk 137.93 pkt_clk 275.86 rxa_clk 571.43 rxb_clk 571.43 cfg_clk 2000}
+set fifths {dec_clk 137.94 pkt_clk 275.87 rxa_clk 571.43 rxb_clk 571.43 cfg_clk 2000}
 for {set chain 0} {$chain < 16} {incr chain} {
   set clock [lindex $chain_clocks $chain]
   set outside_delay [dict get $fifths $clock]

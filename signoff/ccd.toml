@@ -32,10 +32,10 @@ reason = "scan chains are stitched after global placement"
 [power]
 workload = "test=workload"
 
-# Scan ports in the functional mode: the chains are idle, so half of a
-# chain clock's period is given to the outside, like any other port
+# Scan ports in the functional mode: the chains are idle, and a fifth of the
+# chain clock's period is given to the outside
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0, 50]
-output_pct = [0, 50]
+input_pct = [0, 20]
+output_pct = [0, 20]
