@@ -63,15 +63,16 @@ puts [format "Die %.3f x %.3f um (%.4f:1), core %.1f um2, starting utilization %
 # MY turns the pins east and R0 keeps them west, so that facing columns share their channel.
 set channel 17.28
 set rotator_channel 21.6
+set abut 0.108
 set halo 1.08
 set columns [list \
   [list MY 0                {u_fea.g_bank[0].u_ram.u_macro u_fea.g_bank[1].u_ram.u_macro u_fea.g_bank[2].u_ram.u_macro}] \
   [list R0 $channel         {u_feb.g_bank[0].u_ram.u_macro u_feb.g_bank[1].u_ram.u_macro u_feb.g_bank[2].u_ram.u_macro}] \
-  [list MY 0                {u_fea.g_bank[3].u_ram.u_macro u_fea.g_bank[4].u_ram.u_macro}] \
+  [list MY $abut            {u_fea.g_bank[3].u_ram.u_macro u_fea.g_bank[4].u_ram.u_macro}] \
   [list R0 $channel         {u_feb.g_bank[3].u_ram.u_macro u_feb.g_bank[4].u_ram.u_macro}] \
-  [list MY 0                {u_dec.g_plane[0].u_ram.u_macro u_dec.g_plane[1].u_ram.u_macro u_dec.g_plane[2].u_ram.u_macro}] \
+  [list MY $abut            {u_dec.g_plane[0].u_ram.u_macro u_dec.g_plane[1].u_ram.u_macro u_dec.g_plane[2].u_ram.u_macro}] \
   [list R0 $rotator_channel {u_dec.g_plane[3].u_ram.u_macro u_dec.g_plane[4].u_ram.u_macro u_dec.g_plane[5].u_ram.u_macro}] \
-  [list MY 0                {u_dec.g_plane[6].u_ram.u_macro u_dec.g_chk[0].u_ram.u_macro u_dec.g_chk[1].u_ram.u_macro}] \
+  [list MY $abut            {u_dec.g_plane[6].u_ram.u_macro u_dec.g_chk[0].u_ram.u_macro u_dec.g_chk[1].u_ram.u_macro}] \
 ]
 
 proc find_macro {name} {
@@ -88,10 +89,13 @@ proc find_macro {name} {
 }
 
 # Stack a column downwards from the top; place_macro puts pins on tracks, so step down until the macro fits
+# A macro below another either abuts it or stands at least 0.2 um off, since a narrower gap breaks the spacing of
+# their M4 rails.
 proc place_column {x orientation names top} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set y $top
   set width 0
+  set first 1
   foreach name $names {
     set inst [find_macro $name]
     set master [$inst getMaster]
@@ -101,11 +105,13 @@ proc place_column {x orientation names top} {
     while {1} {
       $inst setPlacementStatus PLACED
       place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation $orientation
-      if {[[$inst getBBox] yMax] <= round($y * $dbu)} {
+      set gap [expr {round($y * $dbu) - [[$inst getBBox] yMax]}]
+      if {$gap >= 0 && ($first || $gap == 0 || $gap >= round(0.2 * $dbu))} {
         break
       }
       set bottom [expr {$bottom - 0.048}]
     }
+    set first 0
     set y [expr {[[$inst getBBox] yMin] / double($dbu)}]
   }
   return $width

@@ -24,7 +24,6 @@ define_pdn_grid -name sram -macro -cells {fakeregfile_128x64 fakeregfile_64x64} 
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.9
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 check_power_grid -net VDD
