@@ -42,7 +42,8 @@ read_sdc -read_dir /opt/signoff $sdc
 set gates [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
 if {[llength $gates]} { set_dont_touch $gates }
 
-synthesize -effort medium
+# Keep the inner stages, which guide the equivalence checker and leave the netlist as it is
+synthesize -effort medium -stages $out/stages
 report_results
 report_cell_usage > $out/cell_usage.rpt
 report_design_area > $out/area.rpt

@@ -32,3 +32,6 @@ tools-check:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	  echo "tool: $$tool at $$(command -v $$tool)"; \
 	done
+
+# Equivalence of a layout's netlist with the RTL: netlist, then a work folder; the hook writes the reference and the job
+EQUIVALENCE_RUN = sh tools/equiv.sh
