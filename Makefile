@@ -9,7 +9,7 @@ FLOW_COMMON := flow/libraries.tcl flow/wires.tcl flow/regions.tcl tools/tools.mk
 STAMP := scripts/stamp.sh
 
 .PHONY: all synth floorplan place early check-floorplan pictures clean check signoff-function tools-check FORCE
-.PHONY: cts route gds
+.PHONY: cts route eco gds final check-route equiv
 .PHONY: check-cells hold-report clock-report scan-sim reset-sim
 
 all: place check-floorplan
@@ -67,6 +67,7 @@ check-floorplan: $(BUILD)/place/ccd.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/ccd.def --placed $(BUILD)/place/ccd.def
 
 # Clock trees, repaired at both corners
+SHIFT_SDC := constraints/ccd_shift.sdc
 CTS_FLOW := flow/cts.tcl flow/corners.tcl flow/clock_report.tcl flow/timing_report.tcl flow/wires.tcl tools/tools.mk
 
 $(BUILD)/stamps/cts.sum: $(BUILD)/place/ccd.odb FORCE
@@ -103,7 +104,49 @@ $(BUILD)/route/ccd.gds: $(BUILD)/route/ccd.odb flow/gds.py
 	@$(GDS_MERGE) > $(BUILD)/route/gds.log 2>&1 || { tail -20 $(BUILD)/route/gds.log; exit 1; }
 	@tail -1 $(BUILD)/route/gds.log
 
-gds: $(BUILD)/route/ccd.gds
+# ECO on the routed layout for the last violations
+$(BUILD)/stamps/eco.sum: $(BUILD)/route/ccd.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route/ccd.def $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl $(CTS_FLOW)
+
+eco: $(BUILD)/eco/ccd.odb
+
+$(BUILD)/eco/ccd.odb: $(BUILD)/stamps/eco.sum
+	@mkdir -p $(BUILD)/eco/func
+	@echo "eco: $(BUILD)/eco, functional then shift constraints"
+	@STAGE_DIR=$(BUILD)/eco/func ROUTE_DB=$(BUILD)/route/ccd.odb ROUTE_DRC=$(BUILD)/route/drc.rpt SDC=$(FUNC_SDC) \
+	  $(PNR) -log $(BUILD)/eco/func/log.txt flow/eco.tcl > /dev/null || \
+	  { rm -f $@; tail -20 $(BUILD)/eco/func/log.txt; exit 1; }
+	@grep -E '^(ECO|Router|Scene )' $(BUILD)/eco/func/log.txt
+	@STAGE_DIR=$(BUILD)/eco ROUTE_DB=$(BUILD)/eco/func/ccd.odb ROUTE_DRC=$(BUILD)/eco/func/drc.rpt SDC=$(SHIFT_SDC) \
+	  $(PNR) -log $(BUILD)/eco/log.txt flow/eco.tcl > /dev/null || \
+	  { rm -f $@; tail -20 $(BUILD)/eco/log.txt; exit 1; }
+	@grep -E '^(ECO|Router|Scene |Clock )' $(BUILD)/eco/log.txt
+
+$(BUILD)/eco/ccd.gds: $(BUILD)/eco/ccd.odb flow/gds.py
+	@$(GDS_MERGE) > $(BUILD)/eco/gds.log 2>&1 || { tail -20 $(BUILD)/eco/gds.log; exit 1; }
+	@tail -1 $(BUILD)/eco/gds.log
+
+gds: $(BUILD)/route/ccd.gds $(BUILD)/eco/ccd.gds
+
+# The last layout of the flow, as sign-off and the own checks read it
+final: $(BUILD)/eco/ccd.gds
+	@mkdir -p $(BUILD)/final
+	@cp $(BUILD)/eco/ccd.odb $(BUILD)/eco/ccd.def $(BUILD)/eco/ccd.v $(BUILD)/eco/ccd.gds $(BUILD)/eco/drc.rpt $(BUILD)/final/
+	@echo "final: $(BUILD)/final/ccd.v, ccd.def, ccd.gds"
+
+# Routed layout check: macros, supplies, wires, router markers, constraints and slack against signoff/pending
+check-route: final
+	@mkdir -p $(BUILD)/checks
+	@status=0; for mode in func shift; do \
+	  MODE=$$mode DATABASE=$(BUILD)/final/ccd.odb ROUTER_REPORT=$(BUILD)/final/drc.rpt \
+	    $(PNR) -log $(BUILD)/checks/route_$$mode.log scripts/check_route.tcl > /dev/null || status=1; \
+	  grep -E '^(pending|reading|parasitics|PASS|OPEN|FAIL|checks|failed|Error)' $(BUILD)/checks/route_$$mode.log | \
+	    grep -v '^PASS  macro/'; \
+	done; exit $$status
+
+# Equivalence of the final netlist with the RTL
+equiv: final
+	EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIVALENCE_RUN) $(BUILD)/final/ccd.v $(BUILD)/synth $(BUILD)/equiv
 
 
 # Own checks of the final layout, beside sign-off's

@@ -36,6 +36,26 @@ report_cts -out_file $out/cts.rpt
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
+# Return the mean latency of a list of pins at SS
+proc mean_arrival {terms clock} {
+  set total 0.0
+  foreach term $terms {
+    set pin [get_pins "[get_full_name [sta::find_instance [[$term getInst] getName]]]/[[$term getMTerm] getName]"]
+    set total [expr {$total + [clock_arrival $pin $clock slow]}]
+  }
+  expr {$total / [llength $terms]}
+}
+
+# Make a buffer at a place, reading one net and driving another
+proc add_clock_buffer {name master input output x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # Return {net depth driver} of every buffered net of a clock's tree that no clock gate stands behind
 proc tree_nets {port} {
   set block [ord::get_db_block]
@@ -62,109 +82,115 @@ proc tree_nets {port} {
   return $found
 }
 
-# Return {net arrival x y distance} of the candidate feeds for a pin at x y: each tree net with a load within reach, by
-# that load's place and arrival
-proc feeds {clock x y reach} {
+# Return {net x y}: the root net of a clock and a place beside its pin, inside the core
+proc root_net {clock} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set found {}
-  foreach item [tree_nets $clock] {
-    lassign $item net depth driver
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} {
-        continue
-      }
-      lassign [$term getAvgXY] ok load_x load_y
-      set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]
-      if {$distance > $reach} {
-        continue
-      }
-      set pin [get_pins "[get_full_name [sta::find_instance [[$term getInst] getName]]]/[[$term getMTerm] getName]"]
-      set time [clock_arrival $pin $clock slow]
-      if {$time ne ""} {
-        lappend found [list $net $time $load_x $load_y $distance]
-      }
-    }
-  }
-  return $found
+  set core [$block getCoreArea]
+  set port [[$block findBTerm $clock] getBBox]
+  list [[$block findBTerm $clock] getNet] \
+    [expr {min(max([$port xMin], [$core xMin]), [$core xMax] - 2000)}] \
+    [expr {min(max([$port yMin], [$core yMin]), [$core yMax] - 1000)}]
 }
 
-# Return the feed whose arrival, with the buffer's delay, comes nearest to a target, with a price on distance
-proc best_feed {candidates target delay} {
-  set best ""
-  set best_cost 1e9
-  foreach candidate $candidates {
-    lassign $candidate net time load_x load_y distance
-    set cost [expr {abs($time + $delay - $target) + 0.3 * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $candidate
+# Lengthen an SRAM branch's delay chain until its pins come at a target, and return the buffers added
+proc lengthen_branch {branch terms clock target} {
+  estimate_parasitics -placement
+  set mean [mean_arrival $terms $clock]
+  set step 0.0
+  set chain {}
+  while {$target - $mean > 0.6 * max($step, 8.0)} {
+    set before $mean
+    lappend chain [insert_buffer -net [get_nets sram_branch${branch}_feed] -buffer_cell BUFx4_ASAP7_75t_R \
+      -buffer_name sram_branch${branch}_delay -net_name sram_branch${branch}_delay]
+    estimate_parasitics -placement
+    set mean [mean_arrival $terms $clock]
+    set step [expr {$mean - $before}]
+    if {$step <= 0} {
+      error "a delay buffer on SRAM branch $branch gained no delay"
     }
   }
-  return $best
+  lappend ::sram_chains {*}$chain
+  return [llength $chain]
 }
 
-# Drive each SRAM clock pin by a buffer of its own, which stands beside a load of a register tree net of its clock
-# An SRAM clock pin loads 25 fF, which would slow a whole branch of the tree. The buffer is fed where the net passes,
-# so that its input adds no long wire, and the net is chosen so that the pin comes at the planned early offset: the
-# SRAM inputs need 50 ps of hold at every corner, so their clock is aimed 40 ps ahead of the mean of the registers.
-set sram_offset 40.0
-set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set buffer_delay 30.0
-set means {}
-set sram_feeds {}
-foreach pin $sram_pins {
+# Give the SRAMs of each clock and column a branch of their own: a buffer beside each SRAM clock pin, a trunk buffer
+# at their centre, and a delay chain from a buffer beside the clock pin that brings them to the planned early offset
+# An SRAM clock pin loads 25 fF, so it has a buffer of its own. The SRAM inputs need 50 ps of hold at every corner, so
+# their clock is aimed 25 ps ahead of the mean of the registers, which keeps it within the skew window.
+set sram_offset 25.0
+set sram_chains {}
+set register_means {}
+set branches {}
+set groups {}
+foreach pin [lsort -command {apply {{a b} {
+    lassign [[lindex $a 0] getAvgXY] ok ax
+    lassign [[lindex $b 0] getAvgXY] ok bx
+    expr {$ax - $bx}
+  }}} $sram_pins] {
   lassign $pin term clock
-  if {![dict exists $means $clock]} {
-    dict set means $clock [mean_clock_arrival $clock slow]
+  if {![dict exists $register_means $clock]} {
+    dict set register_means $clock [mean_clock_arrival $clock slow]
   }
-  set target [expr {[dict get $means $clock] - $sram_offset}]
-  lassign [$term getAvgXY] ok x y
-  set candidates {}
-  foreach reach {20 40 80} {
-    set candidates [feeds $clock $x $y $reach]
-    if {[llength $candidates] >= 4} {
-      break
+  lassign [$term getAvgXY] ok x
+  set key $clock
+  if {[dict exists $groups $clock]} {
+    set last [lindex [dict get $groups $clock] end]
+    lassign [[lindex $last end] getAvgXY] ok last_x
+    if {$x - $last_x > 12 * $dbu} {
+      dict lappend groups $clock [list $term]
+    } else {
+      dict set groups $clock [lreplace [dict get $groups $clock] end end [concat $last [list $term]]]
     }
+  } else {
+    dict set groups $clock [list [list $term]]
   }
-  set feed [best_feed $candidates $target $buffer_delay]
-  if {$feed eq ""} {
-    error "no tree net of $clock passes near [[$term getInst] getName]/[[$term getMTerm] getName]"
-  }
-  lassign $feed net time load_x load_y distance
-
-  set name "[string map {\\ "" . _ [ _ ] _} [[$term getInst] getName]]_[[$term getMTerm] getName]"
-  set buffer [odb::dbInst_create $block $sram_buffer ${name}_buffer]
-  set output [odb::dbNet_create $block ${name}_clock]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $term connect $output
-  $buffer setLocation $load_x $load_y
-  $buffer setPlacementStatus PLACED
-  lappend sram_feeds [list $buffer $term $clock $target $candidates $time]
 }
-estimate_parasitics -placement
+set branch 0
+dict for {clock column_list} $groups {
+  foreach terms $column_list {
+    set trunk [odb::dbNet_create $block sram_branch${branch}_trunk]
+    set feed [odb::dbNet_create $block sram_branch${branch}_feed]
+    foreach net [list $trunk $feed] {
+      $net setSigType CLOCK
+    }
 
-# Feed again each buffer that missed its target by over 10 ps, with the delay that it showed
-foreach item $sram_feeds {
-  lassign $item buffer term clock target candidates time
-  set arrival [clock_arrival [get_pins "[get_full_name [sta::find_instance [[$term getInst] getName]]]/[[$term getMTerm] getName]"] $clock slow]
-  if {abs($arrival - $target) <= 10} {
-    continue
+    # One buffer beside each pin, outside the macro edge that holds it
+    set sum_x 0
+    set sum_y 0
+    foreach term $terms {
+      set macro [$term getInst]
+      set box [$macro getBBox]
+      lassign [$term getAvgXY] ok x y
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - round(2.3 * $dbu)}]
+      } else {
+        set x [expr {[$box xMax] + round(1.5 * $dbu)}]
+      }
+      set name "[string map {\\ "" . _ [ _ ] _} [$macro getName]]_[[$term getMTerm] getName]"
+      set output [odb::dbNet_create $block ${name}_clock]
+      $output setSigType CLOCK
+      add_clock_buffer ${name}_buffer BUFx8_ASAP7_75t_L $trunk $output $x $y
+      $term connect $output
+      incr sum_x $x
+      incr sum_y $y
+    }
+
+    # Trunk buffer at their centre, fed through the chain from the nearest early net of the tree
+    set count [llength $terms]
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set target [expr {[dict get $register_means $clock] - $sram_offset}]
+    lassign [root_net $clock] source source_x source_y
+    add_clock_buffer sram_branch${branch}_trunk_buffer BUFx12f_ASAP7_75t_L $feed $trunk $centre_x $centre_y
+    add_clock_buffer sram_branch${branch}_root_buffer BUFx12f_ASAP7_75t_L $source $feed $source_x $source_y
+
+    # Lengthen the chain until the SRAMs come at the offset
+    set links [lengthen_branch $branch $terms $clock $target]
+    puts [format "SRAM branch %d of %s: %d pins from %s, %d delay buffers, mean %.1f ps against a target of %.1f ps" \
+      $branch $clock $count [$source getName] $links [mean_arrival $terms $clock] $target]
+    dict set branches $branch [list $clock $terms]
+    incr branch
   }
-  lassign [best_feed $candidates $target [expr {$arrival - $time}]] net time load_x load_y
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $net
-  $buffer setLocation $load_x $load_y
-}
-estimate_parasitics -placement
-foreach item $sram_feeds {
-  lassign $item buffer term clock target
-  set arrival [clock_arrival [get_pins "[get_full_name [sta::find_instance [[$term getInst] getName]]]/[[$term getMTerm] getName]"] $clock slow]
-  puts [format "SRAM %s/%s from %s at %.1f ps, target %.1f ps" [[$term getInst] getName] [[$term getMTerm] getName] \
-    [[[$buffer findITerm A] getNet] getName] $arrival $target]
 }
 
 # Delay the smaller trees at their roots to the insertion delay of dec_clk
@@ -172,15 +198,15 @@ foreach item $sram_feeds {
 set target [mean_clock_arrival dec_clk slow]
 set pad_cell BUFx4_ASAP7_75t_R
 set pad_count 0
+set pads {}
 foreach clock {pkt_clk rxa_clk rxb_clk cfg_clk} {
   set root [[$block findBTerm $clock] getNet]
   set mean [mean_clock_arrival $clock slow]
   set step 0.0
   while {$target - $mean > 0.6 * max($step, 10.0)} {
     set before $mean
-    set buffer [insert_buffer -net [get_nets [$root getName]] -buffer_cell $pad_cell \
+    lappend pads [insert_buffer -net [get_nets [$root getName]] -buffer_cell $pad_cell \
       -buffer_name ${clock}_pad -net_name ${clock}_pad]
-    set_dont_touch $buffer
     incr pad_count
     estimate_parasitics -placement
     set mean [mean_clock_arrival $clock slow]
@@ -191,7 +217,25 @@ foreach clock {pkt_clk rxa_clk rxb_clk cfg_clk} {
   }
   puts [format "Root of %s: mean %.1f ps against %.1f ps of dec_clk" $clock $mean $target]
 }
+foreach buffer $pads {
+  set_dont_touch $buffer
+}
 puts "Root delay buffers: $pad_count"
+
+# Lengthen the chains again where the branches and root buffers moved the registers' mean
+dict for {branch item} $branches {
+  lassign $item clock terms
+  set target [expr {[mean_clock_arrival $clock slow] - $sram_offset}]
+  set links [lengthen_branch $branch $terms $clock $target]
+  if {$links} {
+    puts [format "SRAM branch %d of %s: %d more delay buffers, mean %.1f ps against a target of %.1f ps" \
+      $branch $clock $links [mean_arrival $terms $clock] $target]
+  }
+}
+
+foreach buffer $sram_chains {
+  set_dont_touch $buffer
+}
 
 # Time the propagated clocks
 read_sdc $::env(SDC)

@@ -29,9 +29,11 @@ proc count_markers {file} {
 
 # Route globally on M2 to M7
 # M8 and M9 belong to the modem top's grid, so no net goes above M7. M6 is the only horizontal layer over the SRAM
-# columns, and its straps already take their share of it, so it keeps its full capacity.
+# columns, and its straps already take their share of it, so it keeps its full capacity. M3 gets more of its tracks
+# for the channels where two SRAM columns face each other with their pins.
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M3 0.15
 file delete $out/congestion.rpt $out/drc.rpt
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 

@@ -1,0 +1,181 @@
+# ECO of ccd on the routed layout
+
+source flow/corners.tcl
+source flow/clock_report.tcl
+source flow/timing_report.tcl
+set out $::env(STAGE_DIR)
+file mkdir $out
+
+# Return the number of markers in a report of the router
+proc count_markers {file} {
+  set count 0
+  if {[file exists $file]} {
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $channel
+  }
+  return $count
+}
+
+# Time the extracted layout, or the routes as estimated where extraction refuses it
+proc time_layout {} {
+  global platform
+  if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    puts "Extraction failed ($message), timing from the routes as estimated"
+    estimate_parasitics -global_routing
+  }
+  report_corner_slacks
+}
+
+# Read the routed layout, and the constraints once it is extracted
+# Port budgets count from the registers' mean clock arrival, so the constraints are read on extracted wires, as
+# sign-off reads them.
+read_db $::env(ROUTE_DB)
+set ::clock_tree_built 1
+source flow/wires.tcl
+set block [ord::get_db_block]
+puts "ECO start: [count_markers $::env(ROUTE_DRC)] router markers"
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_sdc $::env(SDC)
+report_corner_slacks
+
+# Note each cell's master, place and nets
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [$net getName]
+    }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
+# Find the hold misses on the extracted wires; an output port's miss is padded at the input of its buffer
+set ends {}
+foreach path [find_timing_paths -path_delay min -slack_max 3 -group_path_count 100000 -endpoint_path_count 1] {
+  set name [get_full_name [$path pin]]
+  if {[llength [get_ports -quiet $name]]} {
+    set driver ""
+    foreach term [[[$block findBTerm $name] getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      puts "ECO: no buffer drives $name"
+      continue
+    }
+    set name "[get_full_name [sta::find_instance [$driver getName]]]/A"
+  }
+  set slack [sta::time_sta_ui [$path slack]]
+  if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
+    dict set ends $name $slack
+  }
+}
+
+# Repair setup only where the extracted wires miss it
+# The repair times its own estimates of the wires, so it runs only when needed, before hold is padded.
+global_route -start_incremental
+set setup [tcl::mathfunc::min [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] max]]]
+if {$setup < 0} {
+  repair_timing -setup -setup_margin 2
+}
+
+# Pad each hold miss with delay buffers at its end
+# A buffer of the smallest size delays an end by at least 8 ps at FF; the ends aim 3 ps past the limit.
+set pads 0
+dict for {name slack} $ends {
+  set count [expr {int(ceil((3.0 - $slack) / 8.0))}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -load_pins [get_pins $name] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_pad -net_name hold_pad
+    incr pads
+  }
+}
+puts "ECO hold pads: $pads buffers at [dict size $ends] ends"
+
+# Legalize the new and resized cells around the others, which stay locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $name
+    }
+  }
+}
+detailed_placement
+foreach name $locked {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+
+# Take the wires off each net whose cells changed, moved or went
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+  }
+  incr changed
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set removed 0
+dict for {name record} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+    foreach net_name [lindex $record 2] {
+      dict set touched $net_name 1
+    }
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "ECO cells: $changed new, resized or moved, $removed removed, wires of $destroyed nets taken off"
+
+# Route the changes
+global_route -end_incremental
+detailed_route -output_drc $out/drc.rpt -verbose 1
+puts "Router violations: [count_markers $out/drc.rpt]"
+
+# Fill the rows and connect supplies
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# Save the layout and the final netlist
+write_db $out/ccd.odb
+write_def $out/ccd.def
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $out/ccd.v
+
+# Time the result at both corners
+time_layout
+report_clock_timing $out
+report_clock_trees $out/clock_trees.txt
