@@ -2,10 +2,11 @@ include = "signoff/ccd.limits.toml"
 design = "design.json"
 related_clocks = [["dec_clk", "pkt_clk"]]
 
+# The last layout of the flow, after the ECO: make final
 [files]
 synth = "build/synth/ccd.v"
-def = "build/route/ccd.def"
-gds = "build/route/ccd.gds"
+def = "build/final/ccd.def"
+gds = "build/final/ccd.gds"
 
 [[mode]]
 name = "func"
