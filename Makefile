@@ -9,7 +9,7 @@ FLOW_COMMON := flow/libraries.tcl flow/wires.tcl flow/regions.tcl tools/tools.mk
 STAMP := scripts/stamp.sh
 
 .PHONY: all synth floorplan place early check-floorplan pictures clean check signoff-function tools-check FORCE
-.PHONY: cts route eco gds final check-route equiv
+.PHONY: cts route eco gds final check-route equiv route-picture
 .PHONY: check-cells hold-report clock-report scan-sim reset-sim
 
 all: place check-floorplan
@@ -221,6 +221,13 @@ pictures: $(BUILD)/place/ccd.odb
 	  convert $(BUILD)/pictures/$$stage.png -resize 800x -posterize 4 -colors 8 runs/$$stage.png && \
 	  echo "picture: runs/$$stage.png"; \
 	done
+
+# Picture of the final layout with its signal wires
+route-picture: final
+	@mkdir -p $(BUILD)/pictures runs
+	@DEF=$(BUILD)/final/ccd.def PICTURE_FILE=$(BUILD)/pictures/route.png PICTURE_WIRES=1 $(PICTURE) flow/picture.tcl > /dev/null && \
+	  convert $(BUILD)/pictures/route.png -resize 800x -posterize 4 -colors 8 runs/route.png && \
+	  echo "picture: runs/route.png"
 
 # Sign-off's function checks on the sources
 signoff-function:

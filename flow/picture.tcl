@@ -8,8 +8,9 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 
-# Draw the stage's DEF with its cells and pins, without wires
+# Draw the stage's DEF with its cells and pins, and its signal wires where asked
 read_def $::env(DEF)
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES) ? "true" : "false"}]
 save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} $::env(PICTURE_FILE)
+  -display_option [list Nets/Signal $wires] $::env(PICTURE_FILE)
 puts "picture: $::env(PICTURE_FILE)"
