@@ -111,13 +111,17 @@ $(BUILD)/stamps/eco.sum: $(BUILD)/route/ccd.odb FORCE
 eco: $(BUILD)/eco/ccd.odb
 
 $(BUILD)/eco/ccd.odb: $(BUILD)/stamps/eco.sum
-	@mkdir -p $(BUILD)/eco/func
-	@echo "eco: $(BUILD)/eco, functional then shift constraints"
+	@mkdir -p $(BUILD)/eco/func $(BUILD)/eco/shift
+	@echo "eco: $(BUILD)/eco, functional, shift and functional constraints again"
 	@STAGE_DIR=$(BUILD)/eco/func ROUTE_DB=$(BUILD)/route/ccd.odb ROUTE_DRC=$(BUILD)/route/drc.rpt SDC=$(FUNC_SDC) \
 	  $(PNR) -log $(BUILD)/eco/func/log.txt flow/eco.tcl > /dev/null || \
 	  { rm -f $@; tail -20 $(BUILD)/eco/func/log.txt; exit 1; }
 	@grep -E '^(ECO|Router|Scene )' $(BUILD)/eco/func/log.txt
-	@STAGE_DIR=$(BUILD)/eco ROUTE_DB=$(BUILD)/eco/func/ccd.odb ROUTE_DRC=$(BUILD)/eco/func/drc.rpt SDC=$(SHIFT_SDC) \
+	@STAGE_DIR=$(BUILD)/eco/shift ROUTE_DB=$(BUILD)/eco/func/ccd.odb ROUTE_DRC=$(BUILD)/eco/func/drc.rpt SDC=$(SHIFT_SDC) \
+	  $(PNR) -log $(BUILD)/eco/shift/log.txt flow/eco.tcl > /dev/null || \
+	  { rm -f $@; tail -20 $(BUILD)/eco/shift/log.txt; exit 1; }
+	@grep -E '^(ECO|Router|Scene )' $(BUILD)/eco/shift/log.txt
+	@STAGE_DIR=$(BUILD)/eco ROUTE_DB=$(BUILD)/eco/shift/ccd.odb ROUTE_DRC=$(BUILD)/eco/shift/drc.rpt SDC=$(FUNC_SDC) \
 	  $(PNR) -log $(BUILD)/eco/log.txt flow/eco.tcl > /dev/null || \
 	  { rm -f $@; tail -20 $(BUILD)/eco/log.txt; exit 1; }
 	@grep -E '^(ECO|Router|Scene |Clock )' $(BUILD)/eco/log.txt

@@ -57,6 +57,75 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
+# Bring each SRAM branch of the clock trees to its planned early offset on the extracted wires
+# The tree stage set the branches' delay chains on estimated wires, which take their long feeds for slower than
+# routing makes them. In the functional mode each branch gains or loses chain buffers, about 30 ps each at SS, until
+# its SRAM clock pins come 25 ps ahead of the registers' mean again.
+global_route -start_incremental
+if {[string match *_func.sdc $::env(SDC)]} {
+  set means {}
+  set trunks [lmap net [$block getNets] {
+    expr {[regexp {^sram_branch[0-9]+_trunk$} [$net getName]] ? [$net getName] : [continue]}
+  }]
+  foreach trunk_name $trunks {
+    regexp {^sram_branch([0-9]+)_trunk$} $trunk_name -> branch
+    set trunk [$block findNet $trunk_name]
+    set times {}
+    set branch_clock ""
+    foreach term [$trunk getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set output [[[$term getInst] findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {![[[$load getInst] getMaster] isBlock]} {
+          continue
+        }
+        set pin [get_pins "[get_full_name [sta::find_instance [[$load getInst] getName]]]/[[$load getMTerm] getName]"]
+        foreach clock {dec_clk pkt_clk rxa_clk rxb_clk} {
+          set time [clock_arrival $pin $clock slow]
+          if {$time ne ""} {
+            lappend times $time
+            set branch_clock $clock
+          }
+        }
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    if {![dict exists $means $branch_clock]} {
+      dict set means $branch_clock [mean_clock_arrival $branch_clock slow]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set error [expr {$mean - ([dict get $means $branch_clock] - 25.0)}]
+    set chain [lsort [lmap inst [$block getInsts] {
+      expr {[string match sram_branch${branch}_delay* [$inst getName]] ? [$inst getName] : [continue]}
+    }]]
+    set count [expr {int(round(abs($error) / 30.0))}]
+    if {$error < -15 && $count > 0 && [llength [get_nets -quiet sram_branch${branch}_feed]]} {
+      foreach name $chain {
+        unset_dont_touch [get_cells $name]
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        lappend chain [get_full_name [insert_buffer -net [get_nets sram_branch${branch}_feed] \
+          -buffer_cell BUFx4_ASAP7_75t_R -buffer_name sram_branch${branch}_delay -net_name sram_branch${branch}_delay]]
+      }
+      foreach name $chain {
+        set_dont_touch [get_cells $name]
+      }
+      puts [format "ECO SRAM branch %s of %s: %.1f ps early, %d delay buffers added" $branch $branch_clock [expr {-$error}] $count]
+    } elseif {$error > 15 && $count > 0 && [llength $chain]} {
+      set gone [lrange $chain 0 [expr {min($count, [llength $chain]) - 1}]]
+      foreach name $gone {
+        unset_dont_touch [get_cells $name]
+      }
+      remove_buffers {*}$gone
+      puts [format "ECO SRAM branch %s of %s: %.1f ps late, %d delay buffers removed" $branch $branch_clock $error [llength $gone]]
+    }
+  }
+}
+
 # Find the hold misses on the extracted wires; an output port's miss is padded at the input of its buffer
 set ends {}
 foreach path [find_timing_paths -path_delay min -slack_max 3 -group_path_count 100000 -endpoint_path_count 1] {
@@ -82,7 +151,6 @@ foreach path [find_timing_paths -path_delay min -slack_max 3 -group_path_count 1
 
 # Repair setup only where the extracted wires miss it
 # The repair times its own estimates of the wires, so it runs only when needed, before hold is padded.
-global_route -start_incremental
 set setup [tcl::mathfunc::min [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] max]]]
 if {$setup < 0} {
