@@ -8,3 +8,8 @@ cts-trial,dc4b20b,trial clock tree on place-4 (not in the flow),20.2,0,127.7,-73
 place-5,086972e,placement,5.2,0,225.6,20.1,0.100,,14930,82670,place_repair.rst
 cts-trial-2,086972e,trial clock tree on place-5 (not in the flow),21.4,0,95.9,-113.1,,,,,cts_trial.rst
 place-6,4f7ed62,placement,2.2,0,198.1,22.7,0.099,,14862,82069,place_repair.rst
+route-1,35487fd,routing (first routed layout),12.2,0,,6.5,161,1546,15951,91211,route_flow.rst
+route-2,e7ae1d9,routing after the SRAM column gaps and the grid's V6 fix,30.8,0,186.2,8.3,0,4,16143,93030,route_flow.rst
+cts-1,91c6ffe,clock trees on the RTL of 34ce269,24.4,0,164.5,6.1,,,15951,90755,route_flow.rst
+route-3,91c6ffe,routing on extracted wires,77.5,0,,-46.1,0,0,16143,93030,route_flow.rst
+eco-1,91c6ffe,ECO in three passes (final layout),77.5,0,291.9,3.0,0,0,16297,95142,route_flow.rst
