@@ -27,7 +27,7 @@ run_check() {
     fi
 }
 
-steps=${CHECKS:-"model units dec signoff-function synth place early floorplan"}
+steps=${CHECKS:-"model units dec signoff-function synth place early floorplan check-route equiv"}
 
 for step in $steps; do
     case $step in
