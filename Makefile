@@ -8,7 +8,7 @@ FUNC_SDC := constraints/ccd_func.sdc
 FLOW_COMMON := flow/libraries.tcl flow/wires.tcl flow/regions.tcl tools/tools.mk
 STAMP := scripts/stamp.sh
 
-.PHONY: all synth floorplan place early check-floorplan pictures clean check signoff-function tools-check FORCE
+.PHONY: all synth floorplan place early check-floorplan pictures clean check signoff-function tools-check model signoff FORCE
 .PHONY: cts route eco gds final check-route equiv route-picture
 .PHONY: check-cells hold-report clock-report scan-sim reset-sim
 
@@ -232,6 +232,22 @@ route-picture: final
 	@DEF=$(BUILD)/final/ccd.def PICTURE_FILE=$(BUILD)/pictures/route.png PICTURE_WIRES=1 $(PICTURE) flow/picture.tcl > /dev/null && \
 	  convert $(BUILD)/pictures/route.png -resize 800x -posterize 4 -colors 8 runs/route.png && \
 	  echo "picture: runs/route.png"
+
+# Murphi models of the slot protocols, outside CI
+model:
+	bash model/murphi/run.sh
+
+# Every result from the committed files to GDS, the whole sign-off run and the own checks
+OWN_CHECKS := check-floorplan check-route equiv check-cells hold-report clock-report scan-sim reset-sim
+
+signoff: final
+	@status=0; \
+	signoff run signoff/ccd.toml --out $(BUILD)/signoff/full || status=1; \
+	for target in $(OWN_CHECKS); do \
+	  echo "own check: $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; status=1; }; \
+	done; \
+	exit $$status
 
 # Sign-off's function checks on the sources
 signoff-function:
