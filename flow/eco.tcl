@@ -21,10 +21,18 @@ proc count_markers {file} {
   return $count
 }
 
+# Extract the layout and hand its parasitics to the timer
+# Extraction alone leaves the timer on bare pins; the parasitics reach it through the SPEF.
+proc extract_layout {} {
+  global platform out
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/ccd.spef
+  read_spef $out/ccd.spef
+}
+
 # Time the extracted layout, or the routes as estimated where extraction refuses it
 proc time_layout {} {
-  global platform
-  if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  if {[catch {extract_layout} message]} {
     puts "Extraction failed ($message), timing from the routes as estimated"
     estimate_parasitics -global_routing
   }
@@ -39,7 +47,7 @@ set ::clock_tree_built 1
 source flow/wires.tcl
 set block [ord::get_db_block]
 puts "ECO start: [count_markers $::env(ROUTE_DRC)] router markers"
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_layout
 read_sdc $::env(SDC)
 report_corner_slacks
 
@@ -126,9 +134,21 @@ if {[string match *_func.sdc $::env(SDC)]} {
   }
 }
 
+# Repair slew on the scan enable tree
+# Both modes hold scan_en constant, and the timer then carries no slew down its tree, which sign-off still checks
+# against the slow corner's limit. The case is lifted for the repair and set again after it.
+set scan_value [expr {[string match *_shift.sdc $::env(SDC)] ? 1 : 0}]
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis $scan_value [get_ports scan_en]
+
 # Find the hold misses on the extracted wires; an output port's miss is padded at the input of its buffer
+# Ends aim 10 ps past the limit, and SRAM inputs 20 ps. Sign-off times the SRAMs' typical view at each corner and
+# found them about 10 ps worse than the flow does.
+set hold_target 10.0
+set sram_target 20.0
 set ends {}
-foreach path [find_timing_paths -path_delay min -slack_max 3 -group_path_count 100000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $sram_target -group_path_count 100000 -endpoint_path_count 1] {
   set name [get_full_name [$path pin]]
   if {[llength [get_ports -quiet $name]]} {
     set driver ""
@@ -143,9 +163,13 @@ foreach path [find_timing_paths -path_delay min -slack_max 3 -group_path_count 1
     }
     set name "[get_full_name [sta::find_instance [$driver getName]]]/A"
   }
-  set slack [sta::time_sta_ui [$path slack]]
-  if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
-    dict set ends $name $slack
+  set target $hold_target
+  if {[string match fakeregfile* [get_property [get_cells -of_objects [get_pins $name]] ref_name]]} {
+    set target $sram_target
+  }
+  set short [expr {$target - [sta::time_sta_ui [$path slack]]}]
+  if {$short > 0 && (![dict exists $ends $name] || $short > [dict get $ends $name])} {
+    dict set ends $name $short
   }
 }
 
@@ -158,10 +182,10 @@ if {$setup < 0} {
 }
 
 # Pad each hold miss with delay buffers at its end
-# A buffer of the smallest size delays an end by at least 8 ps at FF; the ends aim 3 ps past the limit.
+# A buffer of the smallest size delays an end by at least 8 ps at FF.
 set pads 0
-dict for {name slack} $ends {
-  set count [expr {int(ceil((3.0 - $slack) / 8.0))}]
+dict for {name short} $ends {
+  set count [expr {int(ceil($short / 8.0))}]
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -load_pins [get_pins $name] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name hold_pad -net_name hold_pad
     incr pads

@@ -4,7 +4,8 @@ Clock trees, routing and ECO
 The flow from placement to the final layout is ``make final``: ``cts``,
 ``route``, ``eco`` and ``gds``. The last runs (``cts-1``, ``route-3`` and
 ``eco-1`` in ``runs.csv``) took the RTL of ``34ce269`` through the flow of
-``91c6ffe``. Each stage took one to three minutes on eight threads.
+``91c6ffe``, and ``eco-2`` reran the ECO on the same routed layout. Each stage
+took one to three minutes on eight threads.
 
 Clock trees
 -----------
@@ -62,30 +63,62 @@ its full capacity and M3 loses 15% instead of 25%, which left no overflow.
 ECO
 ---
 
-On extracted wires the routed layout met setup (77.5 ps at SS) but missed hold
-by 46.1 ps at SS and 42.3 ps at FF in the functional mode and by 76.6 ps in the
-shift mode: scan inputs into SI pins, SRAM inputs and the AXI outputs, whose
-outside needs 100 ps of hold. The repair of the tree stage times its own wire
-estimates and did not see these. The ECO reads the constraints after
-extraction, as sign-off does, pads each miss with BUFx2 delay buffers at its
-end (at an output port, ahead of its buffer), and reroutes incrementally. It
-runs with the functional, the shift and the functional constraints again, and
-added 2,106 buffers in all.
+The ECO reads the routed layout, extracts it, reads the constraints after
+extraction, as sign-off does, and hands the extracted wires to the timer. It
+then repairs slew on the scan enable tree, pads each hold miss with BUFx2 delay
+buffers at its end (at an output port, ahead of its buffer), and reroutes
+incrementally. It runs with the functional, the shift and the functional
+constraints again.
+
+Both modes hold scan_en constant, so the timer carries no slew down the scan
+enable tree, although sign-off checks it against the slow corner's limit of
+320 ps. The ECO lifts the case for its slew repair (with a 10% margin) and sets
+it again afterwards. Hold ends aim 10 ps past the limit, and SRAM inputs 20 ps,
+since sign-off times the SRAMs' typical view at every corner and read those
+pins about 10 ps worse than the flow. Sign-off's typical corner is not loaded
+in the flow. Its misses lay on the same ends as the fast corner's, 10 ps
+smaller, and went with them.
+
+In ``eco-1`` the extraction did not reach the timer, and every slack of the
+ECO was taken on bare pins. That ECO read the routed layout as missing hold by
+46.1 ps and added 2,106 buffers, and sign-off then still found hold misses at
+the SRAM inputs and at the first stage of the full-flag synchroniser, and 102
+pins on the scan enable tree over the slew limit. The figures below are the
+flow's own, as each pass reported them.
 
 ================  =========  =========  =========  =========
 Mode              Setup SS   Setup FF   Hold SS    Hold FF
 ================  =========  =========  =========  =========
-func, route-3     +77.5 ps   +332.0 ps  -46.1 ps   -42.3 ps
-shift, route-3    +4,190 ps  +4,460 ps  -76.6 ps   -39.0 ps
-func, eco-1       +77.5 ps   +332.0 ps  +6.7 ps    +3.0 ps
-shift, eco-1      +4,191 ps  +4,460 ps  +6.7 ps    +3.0 ps
+func, route-3     +67.7 ps   +324.4 ps  -17.5 ps   -21.7 ps
+shift, route-3    +4,137 ps  +4,421 ps  -68.7 ps   -42.7 ps
+func, eco-2       +67.9 ps   +324.5 ps  +18.5 ps   +10.0 ps
+shift, eco-2      +4,137 ps  +4,421 ps  +16.5 ps   +10.0 ps
 ================  =========  =========  =========  =========
 
-The final layout has 95,142 cells besides fill and taps (16,297 um2), of which
-about 6,400 are hold buffers of the tree stage and 2,106 of the ECO. It has no
-router marker and no global route overflow. Sign-off's placement, grid,
-macros, routing, drc and lvs checks passed on the layout of ``e7ae1d9`` with
-the two-pass ECO; the whole sign-off was not run.
+The shift row of ``route-3`` was read after the first functional pass. The
+slew repair resized three cells and added three buffers on the scan enable
+tree, and the three passes added 1,398 hold buffers. Sign-off's slack,
+electrical and routing checks on the two final layouts:
+
+==============================  ============  ============
+Check                           eco-1         eco-2
+==============================  ============  ============
+Setup, func SS                  +28.4 ps      +73.2 ps
+Hold, func FF                   -9.5 ps       +8.4 ps
+Hold, shift TT                  -7.3 ps       +14.8 ps
+Hold, shift FF                  -17.4 ps      +7.0 ps
+Worst slew at SS                354.2 ps      299.9 ps
+Pins over the slew limit        102           0
+slack                           FAIL (3)      PASS
+electrical                      FAIL (2)      PASS
+routing                         PASS          PASS
+==============================  ============  ============
+
+The final layout has 94,434 cells besides fill, taps and SRAMs (16,245 um2),
+of which about 6,400 are hold buffers of the tree stage and 1,398 of the ECO.
+It has no router marker and no global route overflow. Only sign-off's slack,
+electrical and routing checks were run on it. The whole sign-off last ran on
+the layout of ``eco-1``.
 
 Checks
 ------
