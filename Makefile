@@ -142,7 +142,7 @@ final: $(BUILD)/eco/ccd.gds
 check-route: final
 	@mkdir -p $(BUILD)/checks
 	@status=0; for mode in func shift; do \
-	  MODE=$$mode DATABASE=$(BUILD)/final/ccd.odb ROUTER_REPORT=$(BUILD)/final/drc.rpt \
+	  MODE=$$mode DATABASE=$(BUILD)/final/ccd.odb ROUTER_REPORT=$(BUILD)/final/drc.rpt SPEF=$(BUILD)/checks/route_$$mode.spef \
 	    $(PNR) -log $(BUILD)/checks/route_$$mode.log scripts/check_route.tcl > /dev/null || status=1; \
 	  grep -E '^(pending|reading|parasitics|PASS|OPEN|FAIL|checks|failed|Error)' $(BUILD)/checks/route_$$mode.log | \
 	    grep -v '^PASS  macro/'; \

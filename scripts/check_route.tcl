@@ -186,7 +186,16 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-puts "parasitics: extracted"
+# Extraction alone leaves the timer on bare pins: the parasitics reach it through a SPEF, read for each corner
+if {![info exists ::env(SPEF)]} {
+  puts "FAIL  input: SPEF (the extracted parasitics' file) is not given"
+  exit 1
+}
+write_spef $::env(SPEF)
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(SPEF)
+}
+puts "parasitics: extracted, read from $::env(SPEF) at both corners"
 set ::unmatched {}
 read_sdc constraints/ccd_$mode.sdc
 judge "unmatched/$mode" [expr {![llength $::unmatched]}] \
