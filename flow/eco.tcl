@@ -65,71 +65,247 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
-# Bring each SRAM branch of the clock trees to its planned early offset on the extracted wires
-# The tree stage set the branches' delay chains on estimated wires, which take their long feeds for slower than
-# routing makes them. In the functional mode each branch gains or loses chain buffers, about 30 ps each at SS, until
-# its SRAM clock pins come 25 ps ahead of the registers' mean again.
+# Balance the clock trees on the extracted wires
+# The tree stage balances its branches on estimated wires. Routing made most of each tree faster than estimated, but
+# not the branches behind clock gates, so that their registers came up to 20 ps after the rest: dec_clk's registers
+# spread from 342 to 388 ps at SS, late arrivals, on the first ECO layouts. In the functional mode, each gate whose
+# registers stand more than 5 ps from the mean of their clock's registers takes the size and flavour of gate that
+# brings them closest to it. Each SRAM branch then comes back to its planned early offset, 25 ps ahead of the new
+# mean: a branch more than 20 ps early gains delay buffers of about 30 ps each, any other more than 5 ps off takes
+# the sizes and flavours of trunk and delay buffers that fit best, and loses delay buffers if still 20 ps late.
 global_route -start_incremental
+set gate_masters {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_SL}
+set trunk_masters {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set chain_masters {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set sram_offset 25.0
+
+# Return the timer's pin of a terminal
+proc sta_pin {term} {
+  get_pins "[get_full_name [sta::find_instance [[$term getInst] getName]]]/[[$term getMTerm] getName]"
+}
+
+# Return the mean clock arrival of pins at SS, or an empty string where the clock reaches none of them
+proc mean_of {pins clock} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set time [clock_arrival $pin $clock slow]
+    if {$time ne ""} {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  expr {$count ? $total / $count : ""}
+}
+
+# Return the mean clock arrival of a clock's registers at SS
+proc register_mean {clock} {
+  set times [dict values [clock_sinks $clock slow registers]]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Return up to 48 register clock pins behind a clock gate, spread over its branch
+proc gate_sinks {inst} {
+  set terms {}
+  set queue [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set master [[[$term getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend queue [[[$term getInst] findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
+        lappend terms $term
+      }
+    }
+  }
+  set step [expr {max(1, [llength $terms] / 48)}]
+  set pins {}
+  for {set index 0} {$index < [llength $terms]} {incr index $step} {
+    lappend pins [sta_pin [lindex $terms $index]]
+  }
+  return $pins
+}
+
+# Give a cell the master of a list that brings its pins' mean nearest to a target, and return {master error}
+proc best_master {inst masters pins clock target} {
+  set cell [get_cells [get_full_name [sta::find_instance [$inst getName]]]]
+  set best [[$inst getMaster] getName]
+  set best_error [expr {[mean_of $pins $clock] - $target}]
+  foreach master $masters {
+    if {$master eq [[$inst getMaster] getName]} {
+      continue
+    }
+    set current [[$inst getMaster] getName]
+    replace_cell $cell $master
+    set error [expr {[mean_of $pins $clock] - $target}]
+    if {abs($error) < abs($best_error) - 1.0} {
+      set best $master
+      set best_error $error
+    } else {
+      replace_cell $cell $current
+    }
+  }
+  if {[[$inst getMaster] getName] ne $best} {
+    replace_cell $cell $best
+  }
+  list $best $best_error
+}
+
+# Return the delay buffers of an SRAM branch, from its root buffer to its trunk buffer
+proc branch_chain {branch} {
+  set block [ord::get_db_block]
+  set chain {}
+  set net [[[$block findInst sram_branch${branch}_root_buffer] findITerm Y] getNet]
+  while {1} {
+    set next ""
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && [string match sram_branch${branch}_delay* [[$term getInst] getName]]} {
+        set next [$term getInst]
+      }
+    }
+    if {$next eq ""} {
+      return $chain
+    }
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+}
+
+# Take a buffer out of its chain: its loads join its input net, and its output net goes with it
+proc remove_chain_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  unset_dont_touch [get_cells [get_full_name [sta::find_instance [$inst getName]]]]
+  foreach term [$output getITerms] {
+    if {[$term getInst] ne $inst} {
+      $term disconnect
+      $term connect $input
+    }
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 if {[string match *_func.sdc $::env(SDC)]} {
+  # Clock gates
+  set means {}
+  foreach clock {dec_clk pkt_clk rxa_clk rxb_clk cfg_clk} {
+    dict set means $clock [register_mean $clock]
+  }
+  set gates 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pins [gate_sinks $inst]
+    set clock ""
+    foreach name [dict keys $means] {
+      if {[llength $pins] && [clock_arrival [lindex $pins 0] $name slow] ne ""} {
+        set clock $name
+        break
+      }
+    }
+    if {$clock eq ""} {
+      continue
+    }
+    incr gates
+    set target [dict get $means $clock]
+    set before_master [[$inst getMaster] getName]
+    set error [expr {[mean_of $pins $clock] - $target}]
+    if {abs($error) <= 5.0} {
+      continue
+    }
+    lassign [best_master $inst $gate_masters $pins $clock $target] master after
+    if {$master ne $before_master} {
+      incr resized
+    }
+    puts [format "ECO clock gate %s of %s: %+.1f ps from the mean, %s to %s, %+.1f ps" \
+      [$inst getName] $clock $error $before_master $master $after]
+  }
+  puts "ECO clock gates: $resized of $gates resized"
+
+  # SRAM branches
   set means {}
   set trunks [lmap net [$block getNets] {
     expr {[regexp {^sram_branch[0-9]+_trunk$} [$net getName]] ? [$net getName] : [continue]}
   }]
   foreach trunk_name $trunks {
     regexp {^sram_branch([0-9]+)_trunk$} $trunk_name -> branch
-    set trunk [$block findNet $trunk_name]
-    set times {}
-    set branch_clock ""
-    foreach term [$trunk getITerms] {
-      if {![$term isInputSignal]} {
-        continue
-      }
-      set output [[[$term getInst] findITerm Y] getNet]
-      foreach load [$output getITerms] {
-        if {![[[$load getInst] getMaster] isBlock]} {
-          continue
-        }
-        set pin [get_pins "[get_full_name [sta::find_instance [[$load getInst] getName]]]/[[$load getMTerm] getName]"]
-        foreach clock {dec_clk pkt_clk rxa_clk rxb_clk} {
-          set time [clock_arrival $pin $clock slow]
-          if {$time ne ""} {
-            lappend times $time
-            set branch_clock $clock
+    set pins {}
+    foreach term [[$block findNet $trunk_name] getITerms] {
+      if {[$term isInputSignal]} {
+        foreach load [[[[$term getInst] findITerm Y] getNet] getITerms] {
+          if {[[[$load getInst] getMaster] isBlock]} {
+            lappend pins [sta_pin $load]
           }
         }
       }
     }
-    if {![llength $times]} {
+    set branch_clock ""
+    foreach clock {dec_clk pkt_clk rxa_clk rxb_clk} {
+      if {[llength $pins] && [clock_arrival [lindex $pins 0] $clock slow] ne ""} {
+        set branch_clock $clock
+      }
+    }
+    if {$branch_clock eq ""} {
       continue
     }
     if {![dict exists $means $branch_clock]} {
-      dict set means $branch_clock [mean_clock_arrival $branch_clock slow]
+      dict set means $branch_clock [register_mean $branch_clock]
     }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set error [expr {$mean - ([dict get $means $branch_clock] - 25.0)}]
-    set chain [lsort [lmap inst [$block getInsts] {
-      expr {[string match sram_branch${branch}_delay* [$inst getName]] ? [$inst getName] : [continue]}
-    }]]
-    set count [expr {int(round(abs($error) / 30.0))}]
-    if {$error < -15 && $count > 0 && [llength [get_nets -quiet sram_branch${branch}_feed]]} {
-      foreach name $chain {
-        unset_dont_touch [get_cells $name]
-      }
+    set target [expr {[dict get $means $branch_clock] - $sram_offset}]
+    set error [expr {[mean_of $pins $branch_clock] - $target}]
+    set chain [branch_chain $branch]
+    set trunk_buffer [$block findInst sram_branch${branch}_trunk_buffer]
+    set count [expr {max(1, int(round(abs($error) / 30.0)))}]
+    if {$error < -20} {
+      set feed [[[$trunk_buffer findITerm A] getNet] getName]
+      set driver [lindex [concat [$block findInst sram_branch${branch}_root_buffer] $chain] end]
+      set driver_cell [get_cells [get_full_name [sta::find_instance [$driver getName]]]]
+      unset_dont_touch $driver_cell
+      set added {}
       for {set index 0} {$index < $count} {incr index} {
-        lappend chain [get_full_name [insert_buffer -net [get_nets sram_branch${branch}_feed] \
-          -buffer_cell BUFx4_ASAP7_75t_R -buffer_name sram_branch${branch}_delay -net_name sram_branch${branch}_delay]]
+        lappend added [insert_buffer -net [get_nets $feed] -buffer_cell BUFx4_ASAP7_75t_R \
+          -buffer_name sram_branch${branch}_delay -net_name sram_branch${branch}_delay]
       }
-      foreach name $chain {
-        set_dont_touch [get_cells $name]
+      foreach cell $added {
+        set_dont_touch $cell
+      }
+      if {$driver ne [$block findInst sram_branch${branch}_root_buffer]} {
+        set_dont_touch $driver_cell
       }
       puts [format "ECO SRAM branch %s of %s: %.1f ps early, %d delay buffers added" $branch $branch_clock [expr {-$error}] $count]
-    } elseif {$error > 15 && $count > 0 && [llength $chain]} {
-      set gone [lrange $chain 0 [expr {min($count, [llength $chain]) - 1}]]
-      foreach name $gone {
-        unset_dont_touch [get_cells $name]
+    } elseif {abs($error) > 5.0} {
+      set before_master [[$trunk_buffer getMaster] getName]
+      lassign [best_master $trunk_buffer $trunk_masters $pins $branch_clock $target] master after
+      set masters [list $master]
+      foreach inst $chain {
+        if {abs($after) > 5.0} {
+          set cell [get_cells [get_full_name [sta::find_instance [$inst getName]]]]
+          unset_dont_touch $cell
+          lassign [best_master $inst $chain_masters $pins $branch_clock $target] master after
+          set_dont_touch $cell
+          lappend masters $master
+        }
       }
-      remove_buffers {*}$gone
-      puts [format "ECO SRAM branch %s of %s: %.1f ps late, %d delay buffers removed" $branch $branch_clock $error [llength $gone]]
+      puts [format "ECO SRAM branch %s of %s: %+.1f ps from the offset, trunk and delay buffers now %s, %+.1f ps" \
+        $branch $branch_clock $error [join $masters {, }] $after]
+      if {$after > 20 && [llength $chain]} {
+        set count [expr {min(max(1, int(round($after / 30.0))), [llength $chain])}]
+        foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+          remove_chain_buffer $inst
+        }
+        puts [format "ECO SRAM branch %s of %s: %.1f ps late, %d delay buffers taken out" $branch $branch_clock $after $count]
+      }
     }
   }
 }
