@@ -517,9 +517,18 @@ Each clock pin roots its own tree. All five trees are built to one
 insertion delay of at most 380 ps, with at most 60 ps of skew within each
 domain and between dec_clk and pkt_clk, SRAM clock pins included. SRAM clock
 pins hang on the register tree with a planned early offset inside the skew
-window that gives their 50 ps input hold. The lanes, the front-end row
+window that gives their 50 ps input hold: each SRAM branch aims 25 ps ahead
+of the mean of its clock's registers at SS. The lanes, the front-end row
 registers and the combiner sit behind ICG clock gates whose test enable is
 ``scan_en``.
+
+The tree builder balances on estimated wires. On the routed layout, the
+branches behind clock gates come later than the rest, so the ECO stage
+balances the trees again on extracted wires: each clock gate whose registers
+stand more than 5 ps from their clock's mean takes the gate size and
+threshold flavour that brings them nearest to it, and each SRAM branch is
+brought back to its offset by its delay buffers and the size of its trunk
+and delay buffers.
 
 Scan
 ~~~~

@@ -120,12 +120,60 @@ It has no router marker and no global route overflow. Only sign-off's slack,
 electrical and routing checks were run on it. The whole sign-off last ran on
 the layout of ``eco-1``.
 
+Clock balance on extracted wires (eco-3)
+----------------------------------------
+
+The clock report of ``eco-2`` failed 14 of its 36 rows: dec_clk's registers
+spread from 342.3 to 388.0 ps at SS (late arrivals with the 5% derate) and
+its SRAM pins from 318.5 to 343.5 ps, a skew of 69.5 ps and an insertion
+delay 8 ps over 380, and one rxb_clk branch had lost its only delay buffer
+and come 60 ps early. Reading the arrivals by clock gate showed the cause:
+the registers behind the lane array's gate (2,366 of them, 371 to 388 ps) and
+behind the fifo gates of lane group 6 (374 to 383 ps) stood up to 20 ps after
+the rest. Between the tree stage's estimate and the extracted layout, the
+ungated registers came 18 ps earlier and the lane array's 3 ps later. Each
+gate is an ICGx1, which with a 38 ps input edge took 48 ps.
+
+The functional passes of the ECO now balance the trees on the extracted
+wires before hold is padded. Each gate whose registers stand more than 5 ps
+from their clock's mean tries ICGx1 and ICGx2 in the RVT, LVT and SLVT
+flavours and keeps the one that brings them nearest (the lane array's went
+from +14.9 to -1.6 ps with ICGx2 LVT). 26 gates were resized in the first
+pass and 13 in the third. Each SRAM branch that stands more than 20 ps early
+then gains BUFx4 delay buffers, and any other more than 5 ps off takes the
+size and flavour of trunk and delay buffer that fits best, losing a delay
+buffer only if still 20 ps late. A delay buffer is taken out by moving its
+loads to its input net, since ``remove_buffers`` had reported removals on two
+branches that did not happen. On the final layout (``eco-3``), from the clock
+report:
+
+========  =========  ============  =========  ============  ============
+Clock     Sinks      Registers     Skew       SRAM pins     Insertion
+========  =========  ============  =========  ============  ============
+dec_clk   24,198     342 to 375    49.4 ps    326 to 335    375.4 ps
+pkt_clk   215        354 to 361    31.5 ps    330           361.2 ps
+rxa_clk   550        345 to 360    34.1 ps    326 to 329    359.9 ps
+rxb_clk   550        323 to 349    39.0 ps    310 to 311    348.6 ps
+cfg_clk   110        335 to 338    2.8 ps     none          337.7 ps
+========  =========  ============  =========  ============  ============
+
+Figures are at SS in the functional mode, in ps, late arrivals with the
+derate; all 36 rows of the report (both modes, SS, TT and FF) pass. The three
+passes added 1,381 hold buffers (686, 645 and 50), and the flow read setup
++67.7 ps and hold +18.5 ps (SS) and +8.2 ps (FF) on the result. The final
+layout has 94,417 cells besides fill, taps and SRAMs (16,244 um2).
+
 Checks
 ------
 
 ``make check-route`` (``scripts/check_route.tcl``) reads the final database in
 one session for each mode. On the final layout it passed every item but the
 functional mode's 33 unconstrained endpoints, which ``signoff/pending`` lists.
+Up to commit ``aee4aea`` it extracted the layout without handing the
+parasitics to the timer, so it timed bare pins: on the layout of ``eco-2`` it
+read hold at -45.8 ps (func SS) and -61.1 ps (shift SS), which failed CI,
+while the extracted layout held +18.5 and +16.5 ps. It now writes the SPEF and
+reads it at each corner; without the SPEF path it fails with ``FAIL  input``.
 On the first routed layout it failed 15 router items, one for each rule and
 layer, and then stopped at extraction, which refuses the layout's two shorts,
 with exit code 1. A missing database failed with ``FAIL  input``.

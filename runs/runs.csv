@@ -14,3 +14,4 @@ cts-1,91c6ffe,clock trees on the RTL of 34ce269,24.4,0,164.5,6.1,,,15951,90755,r
 route-3,91c6ffe,routing on extracted wires,77.5,0,,-46.1,0,0,16143,93030,route_flow.rst
 eco-1,91c6ffe,ECO in three passes (final layout),77.5,0,291.9,3.0,0,0,16297,95142,route_flow.rst
 eco-2,193a86a with the ECO on extracted wires,ECO in three passes with slew repair (final layout),67.9,0,165.0,10.0,0,0,16245,94434,route_flow.rst
+eco-3,3118615,ECO in three passes with clock balance on extracted wires (final layout),67.7,0,165.1,8.2,0,0,16244,94417,route_flow.rst
