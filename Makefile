@@ -9,7 +9,7 @@ FLOW_COMMON := flow/libraries.tcl flow/wires.tcl flow/regions.tcl tools/tools.mk
 STAMP := scripts/stamp.sh
 
 .PHONY: all synth floorplan place early check-floorplan pictures clean check signoff-function tools-check model signoff FORCE
-.PHONY: cts route eco gds final check-route equiv route-picture
+.PHONY: cts route eco gds final views check-route equiv route-picture
 .PHONY: check-cells hold-report clock-report scan-sim reset-sim
 
 all: place check-floorplan
@@ -138,6 +138,20 @@ final: $(BUILD)/eco/ccd.gds
 	@cp $(BUILD)/eco/ccd.odb $(BUILD)/eco/ccd.def $(BUILD)/eco/ccd.v $(BUILD)/eco/ccd.gds $(BUILD)/eco/drc.rpt $(BUILD)/final/
 	@echo "final: $(BUILD)/final/ccd.v, ccd.def, ccd.gds"
 
+# Hand-off views of the final layout: abstract, timing models at SS, TT and FF, SPEF, netlist, GDS, DEF and SDC
+views: final
+	@mkdir -p $(BUILD)/views
+	@for corner in SS TT FF; do \
+	  CORNER=$$corner DATABASE=$(BUILD)/final/ccd.odb VIEW_DIR=$(BUILD)/views \
+	    $(PNR) -log $(BUILD)/views/$$corner.log flow/views.tcl > /dev/null || \
+	    { tail -20 $(BUILD)/views/$$corner.log; exit 1; }; \
+	  grep '^view' $(BUILD)/views/$$corner.log; \
+	done
+	@rm -rf $(BUILD)/views/work
+	@cp $(BUILD)/final/ccd.v $(BUILD)/final/ccd.gds $(BUILD)/final/ccd.def constraints/ccd_func.sdc constraints/ccd_shift.sdc \
+	  $(BUILD)/views/
+	@echo "views: $(BUILD)/views"
+
 # Routed layout check: macros, supplies, wires, router markers, constraints and slack against signoff/pending
 check-route: final
 	@mkdir -p $(BUILD)/checks
@@ -240,7 +254,7 @@ model:
 # Every result from the committed files to GDS, the whole sign-off run and the own checks
 OWN_CHECKS := check-floorplan check-route equiv check-cells hold-report clock-report scan-sim reset-sim
 
-signoff: final
+signoff: final views
 	@status=0; \
 	signoff run signoff/ccd.toml --out $(BUILD)/signoff/full || status=1; \
 	for target in $(OWN_CHECKS); do \
