@@ -41,68 +41,70 @@ with the constraints' 5% derate, so insertion and skew are about 5% above those
 of the bare tree. The constraints set no clock-path transition limit, so no
 clock-pin slew is measured here.
 
-Results on the routed layout
-----------------------------
+Results on the final layout
+---------------------------
 
-The checks ran on a routed layout of the clock tree and routing scripts as
-they stood before their first commit. It holds 91,811 standard cells of
-15,999 um2 besides fill and taps.
+The checks ran on the final layout of commit ``3118615`` (``eco-3`` in
+``runs.csv``), the layout of sign-off 3. It holds 94,417 standard cells of
+16,244 um2 besides fill, taps and SRAMs.
 
 ==================  ======  ==================================================================
 Target              Exit    Result
 ==================  ======  ==================================================================
-``check-cells``     0       SLVT 4.3% of 91,811 cells (LVT 8.7%, RVT 86.9%)
-``hold-report``     0       8,978 hold buffers in 6,594 chains, 707.5 um2, 4.42% of cell area
-``clock-report``    1       14 of 36 rows miss, all for skew (table below)
-``scan-sim``        0       16 chains pass: twelve of 2,010 or 2,008 flops on dec_clk, 212 on
-                            pkt_clk, 529 on each link clock (inverted), 94 on cfg_clk
+``check-cells``     0       SLVT 4.3% of 94,417 cells (LVT 8.2%, RVT 87.5%)
+``hold-report``     0       8,738 hold buffers in 6,418 chains, 685.2 um2, 4.22% of cell area
+``clock-report``    0       all 36 rows pass (table below)
+``scan-sim``        0       16 chains pass: eleven of 2,012 flops and one of 2,009 on dec_clk,
+                            212 on pkt_clk, 529 on each link clock (inverted), 94 on cfg_clk
 ``reset-sim``       0       all three outputs known from 10 ns (cfg_ack from 50 ns) to 2,050 ns,
                             on the RTL and the netlist
 ==================  ======  ==================================================================
 
-Hold buffer area by class, and the part that each corner needs:
+Hold buffer area by class, and the area of the chains whose paths would miss
+hold without them at each corner:
 
 ======================  ========  =========  =======  =========  =========  =========
 Class                   Buffers   um2        Share    SS needs   TT needs   FF needs
 ======================  ========  =========  =======  =========  =========  =========
-ports                   300       26.19      0.16%    0.70       5.72       11.91
-scan shift              6,302     490.44     3.07%    7.41       20.73      164.62
-front-end write ports   332       25.52      0.16%    0          0          1.49
-SRAM inputs             1,947     158.25     0.99%    28.97      130.27     151.88
-dec/pkt 2:1             5         0.36       0.00%    0          0          0
+ports                   309       27.10      0.17%    0.20       8.88       18.85
+scan shift              6,332     484.46     2.98%    5.70       27.09      150.89
+front-end write ports   1,383     116.74     0.72%    0          0          46.92
+SRAM inputs             594       47.59      0.29%    0          0.32       18.31
+dec/pkt 2:1             24        1.84       0.01%    0          0          0
 shift-mode crossings    0         0          0%       0          0          0
-within one domain       92        6.71       0.04%    0          0          0.22
+within one domain       96        7.46       0.05%    0          0          0.48
 ======================  ========  =========  =======  =========  =========  =========
 
-At FF about 330 um2 of the 707.5 um2 stand on paths that would miss hold
-without them. The rest keeps the repair's margin. Ports still miss hold by
-7.1 ps at FF.
-
-Clock trees in the functional mode (the shift mode gives the same figures):
+Clock trees in the functional mode (the shift mode gives the same figures), in
+ps, late arrivals with the 5% derate:
 
 =========  ======================  ===========  ========  ===================  ===================
 Corner     Group                   Insertion    Skew      Registers            SRAM clock pins
 =========  ======================  ===========  ========  ===================  ===================
-SS         dec_clk                 361.0        158.6     283.0 to 323.9       202.4 to 361.0
-SS         rxa_clk                 312.6        72.8      296.3 to 312.6       239.8 to 280.0
-SS         dec_clk with pkt_clk    361.0        158.6     276.5 to 323.9       202.4 to 361.0
-TT         dec_clk                 273.1        118.5     209.5 to 244.3       154.6 to 273.1
-FF         dec_clk                 223.7        95.8      167.2 to 199.8       128.0 to 223.7
+SS         dec_clk                 375.4        49.4      342.3 to 375.4       326.1 to 334.7
+SS         pkt_clk                 361.2        31.5      354.4 to 361.2       329.7
+SS         rxa_clk                 359.9        34.1      344.7 to 359.9       325.8 to 328.6
+SS         rxb_clk                 348.6        39.0      323.1 to 348.6       309.6 to 311.3
+SS         cfg_clk                 337.7        2.8       334.9 to 337.7       none
+SS         dec_clk with pkt_clk    375.4        49.4      342.3 to 375.4       326.1 to 334.7
+TT         dec_clk                 278.0        50.2      249.1 to 278.0       227.8 to 241.3
+FF         dec_clk                 227.2        55.2      197.1 to 227.2       172.0 to 192.5
 =========  ======================  ===========  ========  ===================  ===================
 
-Every insertion delay is within 380 ps. The registers of each domain lie
-within 41 ps, and dec_clk's with pkt_clk's within 48 ps. The SRAM clock pins
-break the window. The earliest, ``u_dec.g_chk[1].u_ram.u_macro/wclk``, comes
-81 ps before dec_clk's first register at SS. The latest, the read clock of
-``u_feb.g_bank[1].u_ram.u_macro``, comes 37 ps after the last. rxa_clk misses by
-12.8 ps at SS through its SRAM write clocks, and rxb_clk meets with 1.6 ps to
-spare.
+The tightest rows are dec_clk's at FF (55.2 ps of skew) and its insertion
+delay at SS (375.4 ps). On the layout before the ECO's clock balance
+(``eco-2``) the report failed 14 rows: dec_clk's skew was 69.5 ps and its
+insertion delay 388.0 ps at SS (``runs/route_flow.rst``).
 
-A later routed layout of the same scripts has two nets that touch another
-net's metal (``net5809`` and ``net5817``). Extraction refuses it, so
-``hold-report`` and ``clock-report`` stop there with exit 2 and no figures.
-On that layout ``check-cells`` gives SLVT 3.2% of 91,211 cells, and
-``scan-sim`` and ``reset-sim`` pass.
+Earlier layouts
+---------------
+
+On the first routed layout (91,811 cells) ``hold-report`` gave 4.42% and
+``clock-report`` failed 14 rows, all for skew: the SRAM clock pins of dec_clk
+spread from 202 to 361 ps at SS against registers at 283 to 324 ps. A later
+routed layout had two nets that touched another net's metal, and extraction
+refused it, so ``hold-report`` and ``clock-report`` stopped there with exit 2
+and no figures.
 
 Bad inputs
 ----------
