@@ -94,10 +94,16 @@ write_def $out/ccd.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $out/ccd.v
 
 # Time the extracted layout at both corners
-# Extraction refuses a layout with shorts; timing then falls back on the routes as estimated.
+# Extraction refuses a layout with shorts; timing then falls back on the routes as estimated. Extraction alone
+# leaves the timer on bare pins, so the parasitics reach it through the SPEF.
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
   puts "Extraction failed ($message), timing from the routes as estimated"
   estimate_parasitics -global_routing
+} else {
+  write_spef $out/ccd.spef
+  foreach scene {slow fast} {
+    read_spef -corner $scene $out/ccd.spef
+  }
 }
 report_corner_slacks
 report_clock_timing $out

@@ -95,6 +95,12 @@ func, eco-2       +67.9 ps   +324.5 ps  +18.5 ps   +10.0 ps
 shift, eco-2      +4,137 ps  +4,421 ps  +16.5 ps   +10.0 ps
 ================  =========  =========  =========  =========
 
+The routing stage's own report had the same fault: the hold slack of
+``route-3`` in ``runs.csv`` (-46.1 ps) was read on bare pins. The stage now
+hands the SPEF to the timer and reads -2.7 ps (SS) and -7.3 ps (FF) on the
+same routed layout, with the constraints read before extraction. The ECO reads
+them after extraction and so finds the larger misses in the table below.
+
 The shift row of ``route-3`` was read after the first functional pass. The
 slew repair resized three cells and added three buffers on the scan enable
 tree, and the three passes added 1,398 hold buffers. Sign-off's slack,
