@@ -80,5 +80,15 @@ follow the same form. No requirement was eased.
          (rule 2) never binds with this code, so            holds position 11 of each layer 16 cycles     survives, and is recorded with the
          no simulation exercises it                         apart; a code with stalls inside a layer      mutant run
                                                             would need a test ROM
+   M4    after routing, the registers behind the   serious  the ECO stage balances the trees on           the clock report on every final layout
+         lane array's clock gate and the fifo               extracted wires: a gate more than 5 ps off    (all 36 rows pass on eco-3)
+         gates of lane group 6 come up to 20 ps             its clock's mean takes the ICG size and
+         after the rest, and dec_clk misses its             flavour that fits, and the SRAM branches
+         skew (69.5 ps) and insertion delay                 are trimmed by buffer size
+         (388 ps) at SS
+   M5    the routed layout check and the routing   serious  both hand the extraction to the timer         the routed layout check fails without
+         stage extracted the layout but timed bare          through a SPEF read at each corner            its SPEF, and CI runs it on every
+         pins, so CI read hold at -45.8 ps on a                                                           landing
+         layout that holds +18.5 ps
    ===== ========================================= ======== ============================================= =======================================
 
