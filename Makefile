@@ -150,7 +150,7 @@ views: final
 	@rm -rf $(BUILD)/views/work
 	@cp $(BUILD)/final/ccd.v $(BUILD)/final/ccd.gds $(BUILD)/final/ccd.def constraints/ccd_func.sdc constraints/ccd_shift.sdc \
 	  $(BUILD)/views/
-	@echo "views: $(BUILD)/views"
+	@python3 scripts/check_views.py --dir $(BUILD)/views
 
 # Routed layout check: macros, supplies, wires, router markers, constraints and slack against signoff/pending
 check-route: final

@@ -130,6 +130,13 @@ Target             Input                                             Exit    Fai
                    ``u_regs.ack_q`` fed from its own output
 =================  ================================================  ======  ===================================================
 
+``make views`` ends with ``scripts/check_views.py``, which compares the pins
+of the abstract and the three timing models with the netlist's ports. On the
+views of the final layout it passed all 8 items. With the ``rxa_valid`` pin
+cut from a copy of the abstract it failed that item with exit 1 (``1
+missing, such as rxa_valid``), and with ``ccd_tt.lib`` gone it failed with
+``FAIL  input``.
+
 The scan and reset runs on edited netlists used the targets' file lists with
 the edited netlist in place of ``build/sim/ccd.v``.
 
