@@ -76,6 +76,12 @@ power is only what their Liberty states. Power activity comes from a run
 without cell delays, so glitch power is left out. The two mutant survivors
 are listed with their reasons in ``runs/mutants.rst``.
 
+``make signoff`` at commit ``e5824ca`` rebuilt nothing but the hand-off
+views, ran the whole sign-off again and then every own check, in 29 minutes.
+Sign-off gave ``SIGNOFF PASS`` with 29 checks, ``record`` among them, which
+compared the run's figures with ``runs/signoff.csv``, and every own check
+passed.
+
 The project's own checks ran on the same layout: ``check-cells`` (SLVT 4.3%),
 ``hold-report`` (4.22%), ``clock-report`` (all 36 rows), ``scan-sim`` (16
 chains), ``reset-sim`` (RTL and netlist), ``check-floorplan``, ``equiv`` and
