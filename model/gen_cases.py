@@ -177,10 +177,24 @@ def case_files(info, llr_a, llr_b, results):
     return files
 
 
+def sequencer_files(table):
+    # trace the committed order and an order whose stall makes the store chain bind
+    stall = schedule.stall_order(table)
+    layer = schedule.STALL_LAYER
+    title = f"Floralan-CCD code ROM with layer {layer} reordered to stall inside itself, for the sequencer bench"
+    return {
+        "seq_stall_rom.sv": schedule.format_rom(stall, title),
+        "seq_trace.hex": schedule.format_trace(schedule.simulate(table), "committed code ROM"),
+        "seq_stall_trace.hex": schedule.format_trace(schedule.simulate(stall), "code ROM seq_stall_rom.sv"),
+    }
+
+
 def main():
     started = time.time()
     shift, table = build_code()
     os.makedirs(CASES_DIR, exist_ok=True)
+    for name, text in sequencer_files(table).items():
+        write_text(os.path.join(CASES_DIR, name), text)
     for name, text in case_files(*build_cases(shift, table)).items():
         write_text(os.path.join(CASES_DIR, name), text)
     print(f"done in {time.time() - started:.1f} s")

@@ -325,6 +325,45 @@ def test_schedule_sees_every_write():
     assert min(result["slack"]) >= 0
 
 
+def store_chain_problems(table):
+    problems = []
+    result = schedule.simulate(table)
+    if not schedule.store_chain_binds(table):
+        problems.append("the store chain never holds a position")
+    if schedule.fifo_depth(result) > schedule.LANE_FIFO_ENTRIES:
+        problems.append(f"lane FIFO holds {schedule.fifo_depth(result)} entries")
+    return problems + schedule.check_schedule(result)
+
+
+def test_stall_order_binds_store_chain():
+    stall = schedule.stall_order(TABLE)
+    result = schedule.simulate(stall)
+    waits = [schedule.store_waits(result, 0, layer) for layer in range(code.LAYERS)]
+    hazards = [schedule.layer_stalls(result, 0, layer)[0] for layer in range(code.LAYERS)]
+    print(f"  hazard stalls per layer {hazards}, store chain waits per layer {waits}")
+    assert rom_problems(stall, SHIFT) == []
+    assert store_chain_problems(stall) == []
+    assert hazards[schedule.STALL_LAYER] > 0
+
+    # without the rule the stalling order collides in the store chain, the committed order never needs it
+    unpaced = schedule.check_schedule(schedule.simulate(stall, store_pitch=0))
+    assert any("two check memory writes" in p for p in unpaced)
+    assert store_chain_problems(TABLE) == ["the store chain never holds a position"]
+
+
+def test_sequencer_cases_match_model():
+    files = gen_cases.sequencer_files(TABLE)
+    assert sorted(files) == sorted(n for n in os.listdir(gen_cases.CASES_DIR) if n.startswith("seq_"))
+    assert stale_cases(files) == []
+    assert code.load_rom(os.path.join(gen_cases.CASES_DIR, "seq_stall_rom.sv")) == schedule.stall_order(TABLE)
+
+    # expect a position one cycle early, as a sequencer without the store chain rule issues it
+    text = files["seq_stall_trace.hex"]
+    files["seq_stall_trace.hex"] = text.replace("\n20a00060016\n00b19180017\n", "\n00b19060016\n00a00180017\n", 1)
+    assert files["seq_stall_trace.hex"] != text
+    assert stale_cases(files) == ["seq_stall_trace.hex"]
+
+
 # release
 
 def run_release(script, model_class=release.ReleaseModel, **options):

@@ -21,8 +21,61 @@ Mutant 108 holds ``cand_last_position`` at 0 in ``last_wait`` of
 this code. No layer stalls inside itself, so the record pitch of rule 1
 already puts position 11 of layer l+1 at least 16 cycles after that of
 layer l. Only a code whose order stalls inside a layer, with another ROM,
-would show it.
+would show it. Sign-off's mutant check runs the top-level benches, which
+have only the committed ROM, so the mutant still survives there. It is
+listed as a weakness in the review table.
 
-Mutant 108 marks a part of the sequencer that this code's ROM never
-exercises, so the store-chain rule is untested in simulation. It is listed
-as a weakness in the review table.
+Sequencer bench
+---------------
+
+The sequencer bench (``tests/units/tb_seq.sv``, step ``units`` of ``make
+check``) catches mutant 108. The reference model writes a second code ROM
+(``tests/cases/seq_stall_rom.sv``) in which layer 1 processes its column
+shared with layer 0 at position 5 instead of 11. That column waits 2 cycles
+for its write-back, and rule 2 then holds position 11 of layers 2 to 7 for
+2 cycles in every iteration (96 cycles a decode). The bench compiles this
+ROM in place of the committed one and compares the APP, record and output
+buffer accesses and ``done`` in every cycle of three decodes with the
+model's trace. It runs on the committed ROM too.
+
+The mutant was applied to a copy of ``ccd_dec_seq.sv`` in a scratch folder
+outside the repository (``$copy``), and the bench was built against it::
+
+   sed 's/if (issue \&\& cand_last_position) begin/if (issue \&\& 1'"'"'b0) begin/' \
+       rtl/ccd_dec_seq.sv > $copy/ccd_dec_seq.sv
+   verilator --binary --timing --assert --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+       --Mdir $copy/obj --top-module tb_seq tests/cases/seq_stall_rom.sv \
+       $copy/ccd_dec_seq.sv tests/units/tb_seq.sv
+   $copy/obj/Vtb_seq +verilator+seed+1 +trace=tests/cases/seq_stall_trace.hex +store_chain
+
+Position 11 of layer 2 issues 2 cycles early, and the sequencer's own
+assertion stops the run 7 cycles later::
+
+   FAIL decode 0 cycle 43: APP read at 25, expected none
+   FAIL decode 0 cycle 45: APP read none, expected at 25
+   [60500] %Error: ccd_dec_seq.sv:500: Assertion failed in tb_seq.u_dut: store chain reloaded while writing
+
+With ``+verilator+error+limit+10000`` the run goes on through all three
+decodes and ends with ``FAIL tb_seq: 4584 checks failed``, among them
+overlapping record writes from cycle 52 and misplaced APP writes from cycle
+54. A trace with that one position moved a cycle early (cycles 44 and 45
+swapped) fails on the unchanged RTL::
+
+   FAIL decode 0 cycle 44: APP read none, expected at 25
+   FAIL decode 0 cycle 45: APP read at 25, expected none
+   FAIL tb_seq: 6 checks failed
+
+.. table:: Sequencer bench runs
+
+   ================ ======================== ==================================
+   sequencer        ROM and trace            result
+   ================ ======================== ==================================
+   committed        committed                PASS, done in cycle 1,938
+   committed        stalling                 PASS, done in cycle 1,940
+   mutant 108       committed                PASS, the mutant is not seen
+   mutant 108       stalling                 FAIL from decode cycle 43
+   committed        stalling, trace altered  FAIL in cycles 44 and 45
+   ================ ======================== ==================================
+
+The sign-off mutant run was not repeated, since it does not run unit
+benches. The full decoder bench was not run on the stalling ROM.
