@@ -14,6 +14,10 @@ set_clock_uncertainty -setup 85.71 [get_clocks {rxa_clk rxb_clk}]
 set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock edges
+# Clock nets keep their edges within 90 ps, 13% of dec_clk's period, at every corner.
+set_max_transition 90 -clock_path [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -77,11 +81,24 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # Resets
-# Each reset pin is asynchronous and enters two-flop synchronizers, so it gets a bound on the wire to the
-# first stage instead of a port budget, and no hold check.
-set_max_delay 600 -ignore_clock_latency -from [get_ports {rxa_rst_n rxb_rst_n dec_rst_n pkt_rst_n cfg_rst_n}]
-# Reset pins have no hold relation to any clock.
-set_false_path -hold -from [get_ports {rxa_rst_n rxb_rst_n dec_rst_n pkt_rst_n cfg_rst_n}]
+# Each reset pin is driven from its own domain's reset controller and enters two-flop synchronizers, so it gets a
+# port budget against that domain's clock, and its path to its own synchronizer is timed like any input. The dec and
+# pkt resets get a fifth of dec_clk's period outside, as the scan ports do.
+set outside [at_mean_arrival rxa_clk]
+set_input_delay {*}$outside -max 1290 [get_ports rxa_rst_n]
+set_input_delay {*}$outside -min 200 [get_ports rxa_rst_n]
+set outside [at_mean_arrival rxb_clk]
+set_input_delay {*}$outside -max 1290 [get_ports rxb_rst_n]
+set_input_delay {*}$outside -min 200 [get_ports rxb_rst_n]
+set outside [at_mean_arrival dec_clk]
+set_input_delay {*}$outside -max 138 [get_ports dec_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports dec_rst_n]
+set outside [at_mean_arrival pkt_clk]
+set_input_delay {*}$outside -max 138 [get_ports pkt_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports pkt_rst_n]
+set outside [at_mean_arrival cfg_clk]
+set_input_delay {*}$outside -max 5000 [get_ports cfg_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports cfg_rst_n]
 
 # Crossings between the links, the register port and the decoder
 # The link and register clocks are asynchronous to dec_clk and pkt_clk; every crossing is a held word
@@ -91,6 +108,14 @@ set_max_delay 689 -ignore_clock_latency -from [get_clocks {dec_clk pkt_clk}] -to
 # The counter snapshots between the links and the register port are held words qualified by a synchronized level.
 set_max_delay 2857 -ignore_clock_latency -from [get_clocks {rxa_clk rxb_clk}] -to [get_clocks cfg_clk]
 set_max_delay 2857 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks {rxa_clk rxb_clk}]
+# A reset pin reaches the other domains' synchronizers within one period of the slower of its own clock and theirs,
+# counted from its own clock's edge at the pins. The clock-to-clock bounds above are shorter than some resets' outside
+# budgets, and leave no room for the hold buffers that scan shift needs on the reset wires, so these port bounds
+# replace them for those paths.
+set_max_delay 2857 -ignore_clock_latency -from [get_ports {rxa_rst_n rxb_rst_n}] -to [get_clocks dec_clk]
+set_max_delay 2857 -ignore_clock_latency -from [get_ports dec_rst_n] -to [get_clocks {rxa_clk rxb_clk}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {dec_rst_n pkt_rst_n}] -to [get_clocks cfg_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks {dec_clk rxa_clk rxb_clk}]
 # Asynchronous crossings have no hold relation; the synchronizers take any arrival.
 set_false_path -hold -from [get_clocks {rxa_clk rxb_clk cfg_clk}] -to [get_clocks {dec_clk pkt_clk}]
 set_false_path -hold -from [get_clocks {dec_clk pkt_clk}] -to [get_clocks {rxa_clk rxb_clk cfg_clk}]

@@ -197,14 +197,41 @@ foreach scene {slow fast} {
 }
 puts "parasitics: extracted, read from $::env(SPEF) at both corners"
 set ::unmatched {}
-read_sdc constraints/ccd_$mode.sdc
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints/ccd_$mode.sdc"}]
+puts "constraints: $constraints"
+read_sdc $constraints
 judge "unmatched/$mode" [expr {![llength $::unmatched]}] \
   "[llength $::unmatched] names that match nothing[expr {[llength $::unmatched] ? ", such as [lindex $::unmatched 0]" : ""}]"
 
-# Unconstrained endpoints
+# Unconstrained endpoints, against the unread inputs that sign-off's configuration allows
+set allowed [exec python3 -c {
+import sys, tomllib
+with open(sys.argv[1], "rb") as file:
+    config = tomllib.load(file)
+print(" ".join(name for entry in config.get("allow", []) if entry.get("what") == "unread_input" for name in entry["names"]))
+} signoff/ccd.toml]
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
-set found [regexp {There are (\d+) unconstrained endpoints} $text -> ends]
-judge "unconstrained/$mode" [expr {!$found}] [expr {$found ? "$ends unconstrained endpoints" : "every endpoint constrained"}]
+set ends {}
+set count 0
+foreach line [split $text \n] {
+  if {[regexp {There are (\d+) unconstrained endpoints} $line -> count]} {
+    continue
+  }
+  if {[regexp {^\s+(\S+)$} $line -> name]} {
+    lappend ends $name
+  } elseif {[string trim $line] ne ""} {
+    puts "FAIL  input: unparsed line of check_setup: $line"
+    exit 1
+  }
+}
+if {$count != [llength $ends]} {
+  puts "FAIL  input: check_setup counts $count unconstrained endpoints and lists [llength $ends]"
+  exit 1
+}
+set open_ends [lmap name $ends { expr {$name in $allowed ? [continue] : $name} }]
+judge "unconstrained/$mode" [expr {![llength $open_ends]}] [format "%d unconstrained endpoints, %d of them unread inputs that sign-off allows%s" \
+  [llength $ends] [expr {[llength $ends] - [llength $open_ends]}] \
+  [expr {[llength $open_ends] ? ", open: [join [lrange $open_ends 0 4] {, }]" : ""}]]
 
 # Worst setup and hold slack at each corner, by sign-off's item names
 foreach {scene corner} {slow SS fast FF} {
