@@ -476,6 +476,36 @@ Each length covers the two-flop synchronizer of every domain that the reset
 reaches, at that domain's slowest clock, plus the synchronous reset of the
 flops behind it.
 
+Each reset pin is driven by the reset controller of its own domain in the
+modem top, so it has a port budget against that domain's clock, like any
+other input, and keeps its hold check. The path to its own domain's
+synchronizer is an ordinary timed path, and the timing models carry setup
+and hold arcs from each reset pin to its clock pin, which the top times with
+its own clocks and no exception.
+
+.. table:: Reset timing
+
+   =========== ========== ============ ============ =============================
+   reset       clock      outside, max outside, min other synchronizers within
+   =========== ========== ============ ============ =============================
+   rxa_rst_n   rxa_clk    1,290 ps     200 ps       2,857 ps (dec), 2,857 ps (cfg)
+   rxb_rst_n   rxb_clk    1,290 ps     200 ps       2,857 ps (dec), 2,857 ps (cfg)
+   dec_rst_n   dec_clk    138 ps       0            2,857 ps (links), 10,000 ps (cfg)
+   pkt_rst_n   pkt_clk    138 ps       0            689 ps (dec, timed), 10,000 ps (cfg)
+   cfg_rst_n   cfg_clk    5,000 ps     0            10,000 ps (dec and links)
+   =========== ========== ============ ============ =============================
+
+The link resets take the links' port budget and cfg_rst_n the register
+port's. dec_rst_n and pkt_rst_n get a fifth of the dec_clk period outside,
+as the scan ports do. The paths into the other domains' synchronizers are
+crossings. Each is bounded by one period of the slower of the two clocks,
+counted from the reset's own clock edge at the pins, so that every domain
+sees a reset within one of its slow cycles. The clock-to-clock bounds of the
+data crossings (689 ps) would be shorter than the link and register resets'
+outside budgets, and would leave no room for the hold buffers that scan
+shift needs on the reset wires, where every input has 0 ps of hold outside.
+pkt_rst_n reaches dec's synchronizer on a timed pkt-to-dec path.
+
 Floorplan
 ---------
 
@@ -529,6 +559,42 @@ stand more than 5 ps from their clock's mean takes the gate size and
 threshold flavour that brings them nearest to it, and each SRAM branch is
 brought back to its offset by its delay buffers and the size of its trunk
 and delay buffers.
+
+Clock edges
+~~~~~~~~~~~
+
+Every pin of a clock tree (buffers, clock gates, register and SRAM clock
+pins) has a transition of at most 90 ps at every corner and in both modes.
+Both constraint files set the limit with ``set_max_transition
+-clock_path``. 90 ps is 13% of the dec_clk period. On the layout of sign-off
+3, the tree builder's buffers reached at most 66 ps at SS, and sign-off's
+extraction read a long clock net 13% slower than the flow's (286 against
+253 ps on the same pin), so 90 ps holds with room on both counts. An edge
+slower than that makes a branch's delay follow its wire more than its cells,
+which is the most variation-prone part of a tree.
+
+An SRAM branch runs from a root buffer beside its clock pin to a trunk
+buffer at its column through BUFx8 repeaters at most 60 um apart, and is
+delayed by buffers right ahead of the trunk buffer, each driving a short
+wire. The ECO stage sizes repeaters and delay buffers no smaller than BUFx4.
+
+Hold margin
+~~~~~~~~~~~
+
+Hold is repaired where the routed wires show it. The tree stage repairs
+none. The routing stage repairs to the limit on the global routes, and the
+ECO stage pads the ends that still miss on the extracted wires, in the
+functional mode and then in the shift mode. The constraints already derate
+every cell and net by 5%, early and late, and the SRAMs by 10% because they
+have typical views only. The repair's margin covers what those derates
+leave out:
+
+- register ends aim 5 ps past the limit, for the wires that the ECO's own
+  buffers reroute (sign-off 3 read the worst shift-mode hold 3.1 ps under
+  the ECO's own timing of the same layout);
+- SRAM inputs aim 10 ps past the limit, the same 5 ps plus a tenth of their
+  50 ps hold time, because the typical view's hold time stands at every
+  corner and the derate scales delays only.
 
 Scan
 ~~~~

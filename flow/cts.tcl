@@ -92,16 +92,98 @@ proc root_net {clock} {
     [expr {min(max([$port yMin], [$core yMin]), [$core yMax] - 1000)}]
 }
 
-# Lengthen an SRAM branch's delay chain until its pins come at a target, and return the buffers added
+# Return a place beside the macros: a point inside a macro and its halo moves to the nearer side
+proc clear_of_macros {x y} {
+  set block [ord::get_db_block]
+  set halo [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - $halo}]
+      } else {
+        set x [expr {[$box xMax] + $halo}]
+      }
+    }
+  }
+  list $x $y
+}
+
+# Return the net of a clock's SRAM root: one buffer beside the clock pin that every SRAM branch of that clock taps
+# Eight branch root buffers straight on dec_clk's pin net gave it an 88 ps edge at SS.
+proc sram_root {clock port_net x y} {
+  set block [ord::get_db_block]
+  set net [$block findNet sram_root_${clock}]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block sram_root_${clock}]
+    $net setSigType CLOCK
+    add_clock_buffer sram_root_${clock}_buffer BUFx12f_ASAP7_75t_L $port_net $net $x $y
+    lappend ::sram_chains sram_root_${clock}_buffer
+  }
+  return $net
+}
+
+# Drive a branch's feed from its root buffer to its trunk buffer through repeaters at most 60 um apart
+# A single buffer on the whole wire gave the trunk buffer an edge of 250 ps at SS, and BUFx4 repeaters every 35 um
+# brought the far columns 150 ps after the registers. The feed runs along the root's
+# row, then up or down the column to the trunk buffer.
+proc repeat_feed {branch root trunk} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$root getLocation] root_x root_y
+  lassign [$trunk getLocation] trunk_x trunk_y
+  set length [expr {abs($trunk_x - $root_x) + abs($trunk_y - $root_y)}]
+  set count [expr {int(ceil($length / (60.0 * $dbu))) - 1}]
+  set input [[$root findITerm Y] getNet]
+  set repeaters {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set distance [expr {$length * $index / ($count + 1.0)}]
+    set run [expr {abs($trunk_x - $root_x)}]
+    if {$distance <= $run} {
+      set x [expr {$root_x + ($trunk_x > $root_x ? 1 : -1) * $distance}]
+      set y $root_y
+    } else {
+      set x $trunk_x
+      set y [expr {$root_y + ($trunk_y > $root_y ? 1 : -1) * ($distance - $run)}]
+    }
+    lassign [clear_of_macros $x $y] x y
+    set output [odb::dbNet_create $block sram_branch${branch}_repeater${index}]
+    $output setSigType CLOCK
+    [$trunk findITerm A] disconnect
+    add_clock_buffer sram_branch${branch}_repeater${index} BUFx8_ASAP7_75t_L $input $output $x $y
+    lappend repeaters sram_branch${branch}_repeater${index}
+    [$trunk findITerm A] connect $output
+    set input $output
+  }
+  return $repeaters
+}
+
+# Delay an SRAM branch with buffers just ahead of its trunk buffer until its pins come at a target
+# Each delay buffer drives only the short wire to the next, so the edges stay sound.
 proc lengthen_branch {branch terms clock target} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set trunk [$block findInst sram_branch${branch}_trunk_buffer]
   estimate_parasitics -placement
   set mean [mean_arrival $terms $clock]
-  set step 0.0
-  set chain {}
-  while {$target - $mean > 0.6 * max($step, 8.0)} {
+  set step 25.0
+  set added 0
+  while {$target - $mean > 0.6 * $step} {
     set before $mean
-    lappend chain [insert_buffer -net [get_nets sram_branch${branch}_feed] -buffer_cell BUFx4_ASAP7_75t_R \
-      -buffer_name sram_branch${branch}_delay -net_name sram_branch${branch}_delay]
+    set index [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] sram_branch${branch}_delay*]]
+    lassign [$trunk getLocation] x y
+    set input [[$trunk findITerm A] getNet]
+    set output [odb::dbNet_create $block sram_branch${branch}_delay${index}]
+    $output setSigType CLOCK
+    [$trunk findITerm A] disconnect
+    set buffer [add_clock_buffer sram_branch${branch}_delay${index} BUFx4_ASAP7_75t_R $input $output \
+      [expr {$x - ($index + 1) * $dbu}] $y]
+    [$trunk findITerm A] connect $output
+    lappend ::sram_chains [$buffer getName]
+    incr added
     estimate_parasitics -placement
     set mean [mean_arrival $terms $clock]
     set step [expr {$mean - $before}]
@@ -109,8 +191,7 @@ proc lengthen_branch {branch terms clock target} {
       error "a delay buffer on SRAM branch $branch gained no delay"
     }
   }
-  lappend ::sram_chains {*}$chain
-  return [llength $chain]
+  return $added
 }
 
 # Give the SRAMs of each clock and column a branch of their own: a buffer beside each SRAM clock pin, a trunk buffer
@@ -180,14 +261,17 @@ dict for {clock column_list} $groups {
     set centre_x [expr {$sum_x / $count}]
     set centre_y [expr {$sum_y / $count}]
     set target [expr {[dict get $register_means $clock] - $sram_offset}]
-    lassign [root_net $clock] source source_x source_y
-    add_clock_buffer sram_branch${branch}_trunk_buffer BUFx12f_ASAP7_75t_L $feed $trunk $centre_x $centre_y
-    add_clock_buffer sram_branch${branch}_root_buffer BUFx12f_ASAP7_75t_L $source $feed $source_x $source_y
+    lassign [root_net $clock] port_net source_x source_y
+    set source [sram_root $clock $port_net $source_x $source_y]
+    set trunk_buffer [add_clock_buffer sram_branch${branch}_trunk_buffer BUFx12f_ASAP7_75t_L $feed $trunk $centre_x $centre_y]
+    set root_buffer [add_clock_buffer sram_branch${branch}_root_buffer BUFx12f_ASAP7_75t_L $source $feed $source_x $source_y]
+    lappend sram_chains {*}[repeat_feed $branch $root_buffer $trunk_buffer]
 
     # Lengthen the chain until the SRAMs come at the offset
     set links [lengthen_branch $branch $terms $clock $target]
-    puts [format "SRAM branch %d of %s: %d pins from %s, %d delay buffers, mean %.1f ps against a target of %.1f ps" \
-      $branch $clock $count [$source getName] $links [mean_arrival $terms $clock] $target]
+    puts [format "SRAM branch %d of %s: %d pins from %s, %d repeaters, %d delay buffers, mean %.1f ps against a target of %.1f ps" \
+      $branch $clock $count [$source getName] [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] \
+      sram_branch${branch}_repeater*]] $links [mean_arrival $terms $clock] $target]
     dict set branches $branch [list $clock $terms]
     incr branch
   }
@@ -234,7 +318,7 @@ dict for {branch item} $branches {
 }
 
 foreach buffer $sram_chains {
-  set_dont_touch $buffer
+  set_dont_touch [get_cells $buffer]
 }
 
 # Time the propagated clocks
@@ -243,11 +327,10 @@ estimate_parasitics -placement
 report_clock_trees $out/clock_trees_built.txt
 report_corner_slacks
 
-# Repair slew and load, then setup and hold at both corners
-# Hold aims 5 ps past the limit so that routing and extraction keep it met.
+# Repair slew and load, then setup at both corners
+# Hold waits for the routes: on the placement's estimates it padded three times the area that the routed layout needs.
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
 
 # Legalize
 detailed_placement

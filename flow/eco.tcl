@@ -77,8 +77,9 @@ global_route -start_incremental
 set gate_masters {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_SL}
 set trunk_masters {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_L
   BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set chain_masters {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-  BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+# Repeaters drive up to 60 um of feed, so the chain takes no buffer weaker than BUFx4.
+set chain_masters {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_SL}
 set sram_offset 25.0
 
 # Return the timer's pin of a terminal
@@ -157,7 +158,7 @@ proc best_master {inst masters pins clock target} {
   list $best $best_error
 }
 
-# Return the delay buffers of an SRAM branch, from its root buffer to its trunk buffer
+# Return the repeaters and delay buffers of an SRAM branch, from its root buffer to its trunk buffer
 proc branch_chain {branch} {
   set block [ord::get_db_block]
   set chain {}
@@ -165,7 +166,7 @@ proc branch_chain {branch} {
   while {1} {
     set next ""
     foreach term [$net getITerms] {
-      if {[$term isInputSignal] && [string match sram_branch${branch}_delay* [[$term getInst] getName]]} {
+      if {[$term isInputSignal] && [regexp "^sram_branch${branch}_(repeater|delay)" [[$term getInst] getName]]} {
         set next [$term getInst]
       }
     }
@@ -233,6 +234,38 @@ if {[string match *_func.sdc $::env(SDC)]} {
   }
   puts "ECO clock gates: $resized of $gates resized"
 
+  # Root of pkt_clk
+  # dec_clk's registers came up to 25 ps later after routing than the tree stage estimated, and pkt_clk's did not, so
+  # pkt_clk gains root buffers of about 20 ps each while its registers are more than 10 ps ahead of dec_clk's.
+  set pkt_error [expr {[register_mean pkt_clk] - [register_mean dec_clk]}]
+  set count [expr {$pkt_error < -10.0 ? max(1, int(round(-$pkt_error / 20.0))) : 0}]
+  for {set index 0} {$index < $count} {incr index} {
+    set_dont_touch [insert_buffer -net [get_nets [[[$block findBTerm pkt_clk] getNet] getName]] \
+      -buffer_cell BUFx4_ASAP7_75t_R -buffer_name pkt_clk_pad -net_name pkt_clk_pad]
+  }
+  puts [format "ECO root of pkt_clk: %+.1f ps from dec_clk's mean, %d root buffers added, now %+.1f ps" $pkt_error $count \
+    [expr {[register_mean pkt_clk] - [register_mean dec_clk]}]]
+
+  # Bring pkt_clk's registers to dec_clk's mean by the sizes and flavours of its root buffers
+  # Each root buffer drives only the next one or the tree's root buffer, so a small one keeps a sound edge.
+  set pkt_pins [lmap pin [dict keys [clock_sinks pkt_clk slow registers]] { get_pins $pin }]
+  set dec_mean [register_mean dec_clk]
+  set pad_masters {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+  set pkt_pads [lmap inst [$block getInsts] { expr {[string match pkt_clk_pad* [$inst getName]] ? $inst : [continue]} }]
+  set after [expr {[mean_of $pkt_pins pkt_clk] - $dec_mean}]
+  set masters {}
+  foreach inst $pkt_pads {
+    if {abs($after) <= 3.0} {
+      break
+    }
+    set cell [get_cells [get_full_name [sta::find_instance [$inst getName]]]]
+    unset_dont_touch $cell
+    lassign [best_master $inst $pad_masters $pkt_pins pkt_clk $dec_mean] master after
+    set_dont_touch $cell
+    lappend masters $master
+  }
+  puts [format "ECO root buffers of pkt_clk: %s, %+.1f ps from dec_clk's mean" [join $masters {, }] $after]
+
   # SRAM branches
   set means {}
   set trunks [lmap net [$block getNets] {
@@ -299,9 +332,10 @@ if {[string match *_func.sdc $::env(SDC)]} {
       }
       puts [format "ECO SRAM branch %s of %s: %+.1f ps from the offset, trunk and delay buffers now %s, %+.1f ps" \
         $branch $branch_clock $error [join $masters {, }] $after]
-      if {$after > 20 && [llength $chain]} {
-        set count [expr {min(max(1, int(round($after / 30.0))), [llength $chain])}]
-        foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+      set delays [lmap inst $chain { expr {[string match *_delay* [$inst getName]] ? $inst : [continue]} }]
+      if {$after > 20 && [llength $delays]} {
+        set count [expr {min(max(1, int(round($after / 30.0))), [llength $delays])}]
+        foreach inst [lrange $delays 0 [expr {$count - 1}]] {
           remove_chain_buffer $inst
         }
         puts [format "ECO SRAM branch %s of %s: %.1f ps late, %d delay buffers taken out" $branch $branch_clock $after $count]
@@ -319,10 +353,10 @@ repair_design -slew_margin 10
 set_case_analysis $scan_value [get_ports scan_en]
 
 # Find the hold misses on the extracted wires; an output port's miss is padded at the input of its buffer
-# Ends aim 10 ps past the limit, and SRAM inputs 20 ps. Sign-off times the SRAMs' typical view at each corner and
-# found them about 10 ps worse than the flow does.
-set hold_target 10.0
-set sram_target 20.0
+# Register ends aim 5 ps past the limit, for the rerouting that follows the pads. SRAM inputs aim 5 ps more, a tenth
+# of their 50 ps hold time, which their typical-only view gives at every corner and no derate scales.
+set hold_target 5.0
+set sram_target 10.0
 set ends {}
 foreach path [find_timing_paths -path_delay min -slack_max $sram_target -group_path_count 100000 -endpoint_path_count 1] {
   set name [get_full_name [$path pin]]

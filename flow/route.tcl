@@ -34,6 +34,9 @@ proc count_markers {file} {
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M3 0.15
+# M2 stayed one track over its adjusted capacity in one gcell, where lane flops crowd the check memories' south corner,
+# with free tracks left there at 0.25 and 0.2. M2 carries a twelfth of the global routes, so it keeps more tracks.
+set_global_routing_layer_adjustment M2 0.15
 file delete $out/congestion.rpt $out/drc.rpt
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 
@@ -43,7 +46,8 @@ report_corner_slacks
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 3
-repair_timing -hold -hold_margin 5
+# Hold is repaired to the limit on the global routes; the ECO pads what the extracted wires still miss.
+repair_timing -hold -hold_margin 0
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -5,6 +5,24 @@ set out $::env(REPORT_DIR)
 file mkdir $out
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 380.0}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 60.0}]
+
+# Take the clock-path transition limit from the constraints of every mode
+set limits {}
+dict for {mode sdc} $modes {
+  set channel [open $sdc]
+  set found [regexp -line {^\s*set_max_transition\s+([\d.]+)\s+-clock_path} [read $channel] -> value]
+  close $channel
+  if {!$found} {
+    puts "FAIL  input: $sdc sets no clock-path transition limit"
+    exit 1
+  }
+  lappend limits $value
+}
+if {[llength [lsort -unique -real $limits]] != 1} {
+  puts "FAIL  input: the modes set different clock-path transition limits ($limits)"
+  exit 1
+}
+set slew_limit [lindex $limits 0]
 set domains {dec_clk pkt_clk rxa_clk rxb_clk cfg_clk}
 
 # Refuse a layout without clock trees
@@ -116,13 +134,109 @@ foreach scene $scenes {
 }
 close $report
 
+# Collect every pin of each clock tree: the cells' inputs and outputs, and the register and SRAM clock pins
+set tree_pins {}
+foreach port $domains {
+  set nets [list [[$block findBTerm $port] getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set name "[$inst getName]/[[$term getMTerm] getName]"
+      if {[$term isOutputSignal]} {
+        dict set tree_pins $name $port
+        continue
+      }
+      if {![$term isInputSignal] || [dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      dict set tree_pins $name $port
+      if {[regexp {^(BUF|INV|HB|ICG|CKINV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+puts "clock tree pins: [dict size $tree_pins]"
+
+# Read the worst late slew of every tree pin in one scene, in the order of the pins
+# The timer prints names with its own escapes, so lines are matched to pins by their order.
+proc pin_slews {scene pins} {
+  sta::redirect_string_begin
+  foreach pin $pins {
+    report_slews -scenes $scene -digits 2 [get_pins $pin]
+  }
+  set text [sta::redirect_string_end]
+  set values {}
+  foreach line [split $text \n] {
+    if {[regexp {^\S+ \^ -?[\d.]+:(-?[\d.]+) v -?[\d.]+:(-?[\d.]+)$} $line -> rise fall]} {
+      lappend values [expr {max($rise, $fall)}]
+    } elseif {[string trim $line] ne ""} {
+      error "unparsed slew line: $line"
+    }
+  }
+  if {[llength $values] != [llength $pins]} {
+    error "slews of [llength $values] of [llength $pins] tree pins in $scene"
+  }
+  set slews {}
+  foreach pin $pins value $values {
+    dict set slews $pin $value
+  }
+  return $slews
+}
+
+# Slew at every tree pin, in every scene, against the clock-path transition limit
+set slew_report [open $out/clock_slew.txt w]
+puts $slew_report "Clock tree slew of $database: every pin of each tree, worst late edge, at most $slew_limit ps\n"
+set slew_misses 0
+foreach scene $scenes {
+  set slews [pin_slews $scene [dict keys $tree_pins]]
+  set worst {}
+  set over 0
+  dict for {pin slew} $slews {
+    set clock [dict get $tree_pins $pin]
+    if {![dict exists $worst $clock] || $slew > [lindex [dict get $worst $clock] 1]} {
+      dict set worst $clock [list $pin $slew]
+    }
+    if {$slew > $slew_limit} {
+      incr over
+      puts $slew_report [format "over  %-8s %-8s %7.1f ps  %s" $scene $clock $slew $pin]
+    }
+  }
+  incr slew_misses $over
+  set bands {}
+  dict for {pin slew} $slews {
+    dict incr bands [expr {min(int(ceil($slew / 20.0)) * 20, 120)}]
+  }
+  puts $slew_report "$scene pins by slew band (upper edge in ps, 120 for all above 100):\
+    [lmap band [lsort -integer [dict keys $bands]] { format "%d:%d" $band [dict get $bands $band] }]"
+  foreach clock $domains {
+    lassign [dict get $worst $clock] pin slew
+    set line [format "%s  %-8s %-8s worst slew %6.1f ps at %s" [expr {$slew > $slew_limit ? "FAIL" : "PASS"}] \
+      $scene $clock $slew $pin]
+    puts $line
+    puts $slew_report $line
+  }
+}
+close $slew_report
+puts "report: $out/clock_slew.txt"
+puts [format "%s  clock slew: %d tree pins over %.0f ps in %d scenes" [expr {$slew_misses ? "FAIL" : "PASS"}] \
+  $slew_misses $slew_limit [llength $scenes]]
+
 set summary [open $out/summary.txt w]
 puts $summary "Clock trees of $database: insertion at most $insertion_limit ps, skew at most $skew_limit ps"
 puts $summary "[expr {[llength $scenes] * 6 - $misses}] of [expr {[llength $scenes] * 6}] domain and scene rows pass"
+puts $summary "$slew_misses tree pins over $slew_limit ps of slew in [llength $scenes] scenes"
 close $summary
 puts "report: $out/clock_report.txt"
 puts [format "%s  clock trees: %d of %d rows over %.0f ps of insertion or %.0f ps of skew" \
   [expr {$misses ? "FAIL" : "PASS"}] $misses [expr {[llength $scenes] * 6}] $insertion_limit $skew_limit]
-if {$misses} {
+if {$misses || $slew_misses} {
   exit 1
 }
