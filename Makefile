@@ -10,7 +10,7 @@ STAMP := scripts/stamp.sh
 
 .PHONY: all synth floorplan place early check-floorplan pictures clean check signoff-function tools-check model signoff FORCE
 .PHONY: cts route eco gds final views check-route equiv route-picture
-.PHONY: check-cells hold-report clock-report scan-sim reset-sim
+.PHONY: check-cells hold-report clock-report scan-sim reset-sim generated
 
 all: place check-floorplan
 
@@ -138,19 +138,36 @@ final: $(BUILD)/eco/ccd.gds
 	@cp $(BUILD)/eco/ccd.odb $(BUILD)/eco/ccd.def $(BUILD)/eco/ccd.v $(BUILD)/eco/ccd.gds $(BUILD)/eco/drc.rpt $(BUILD)/final/
 	@echo "final: $(BUILD)/final/ccd.v, ccd.def, ccd.gds"
 
-# Hand-off views of the final layout: abstract, timing models at SS, TT and FF, SPEF, netlist, GDS, DEF and SDC
+# Hand-off views of the final layout: abstract, timing models of both modes at SS, TT and FF, SPEF, netlist, GDS, DEF,
+# SDC and the hold report, checked against the netlist, the models against the layout, and a modem top built from the
+# views alone
 views: final
 	@mkdir -p $(BUILD)/views
-	@for corner in SS TT FF; do \
-	  CORNER=$$corner DATABASE=$(BUILD)/final/ccd.odb VIEW_DIR=$(BUILD)/views \
-	    $(PNR) -log $(BUILD)/views/$$corner.log flow/views.tcl > /dev/null || \
-	    { tail -20 $(BUILD)/views/$$corner.log; exit 1; }; \
-	  grep '^view' $(BUILD)/views/$$corner.log; \
-	done
+	@for corner in SS TT FF; do for mode in func shift; do \
+	  CORNER=$$corner MODE=$$mode DATABASE=$(BUILD)/final/ccd.odb VIEW_DIR=$(BUILD)/views \
+	    $(PNR) -log $(BUILD)/views/$${corner}_$$mode.log flow/views.tcl > /dev/null || \
+	    { tail -20 $(BUILD)/views/$${corner}_$$mode.log; exit 1; }; \
+	  grep '^view' $(BUILD)/views/$${corner}_$$mode.log; \
+	done; done
 	@rm -rf $(BUILD)/views/work
 	@cp $(BUILD)/final/ccd.v $(BUILD)/final/ccd.gds $(BUILD)/final/ccd.def constraints/ccd_func.sdc constraints/ccd_shift.sdc \
 	  $(BUILD)/views/
 	@python3 scripts/check_views.py --dir $(BUILD)/views
+	@$(MAKE) --no-print-directory hold-report HOLD_DIR=$(BUILD)/views/hold
+	@mkdir -p $(BUILD)/checks/models
+	@status=0; for corner in SS TT FF; do for mode in func shift; do \
+	  for side in layout model; do \
+	    log=$(BUILD)/checks/models/$${corner}_$${mode}_$$side.log; \
+	    CORNER=$$corner MODE=$$mode SIDE=$$side DATABASE=$(BUILD)/final/ccd.odb VIEW_DIR=$(BUILD)/views \
+	      WORK_DIR=$(BUILD)/checks/models $(PNR) -log $$log scripts/check_models.tcl > /dev/null || status=1; \
+	    grep -E '^(model check|FAIL|largest|[0-9]+ passed|Error)' $$log; \
+	  done; \
+	done; done; \
+	for corner in SS FF; do for mode in func shift; do \
+	  log=$(BUILD)/checks/integration_$${corner}_$$mode.log; \
+	  CORNER=$$corner MODE=$$mode VIEW_DIR=$(BUILD)/views $(PNR) -log $$log scripts/integration.tcl > /dev/null || status=1; \
+	  grep -E '^(integration|FAIL|worst|[0-9]+ passed|Error)' $$log; \
+	done; done; exit $$status
 
 # Routed layout check: macros, supplies, wires, router markers, constraints and slack against signoff/pending
 check-route: final
@@ -178,13 +195,15 @@ hold-report clock-report $(BUILD)/sim/ccd.v: PNR_THREADS := 4
 check-cells:
 	python3 scripts/check_cells.py --def $(LAYOUT_DEF)
 
+HOLD_DIR ?= $(BUILD)/hold
+
 hold-report:
-	@mkdir -p $(BUILD)/hold
+	@mkdir -p $(HOLD_DIR)
 	@echo "hold report: $(LAYOUT_DB)"
-	@rm -f $(BUILD)/hold/summary.txt
-	@DATABASE=$(LAYOUT_DB) REPORT_DIR=$(BUILD)/hold $(TIME_LIMIT) $(PNR) scripts/hold_report.tcl > $(BUILD)/hold/log.txt 2>&1; \
-	  status=$$?; grep -E '^(reading|parasitics|hold buffers|buffer chains|FAIL  input|Error)' $(BUILD)/hold/log.txt; \
-	  cat $(BUILD)/hold/summary.txt 2> /dev/null; exit $$status
+	@rm -f $(HOLD_DIR)/summary.txt
+	@DATABASE=$(LAYOUT_DB) REPORT_DIR=$(HOLD_DIR) $(TIME_LIMIT) $(PNR) scripts/hold_report.tcl > $(HOLD_DIR)/log.txt 2>&1; \
+	  status=$$?; grep -E '^(reading|parasitics|hold buffers|buffer chains|FAIL  input|Error)' $(HOLD_DIR)/log.txt; \
+	  cat $(HOLD_DIR)/summary.txt 2> /dev/null; exit $$status
 
 clock-report:
 	@mkdir -p $(BUILD)/clock
@@ -247,6 +266,16 @@ route-picture: final
 	  convert $(BUILD)/pictures/route.png -resize 800x -posterize 4 -colors 8 runs/route.png && \
 	  echo "picture: runs/route.png"
 
+# Generated sources and test cases, made again under build/generated for sign-off to compare with the committed ones
+generated:
+	@rm -rf $(BUILD)/generated
+	@mkdir -p $(BUILD)/generated/rtl $(BUILD)/generated/tests/cases
+	@cp -r model $(BUILD)/generated/
+	@mkdir -p $(BUILD)/generated/tests/dec && cp tests/dec/gen_cases.py $(BUILD)/generated/tests/dec/
+	@python3 $(BUILD)/generated/model/gen_cases.py > $(BUILD)/generated/log.txt
+	@python3 $(BUILD)/generated/tests/dec/gen_cases.py >> $(BUILD)/generated/log.txt
+	@echo "generated: $$(find $(BUILD)/generated/rtl $(BUILD)/generated/tests/cases -type f | wc -l) files under $(BUILD)/generated"
+
 # Murphi models of the slot protocols, outside CI
 model:
 	bash model/murphi/run.sh
@@ -254,7 +283,7 @@ model:
 # Every result from the committed files to GDS, the whole sign-off run and the own checks
 OWN_CHECKS := check-floorplan check-route equiv check-cells hold-report clock-report scan-sim reset-sim
 
-signoff: final views
+signoff: final views generated
 	@status=0; \
 	signoff run signoff/ccd.toml --out $(BUILD)/signoff/full || status=1; \
 	for target in $(OWN_CHECKS); do \

@@ -5,6 +5,10 @@ set lib_dir $platform/lib/NLDM
 set out $::env(VIEW_DIR)
 set corner $::env(CORNER)
 set name [string tolower $corner]
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
 file mkdir $out/work
 
 # Read the cells and SRAMs at one corner
@@ -27,26 +31,45 @@ read_liberty $lib_dir/fakeregfile_64x64.lib
 read_db $::env(DATABASE)
 
 # Extract the routed wires and hand them to the timer
-# One set of extraction rules serves every corner, so the SS session writes the SPEF of the hand-off.
+# One set of extraction rules serves every corner, so the functional SS session writes the SPEF of the hand-off.
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [expr {$corner eq "SS" ? "$out/ccd.spef" : "$out/work/ccd_$name.spef"}]
+set handoff [expr {$corner eq "SS" && $mode eq "func"}]
+set spef [expr {$handoff ? "$out/ccd.spef" : "$out/work/ccd_${mode}_$name.spef"}]
 write_spef $spef
 read_spef $spef
 
-# Read the functional constraints without the input drivers
+# Read the constraints of the mode without the input drivers
 # A driving cell on the clock ports would count into every arc of the timing model.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc constraints/ccd_func.sdc
+read_sdc constraints/ccd_$mode.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-# Write the timing model, and at SS the abstract
-write_timing_model -library_name ccd_$name $out/ccd_$name.lib
-puts "view: $out/ccd_$name.lib"
-if {$corner eq "SS"} {
+# Split the shift clock into one clock per pin, with the same edges
+# The model writer refers every arc of a clock with several pins to its first pin and gives it the latencies of all
+# five trees, which made the shift model's hold checks 69 ps too tight at SS. In-phase clocks time the same paths, and
+# the model then keeps each arc on the pin whose tree it passes. Port delays and uncertainty go with the old clock; the
+# model takes neither.
+if {$mode eq "shift"} {
+  set shift_clock [get_clocks shift_clk]
+  set period [get_property $shift_clock period]
+  set clock_pins [get_property $shift_clock sources]
+  delete_clock $shift_clock
+  foreach pin $clock_pins {
+    create_clock -name shift_[get_full_name $pin] -period $period $pin
+  }
+  set_propagated_clock [all_clocks]
+}
+
+# Write the timing model, and with the functional one at SS the abstract
+# The shift model keeps the cell name ccd, so that a top links either model to the same instance.
+set library [expr {$mode eq "func" ? "ccd_$name" : "ccd_${mode}_$name"}]
+write_timing_model -library_name $library -cell_name ccd $out/$library.lib
+puts "view: $out/$library.lib"
+if {$handoff} {
   write_abstract_lef -bloat_occupied_layers $out/ccd.lef
   puts "view: $out/ccd.lef"
   puts "view: $spef"

@@ -8,6 +8,7 @@ from pathlib import Path
 
 CLOCKS = ["dec_clk", "pkt_clk", "rxa_clk", "rxb_clk", "cfg_clk"]
 CORNERS = ["ss", "tt", "ff"]
+MODELS = [f"ccd_{corner}" for corner in CORNERS] + [f"ccd_shift_{corner}" for corner in CORNERS]
 
 
 def netlist_ports(path):
@@ -81,7 +82,7 @@ def main():
     args = parser.parse_args()
 
     files = ["ccd.v", "ccd.lef", "ccd.gds", "ccd.def", "ccd.spef", "ccd_func.sdc", "ccd_shift.sdc"]
-    files += [f"ccd_{corner}.lib" for corner in CORNERS]
+    files += [f"{model}.lib" for model in MODELS]
     missing = [name for name in files if not (args.dir / name).is_file() or (args.dir / name).stat().st_size == 0]
     if missing:
         print(f"FAIL  input: {', '.join(missing)} missing or empty in {args.dir}")
@@ -97,11 +98,11 @@ def main():
         has_supplies = supplies == {"VDD": "POWER", "VSS": "GROUND"}
         print(f"{'PASS' if has_supplies else 'FAIL'}  abstract supplies: {', '.join(sorted(supplies)) or 'none'}")
         results.append(has_supplies)
-        for corner in CORNERS:
-            lib_pins, related = liberty_pins(args.dir / f"ccd_{corner}.lib")
-            results.append(compare(f"timing model {corner} pins", ports, lib_pins))
+        for model in MODELS:
+            lib_pins, related = liberty_pins(args.dir / f"{model}.lib")
+            results.append(compare(f"timing model {model} pins", ports, lib_pins))
             unrelated = [clock for clock in CLOCKS if clock not in related]
-            print(f"{'FAIL' if unrelated else 'PASS'}  timing model {corner} clocks: "
+            print(f"{'FAIL' if unrelated else 'PASS'}  timing model {model} clocks: "
                   f"{'no arc from ' + ', '.join(unrelated) if unrelated else 'arcs from all five'}")
             results.append(not unrelated)
     except (OSError, ValueError) as error:

@@ -195,41 +195,48 @@ foreach {class label} $classes {
   say [format "%-24s %7d %9.2f %7.2f%%" $label $count $area [expr {100 * $area / $cell_area}]]
 }
 say ""
-say "Buffer area (and worst hold slack) of the chains that miss hold without their buffers, by corner"
-set heading [format "%-24s" class]
-foreach {corner name} $corners {
-  append heading [format " %20s" $name]
-}
-say $heading
-foreach {class label} $classes {
-  set line [format "%-24s" $label]
+say "Buffer area (and worst hold slack) of the chains that miss hold without their buffers, by mode and corner"
+foreach mode {func shift} {
+  set heading [format "%-24s" "class, $mode"]
   foreach {corner name} $corners {
-    set area 0.0
-    set worst ""
-    foreach row $rows {
-      if {[lindex $row 3] ne $class} {
-        continue
-      }
-      set needed 0
-      dict for {scene values} [lindex $row 6] {
-        if {[string match *_$corner $scene]} {
-          lassign $values slack unbuffered
-          if {$unbuffered < 0} {
-            set needed 1
-          }
-          if {$worst eq "" || $slack < $worst} {
-            set worst $slack
+    append heading [format " %20s" $name]
+  }
+  say $heading
+  foreach {class label} $classes {
+    set line [format "%-24s" $label]
+    foreach {corner name} $corners {
+      set area 0.0
+      set worst ""
+      foreach row $rows {
+        if {[lindex $row 3] ne $class} {
+          continue
+        }
+        set needed 0
+        dict for {scene values} [lindex $row 6] {
+          if {$scene eq "${mode}_$corner"} {
+            lassign $values slack unbuffered
+            if {$unbuffered < 0} {
+              set needed 1
+            }
+            if {$worst eq "" || $slack < $worst} {
+              set worst $slack
+            }
           }
         }
+        if {$needed} {
+          set area [expr {$area + [lindex $row 2]}]
+        }
       }
-      if {$needed} {
-        set area [expr {$area + [lindex $row 2]}]
-      }
+      append line [format " %9.2f um2 %6s" $area [expr {$worst eq "" ? "-" : [format %.1f $worst]}]]
     }
-    append line [format " %9.2f um2 %6s" $area [expr {$worst eq "" ? "-" : [format %.1f $worst]}]]
+    say $line
   }
-  say $line
+  say ""
 }
+say "The repair aims 5 ps past the hold limit at register ends and 10 ps at SRAM inputs, on extracted wires. The"
+say "constraints derate cells and nets by 5% and the SRAMs by 10%. The 5 ps covers the rerouting after the repair's own"
+say "buffers, and the SRAMs' further 5 ps is a tenth of their 50 ps hold time, which their typical-only view gives at"
+say "every corner and no derate scales."
 say ""
 set share [expr {$total / $cell_area}]
 set verdict [expr {$share < $limit ? "PASS" : "FAIL"}]
