@@ -30,6 +30,87 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# Generated sources, test cases and reports, made again by make generated
+[[rebuilt]]
+committed = "rtl/ccd_code_rom.sv"
+built = "build/generated/rtl/ccd_code_rom.sv"
+
+[[rebuilt]]
+committed = "model/base_matrix.txt"
+built = "build/generated/model/base_matrix.txt"
+
+[[rebuilt]]
+committed = "model/schedule_report.txt"
+built = "build/generated/model/schedule_report.txt"
+
+[[rebuilt]]
+committed = "tests/cases/cw_info.hex"
+built = "build/generated/tests/cases/cw_info.hex"
+
+[[rebuilt]]
+committed = "tests/cases/cw_llr_a.hex"
+built = "build/generated/tests/cases/cw_llr_a.hex"
+
+[[rebuilt]]
+committed = "tests/cases/cw_llr_b.hex"
+built = "build/generated/tests/cases/cw_llr_b.hex"
+
+[[rebuilt]]
+committed = "tests/cases/cw_ok.hex"
+built = "build/generated/tests/cases/cw_ok.hex"
+
+[[rebuilt]]
+committed = "tests/cases/cw_ok_off3.hex"
+built = "build/generated/tests/cases/cw_ok_off3.hex"
+
+[[rebuilt]]
+committed = "tests/cases/cw_out_a.hex"
+built = "build/generated/tests/cases/cw_out_a.hex"
+
+[[rebuilt]]
+committed = "tests/cases/cw_out_ab.hex"
+built = "build/generated/tests/cases/cw_out_ab.hex"
+
+[[rebuilt]]
+committed = "tests/cases/cw_out_b.hex"
+built = "build/generated/tests/cases/cw_out_b.hex"
+
+[[rebuilt]]
+committed = "tests/cases/cw_out_off3_a.hex"
+built = "build/generated/tests/cases/cw_out_off3_a.hex"
+
+[[rebuilt]]
+committed = "tests/cases/cw_out_off3_ab.hex"
+built = "build/generated/tests/cases/cw_out_off3_ab.hex"
+
+[[rebuilt]]
+committed = "tests/cases/cw_out_off3_b.hex"
+built = "build/generated/tests/cases/cw_out_off3_b.hex"
+
+[[rebuilt]]
+committed = "tests/cases/dec_cases.hex"
+built = "build/generated/tests/cases/dec_cases.hex"
+
+[[rebuilt]]
+committed = "tests/cases/dec_channel.hex"
+built = "build/generated/tests/cases/dec_channel.hex"
+
+[[rebuilt]]
+committed = "tests/cases/dec_words.hex"
+built = "build/generated/tests/cases/dec_words.hex"
+
+[[rebuilt]]
+committed = "tests/cases/seq_stall_rom.sv"
+built = "build/generated/tests/cases/seq_stall_rom.sv"
+
+[[rebuilt]]
+committed = "tests/cases/seq_stall_trace.hex"
+built = "build/generated/tests/cases/seq_stall_trace.hex"
+
+[[rebuilt]]
+committed = "tests/cases/seq_trace.hex"
+built = "build/generated/tests/cases/seq_trace.hex"
+
 [power]
 workload = "test=workload,seed=1"
 
