@@ -589,10 +589,11 @@ every cell and net by 5%, early and late, and the SRAMs by 10% because they
 have typical views only. The repair's margin covers what those derates
 leave out:
 
-- register ends aim 5 ps past the limit, for the wires that the ECO's own
-  buffers reroute (sign-off 3 read the worst shift-mode hold 3.1 ps under
-  the ECO's own timing of the same layout);
-- SRAM inputs aim 10 ps past the limit, the same 5 ps plus a tenth of their
+- register ends aim 8 ps past the limit, for the wires that the ECO's own
+  buffers and its later passes reroute (sign-off read the worst shift-mode
+  hold 3.1 ps under the ECO's own timing of the same layout in sign-off 3,
+  and 4.5 ps under it on a later trial layout);
+- SRAM inputs aim 13 ps past the limit, the same 8 ps plus a tenth of their
   50 ps hold time, because the typical view's hold time stands at every
   corner and the derate scales delays only.
 

@@ -150,7 +150,7 @@ proc repeat_feed {branch root trunk} {
       set y [expr {$root_y + ($trunk_y > $root_y ? 1 : -1) * ($distance - $run)}]
     }
     lassign [clear_of_macros $x $y] x y
-    set output [odb::dbNet_create $block sram_branch${branch}_repeater${index}]
+    set output [odb::dbNet_create $block sram_branch${branch}_repeated${index}]
     $output setSigType CLOCK
     [$trunk findITerm A] disconnect
     add_clock_buffer sram_branch${branch}_repeater${index} BUFx8_ASAP7_75t_L $input $output $x $y
@@ -176,7 +176,7 @@ proc lengthen_branch {branch terms clock target} {
     set index [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] sram_branch${branch}_delay*]]
     lassign [$trunk getLocation] x y
     set input [[$trunk findITerm A] getNet]
-    set output [odb::dbNet_create $block sram_branch${branch}_delay${index}]
+    set output [odb::dbNet_create $block sram_branch${branch}_delayed${index}]
     $output setSigType CLOCK
     [$trunk findITerm A] disconnect
     set buffer [add_clock_buffer sram_branch${branch}_delay${index} BUFx4_ASAP7_75t_R $input $output \

@@ -353,10 +353,11 @@ repair_design -slew_margin 10
 set_case_analysis $scan_value [get_ports scan_en]
 
 # Find the hold misses on the extracted wires; an output port's miss is padded at the input of its buffer
-# Register ends aim 5 ps past the limit, for the rerouting that follows the pads. SRAM inputs aim 5 ps more, a tenth
-# of their 50 ps hold time, which their typical-only view gives at every corner and no derate scales.
-set hold_target 5.0
-set sram_target 10.0
+# Register ends aim 8 ps past the limit, for the rerouting that follows the pads and the passes after this one. SRAM
+# inputs aim 5 ps more, a tenth of their 50 ps hold time, which their typical-only view gives at every corner and no
+# derate scales.
+set hold_target 8.0
+set sram_target 13.0
 set ends {}
 foreach path [find_timing_paths -path_delay min -slack_max $sram_target -group_path_count 100000 -endpoint_path_count 1] {
   set name [get_full_name [$path pin]]
@@ -383,12 +384,13 @@ foreach path [find_timing_paths -path_delay min -slack_max $sram_target -group_p
   }
 }
 
-# Repair setup only where the extracted wires miss it
-# The repair times its own estimates of the wires, so it runs only when needed, before hold is padded.
+# Repair setup where the extracted wires leave less than 15 ps
+# The repair times its own estimates of the wires, so it runs only when needed, before hold is padded. Sign-off read
+# setup 5.5 ps worse than this stage did on a trial layout, so the margin is about three times that.
 set setup [tcl::mathfunc::min [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] max]]]
-if {$setup < 0} {
-  repair_timing -setup -setup_margin 2
+if {$setup < 15} {
+  repair_timing -setup -setup_margin 15
 }
 
 # Pad each hold miss with delay buffers at its end

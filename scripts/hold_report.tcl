@@ -233,8 +233,8 @@ foreach mode {func shift} {
   }
   say ""
 }
-say "The repair aims 5 ps past the hold limit at register ends and 10 ps at SRAM inputs, on extracted wires. The"
-say "constraints derate cells and nets by 5% and the SRAMs by 10%. The 5 ps covers the rerouting after the repair's own"
+say "The repair aims 8 ps past the hold limit at register ends and 13 ps at SRAM inputs, on extracted wires. The"
+say "constraints derate cells and nets by 5% and the SRAMs by 10%. The 8 ps covers the rerouting after the repair's own"
 say "buffers, and the SRAMs' further 5 ps is a tenth of their 50 ps hold time, which their typical-only view gives at"
 say "every corner and no derate scales."
 say ""
