@@ -283,9 +283,12 @@ model:
 # Every result from the committed files to GDS, the whole sign-off run and the own checks
 OWN_CHECKS := check-floorplan check-route equiv check-cells hold-report clock-report scan-sim reset-sim
 
+# SIGNOFF_FLAGS=--release applies the release bars, under which no item may be open
+SIGNOFF_FLAGS ?=
+
 signoff: final views generated
 	@status=0; \
-	signoff run signoff/ccd.toml --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/ccd.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	for target in $(OWN_CHECKS); do \
 	  echo "own check: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; status=1; }; \

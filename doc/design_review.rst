@@ -76,10 +76,10 @@ follow the same form. No requirement was eased.
    M2    a copy more than 8 frames behind the last minor    none. It lies beyond the four codewords of    the release model's test of the window
          release is taken as a new frame almost             skew that the buffers hold, and a later
          65,536 ahead, released with a gap                  frame cannot be told from it
-   M3    the store-chain rule of the sequencer     minor    none needed for this code. Rule 1 already     mutant 108 of the sign-off mutant run
-         (rule 2) never binds with this code, so            holds position 11 of each layer 16 cycles     survives, and is recorded with the
-         no simulation exercises it                         apart; a code with stalls inside a layer      mutant run
-                                                            would need a test ROM
+   M3    the store-chain rule of the sequencer     minor    none needed for this code. Rule 1 already     the sequencer unit bench on a stalling
+         (rule 2) never binds with this code, so            holds position 11 of each layer 16 cycles     code ROM from the model's generator
+         no simulation exercises it                         apart; a code with stalls inside a layer      catches mutant 108, which sign-off's
+                                                            needs a test ROM                              top-level mutant run still lists
    M4    after routing, the registers behind the   serious  the ECO stage balances the trees on           the clock report on every final layout
          lane array's clock gate and the fifo               extracted wires: a gate more than 5 ps off    (all 36 rows pass on eco-3)
          gates of lane group 6 come up to 20 ps             its clock's mean takes the ICG size and
@@ -92,3 +92,26 @@ follow the same form. No requirement was eased.
          layout that holds +18.5 ps
    ===== ========================================= ======== ============================================= =======================================
 
+.. table:: Findings of the closure review of sign-off 3
+
+   ===== ========================================= ======== ============================================= =======================================
+   id    failing case                              severity fix                                           covered by
+   ===== ========================================= ======== ============================================= =======================================
+   C1    no clock-path transition limit, and an    serious  a 90 ps limit on clock paths in both modes;   the clock report measures every tree
+         SRAM trunk buffer's input at 286 ps at             SRAM branches fed through BUFx8 repeaters     pin in six scenes and fails over the
+         SS, driven by a delay buffer over                  at most 60 um apart from a shared root        limit (it failed sign-off 3's layout
+         250 um of wire                                     buffer, delayed at the trunk                  with 62 pins over); sign-off's
+                                                                                                          electrical check
+   C2    the reset pins had only a set_max_delay   serious  a port budget against each reset's own        the routed layout check reads the
+         bound, so the timing models carried no             clock with its hold check; paths into the     allowance from the sign-off
+         arc for them and 17 synchronizer inputs            other domains bounded by the slower clock's   configuration; the model check and the
+         counted as unconstrained                           period                                        integration session require the arcs
+   C3    the block's own static drop (2.59%)      serious  the power grid over the SRAM columns (see     sign-off's ir check on every whole run
+         left the top 0.41% of the 3% budget                the integration notes)
+   C4    mutant 108 survives: the store-chain      minor    none in the design                            the sequencer unit bench on a stalling
+         rule has no test                                                                                 code ROM (M3)
+   C5    DRC ran on 71 of 351 windows              minor    further seeds of sign-off's window draw       the DRC window record of release 1.0
+   C6    hold repaired on placement estimates      minor    no hold repair before routing; the ECO pads   the hold report by mode and corner
+         with margins of 5 to 20 ps, 4.22% of cell          on extracted wires to a margin derived in
+         area where a third was needed at FF                the specification
+   ===== ========================================= ======== ============================================= =======================================

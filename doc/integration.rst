@@ -2,9 +2,8 @@ Floralan-CCD integration notes
 ==============================
 
 ``ccd`` is delivered as one hard block for the modem top. ``make views``
-writes its hand-off views into ``build/views`` from the final layout, and the
-README lists them. The figures below come from sign-off 3 and the own checks
-on the same layout (``runs/signoff_full_2.rst``, ``runs/own_checks.rst``).
+writes its hand-off views into ``build/views`` from the final layout. The
+figures below come from release 1.0 and its own checks (``runs/release_1.0.rst``).
 
 Block outline and pins
 ----------------------
@@ -29,13 +28,13 @@ MY, so that its M4 pins stay horizontal.
 Power
 -----
 
-VDD and VSS are M7 straps, 0.544 um wide at a 10.8 um pitch, 25 of each,
-which the abstract gives as the supply pins. Drop them onto your M8 and M9
-grid with vias at every crossing. The block's own static drop is 2.59% on
-VDD and 2.51% on VSS with ideal supplies at these straps, and 3 mW for each
-active SRAM. Your grid's drop down to M7 adds to it, so the top has 0.41% of
-the 3% budget left at this block. Total power on the sustained workload is
-225.6 mW at TT.
+VDD and VSS are M7 straps, 0.544 um wide at a 5.696 um pitch, 46 of each,
+which the abstract gives as the supply pins. A VDD and VSS pair stands over
+every SRAM column. Drop them onto your M8 and M9 grid with vias at every
+crossing. The block's own static drop is 1.13% on VDD and 1.11% on VSS with
+ideal supplies at these straps, at the sustained workload's power (225.0 mW
+at TT) and 3 mW for each active SRAM. Your grid's drop down to M7 adds to
+it, so the top has 1.87% of the 3% budget left at this block.
 
 Clocks
 ------
@@ -53,12 +52,16 @@ Clocks
    cfg_clk   10,000 ps   asynchronous to every other clock
    ========= =========== ======================================================
 
-Each pin roots its own tree inside the block. The trees end at 338 to 375 ps
-at SS (late arrivals with the 5% derate), and the timing models carry them
-as clock tree paths. Deliver dec_clk and pkt_clk with their rising edges
-aligned at the block's pins. Inside, their registers and SRAM clock pins lie
-within 60 ps of each other at every corner (49.4 ps at SS, 55.2 ps at FF), so
-the 2:1 paths between them are timed as synchronous.
+Each pin roots its own tree inside the block. The trees end at 290 to
+317 ps at SS and 160 to 191 ps at FF (late arrivals with the 5% derate), and
+the timing models carry them as clock tree paths. Deliver dec_clk and pkt_clk
+with their rising edges aligned at the block's pins. Inside, their registers
+and SRAM clock pins lie within 60 ps of each other at every corner (50.8 ps
+at SS, 45.4 ps at FF), so the 2:1 paths between them are timed as
+synchronous. Every pin of every tree has an edge of at most 90 ps at every
+corner, the limit that both constraint files set on clock paths (65.8 ps at
+SS is the slowest). Keep your own clock edges at the block's pins within the
+same limit.
 
 Port timing
 -----------
@@ -80,6 +83,10 @@ block's tree included.
    ``cfg_*`` inputs and outputs       cfg_clk  5,000 ps     0 ps
    ``scan_in``, ``scan_out``          chain's  a fifth of   0 ps
                                                the period
+   ``rxa_rst_n``, ``rxb_rst_n``       link     1,290 ps     200 ps
+   ``dec_rst_n``                      dec_clk  138 ps       0 ps
+   ``pkt_rst_n``                      pkt_clk  138 ps       0 ps
+   ``cfg_rst_n``                      cfg_clk  5,000 ps     0 ps
    ================================== ======== ============ ============
 
 The inputs were timed with a BUFx4 driver and the outputs with 5 fF of load.
@@ -94,9 +101,15 @@ Every reset is active low and may be asserted and released at any time. The
 block synchronizes each one into every domain that it reaches. Hold each
 reset low for at least its minimum length: 50 ns for ``rxa_rst_n``,
 ``rxb_rst_n``, ``dec_rst_n`` and ``cfg_rst_n``, and 10 ns for ``pkt_rst_n``.
-The specification says what a reset of each domain alone does. The
-constraints bound each reset's wire to its first synchronizer stage at
-600 ps and leave it out of hold checks.
+The specification says what a reset of each domain alone does.
+
+Drive each reset from the reset controller of its own domain. Each reset pin
+has a port budget against its own clock (table above) and keeps its hold
+check, so the timing models carry setup and hold arcs from each reset pin to
+its clock pin, and your top times them with its clocks and budgets alone.
+The reset's paths into the other domains' synchronizers are crossings inside
+the block, bounded there by the slower clock's period, and your clock groups
+leave them out at the top.
 
 Scan
 ----
@@ -122,3 +135,71 @@ one 100 MHz clock in phase, and the constraints of that mode
 A chain marked inverted gives the complement of the bits shifted in, since
 ASAP7's scan flop has only an inverted output and the chain holds an odd
 number of inversions. Reset and crossing synchronizers are on no chain.
+
+Views
+-----
+
+.. table:: Hand-off views (``build/views``)
+
+   ============================== ==================================================
+   view                           content
+   ============================== ==================================================
+   ``ccd.lef``                    abstract: outline, pins, M7 supply straps,
+                                  obstructions on M1 to M7
+   ``ccd_ss.lib``, ``_tt``,       functional timing models, one corner each,
+   ``_ff``                        written without the input driver
+   ``ccd_shift_ss.lib``, ``_tt``, scan shift timing models, one clock a pin in phase
+   ``_ff``
+   ``ccd.spef``                   extracted parasitics of the final layout
+   ``ccd.v``, ``ccd.def``,        netlist, layout and stream of the final layout
+   ``ccd.gds``
+   ``ccd_func.sdc``,              the block's own constraints of both modes
+   ``ccd_shift.sdc``
+   ``hold/``                      hold report: buffers by path class, by mode and
+                                  corner, with the margin the repair aimed at
+   ============================== ==================================================
+
+The SRAMs have one typical timing view, which serves every corner, so every
+path through an SRAM, and every model arc that passes one, is an estimate at
+SS and FF. The constraints derate the SRAMs by 10% instead of 5% for that
+reason. Each model was written in a session of its own corner.
+
+Checking an integration
+-----------------------
+
+``make views`` checks the views in two steps after the pin check. First,
+each timing model is timed against the layout it was written from: the flat
+netlist with its SPEF, and the model as the one instance of a small top,
+under the same boundary (zero port delays against each port's own clock,
+a 30 ps input slew, 5 fF loads and the 5% derate). Every input's setup and
+hold and every output's clock-to-output delays must agree within 4 ps, and
+an arc that either side lacks is a failure. The reset pins have setup and
+hold arcs against their own domain's clock like any other input. Second, a
+stand-in for the modem top reads only the abstract and the models, with the
+clocks, budgets, drivers and loads of these notes, and must show every block
+pin constrained and no violation at SS and FF in both modes. Its only
+exceptions are the clock groups below.
+
+FIG_INTEGRATION
+
+When you time your own top, note the following:
+
+- Link ``ccd_<corner>.lib`` for the functional mode and
+  ``ccd_shift_<corner>.lib`` for scan shift. Both hold the cell ``ccd``, so
+  the same instance takes either.
+- The models' delays are nominal and take your derate. Their checks already
+  hold the block's 5% derate, so do not derate cell checks on the block.
+- Balance your clock tree against the models' clock tree paths. The port
+  budgets above then hold from the clock at your registers.
+- Declare ``rxa_clk``, ``rxb_clk`` and ``cfg_clk`` asynchronous to each other
+  and to ``dec_clk`` and ``pkt_clk`` with ``set_clock_groups``. No other
+  timing exception is needed.
+- Hold ``scan_en`` by case analysis in each mode. ``cfg_wdata[31:16]`` has
+  no arc, since no register reads it.
+- The scan inputs carry 5 to 20 fF of wire, which the model holds as a lumped
+  pin load. With your driver their checks can be up to 10 ps pessimistic for
+  setup and 8 ps optimistic for hold, so keep 8 ps of hold slack on them.
+- In the shift mode, drive all five clock pins from one clock in phase. The
+  paths between domains inside the block are not in the models, so the skew
+  between your five clock pins must stay within the block's shift-mode hold
+  slack.
