@@ -122,6 +122,12 @@ modes = ["func"]
 input_pct = [0, 20]
 output_pct = [0, 20]
 
+# The dec and pkt resets: a fifth of dec_clk's period outside, against their own clocks
+[[timing.port]]
+name = ["dec_rst_n", "pkt_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.138]
+
 # The registers are 16 bits wide or less, so the upper half of a write is not used
 [[allow]]
 what = "unread_input"
