@@ -100,7 +100,7 @@ follow the same form. No requirement was eased.
    C1    no clock-path transition limit, and an    serious  a 90 ps limit on clock paths in both modes;   the clock report measures every tree
          SRAM trunk buffer's input at 286 ps at             SRAM branches fed through BUFx8 repeaters     pin in six scenes and fails over the
          SS, driven by a delay buffer over                  at most 60 um apart from a shared root        limit (it failed sign-off 3's layout
-         250 um of wire                                     buffer, delayed at the trunk                  with 62 pins over); sign-off's
+         250 um of wire                                     buffer, delayed at the trunk                  with 64 pins over); sign-off's
                                                                                                           electrical check
    C2    the reset pins had only a set_max_delay   serious  a port budget against each reset's own        the routed layout check reads the
          bound, so the timing models carried no             clock with its hold check; paths into the     allowance from the sign-off

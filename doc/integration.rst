@@ -180,7 +180,19 @@ clocks, budgets, drivers and loads of these notes, and must show every block
 pin constrained and no violation at SS and FF in both modes. Its only
 exceptions are the clock groups below.
 
-FIG_INTEGRATION
+.. table:: Stand-in top on the views of release 1.0
+
+   ======  ======  =====================  =====================
+   corner  mode    worst setup slack      worst hold slack
+   ======  ======  =====================  =====================
+   SS      func    +151.2 ps              +38.8 ps
+   FF      func    +347.8 ps              +12.3 ps
+   SS      shift   +4,155.6 ps            +47.8 ps
+   FF      shift   +4,419.8 ps            +2.8 ps
+   ======  ======  =====================  =====================
+
+Each model agreed with the layout within 3.04 ps at SS, 2.97 ps at TT and
+2.92 ps at FF, in both modes (462 arcs each).
 
 When you time your own top, note the following:
 

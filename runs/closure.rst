@@ -19,7 +19,7 @@ the last link of that SRAM branch's delay chain. The chain's buffers stood
 beside the dec_clk pin on the east edge, and the last one, a BUFx4, drove
 about 250 um of wire to the trunk buffer of the front-end column in the west.
 The own clock report, which now measures every tree pin, read 253.3 ps there
-and 62 pins over 90 ps, all on SRAM branches.
+and 64 pins over 90 ps, all on SRAM branches.
 
 The specification now limits clock edges to 90 ps (13% of the dec_clk
 period) at every corner, and both constraint files set it with
@@ -35,7 +35,7 @@ edge.
 figure                                        sign-off 3       closure-9
 ============================================  ===============  ===============
 worst clock-tree slew, SS (own report)        253.3 ps         65.8 ps
-tree pins over 90 ps, six scenes              62               0
+tree pins over 90 ps, six scenes              64               0
 dec_clk insertion, SS                         375.4 ps         316.9 ps
 dec_clk with pkt_clk skew, SS                 49.4 ps          50.8 ps
 dec_clk with pkt_clk skew, FF                 55.2 ps          45.4 ps

@@ -1,7 +1,9 @@
 Own checks beside sign-off
 ==========================
 
-Five checks hold ``ccd`` to targets that sign-off does not measure. Each
+These checks hold ``ccd`` to targets that sign-off does not measure, and
+``make signoff`` runs them after the whole sign-off run, together with the
+floorplan check, the routed layout check and the equivalence run. Each
 prints what it checks, and exits non-zero on a miss, a missing input, an
 unreadable report or a time-out (20 minutes).
 
@@ -14,6 +16,9 @@ Make target         What it measures                                           L
 ``clock-report``    insertion delay and skew of each clock domain and of       380 ps, 60 ps
                     dec_clk with pkt_clk, SRAM clock pins included, in both
                     modes at SS, TT and FF
+``clock-report``    slew at every pin of every clock tree (buffers, clock      the constraints' clock-path
+                    gates, register and SRAM clock pins), in both modes at     limit, 90 ps
+                    SS, TT and FF
 ``scan-sim``        a 256-bit pattern through each of the 16 chains of the     length as stitched, pattern
                     netlist written from the layout, scan_en high, all five    intact
                     clocks at 100 MHz in phase
@@ -38,42 +43,59 @@ chain's delay on the path.
 
 Clock arrivals are the late rising arrivals at register and SRAM clock pins,
 with the constraints' 5% derate, so insertion and skew are about 5% above those
-of the bare tree. The constraints set no clock-path transition limit, so no
-clock-pin slew is measured here.
+of the bare tree. The clock report reads the clock-path transition limit from
+both constraint files and fails if either lacks it or they differ. The slew
+at a pin is the worst of its rising and falling edges.
 
-Results on the final layout
----------------------------
+The routed layout check (``check-route``) fails on any unconstrained
+endpoint other than the unread inputs that the sign-off configuration
+allows under ``[[allow]]``, which it reads from that file.
 
-The checks ran on the final layout of commit ``3118615`` (``eco-3`` in
-``runs.csv``), the layout of sign-off 3. It holds 94,417 standard cells of
-16,244 um2 besides fill, taps and SRAMs.
+Results on the final layout of release 1.0
+------------------------------------------
+
+The checks ran in ``make signoff`` of release 1.0 (``runs/release_1.0.rst``),
+on the final layout built from its clean checkout. It holds 88,376 standard
+cells of 15,692 um2 besides fill, taps and SRAMs.
 
 ==================  ======  ==================================================================
 Target              Exit    Result
 ==================  ======  ==================================================================
-``check-cells``     0       SLVT 4.3% of 94,417 cells (LVT 8.2%, RVT 87.5%)
-``hold-report``     0       8,738 hold buffers in 6,418 chains, 685.2 um2, 4.22% of cell area
-``clock-report``    0       all 36 rows pass (table below)
-``scan-sim``        0       16 chains pass: eleven of 2,012 flops and one of 2,009 on dec_clk,
-                            212 on pkt_clk, 529 on each link clock (inverted), 94 on cfg_clk
-``reset-sim``       0       all three outputs known from 10 ns (cfg_ack from 50 ns) to 2,050 ns,
-                            on the RTL and the netlist
+``check-floorplan`` 0       FLOORPLAN_RESULT
+``check-route``     0       both modes: no router marker, no unrouted net, no name that
+                            matches nothing, no unconstrained endpoint, slack met at SS and FF
+``equiv``           0       EQUIV_RESULT
+``check-cells``     0       SLVT 3.9% of 88,376 cells (LVT 9.6%, RVT 86.5%)
+``hold-report``     0       3,730 hold buffers in 2,809 chains, 298.4 um2, 1.90% of cell area
+``clock-report``    0       all 36 rows pass, and no tree pin over 90 ps in six scenes
+                            (65.8 ps at SS the slowest)
+``scan-sim``        0       SCAN_RESULT
+``reset-sim``       0       RESET_RESULT
 ==================  ======  ==================================================================
 
 Hold buffer area by class, and the area of the chains whose paths would miss
-hold without them at each corner:
+hold without them, by mode and corner (in the functional mode, and where the
+shift mode differs):
 
 ======================  ========  =========  =======  =========  =========  =========
 Class                   Buffers   um2        Share    SS needs   TT needs   FF needs
 ======================  ========  =========  =======  =========  =========  =========
-ports                   309       27.10      0.17%    0.20       8.88       18.85
-scan shift              6,332     484.46     2.98%    5.70       27.09      150.89
-front-end write ports   1,383     116.74     0.72%    0          0          46.92
-SRAM inputs             594       47.59      0.29%    0          0.32       18.31
-dec/pkt 2:1             24        1.84       0.01%    0          0          0
+ports                   315       26.84      0.17%    0.52       19.80      25.46
+ports, shift                                          1.69       2.19       2.19
+scan shift              2,044     155.10     0.99%    5.50       7.52       28.50
+front-end write ports   682       58.00      0.37%    0          29.26      52.30
+SRAM inputs             678       57.65      0.37%    0          0.28       48.10
+dec/pkt 2:1             0         0          0%       0          0          0
 shift-mode crossings    0         0          0%       0          0          0
-within one domain       96        7.46       0.05%    0          0          0.48
+within one domain       11        0.80       0.01%    0          0          0
 ======================  ========  =========  =======  =========  =========  =========
+
+At FF about 156 um2 of the 298 um2 is needed, against 237 of 685 um2 on the
+layout of sign-off 3, where the tree stage had repaired hold on placement
+estimates. The report's own session, with six scenes, times one chain on
+``scan_in[9]`` at -6.2 ps in the shift mode at FF. Sign-off, one scene a
+session, reads every hold end at +4.6 ps or more. The report's slack column
+serves its classes only, and the difference was not followed further.
 
 Clock trees in the functional mode (the shift mode gives the same figures), in
 ps, late arrivals with the 5% derate:
@@ -81,30 +103,21 @@ ps, late arrivals with the 5% derate:
 =========  ======================  ===========  ========  ===================  ===================
 Corner     Group                   Insertion    Skew      Registers            SRAM clock pins
 =========  ======================  ===========  ========  ===================  ===================
-SS         dec_clk                 375.4        49.4      342.3 to 375.4       326.1 to 334.7
-SS         pkt_clk                 361.2        31.5      354.4 to 361.2       329.7
-SS         rxa_clk                 359.9        34.1      344.7 to 359.9       325.8 to 328.6
-SS         rxb_clk                 348.6        39.0      323.1 to 348.6       309.6 to 311.3
-SS         cfg_clk                 337.7        2.8       334.9 to 337.7       none
-SS         dec_clk with pkt_clk    375.4        49.4      342.3 to 375.4       326.1 to 334.7
-TT         dec_clk                 278.0        50.2      249.1 to 278.0       227.8 to 241.3
-FF         dec_clk                 227.2        55.2      197.1 to 227.2       172.0 to 192.5
+SS         dec_clk                 316.9        50.5      289.7 to 316.9       266.5 to 274.9
+SS         pkt_clk                 299.7        33.5      292.4 to 299.7       266.2
+SS         rxa_clk                 289.8        41.0      277.3 to 289.8       248.8 to 252.6
+SS         rxb_clk                 294.3        25.0      284.5 to 294.3       269.3 to 288.4
+SS         cfg_clk                 300.9        1.6       299.3 to 300.9       none
+SS         dec_clk with pkt_clk    316.9        50.8      289.7 to 316.9       266.2 to 274.9
+TT         dec_clk                 235.5        42.6      213.5 to 235.5       192.9 to 204.1
+FF         dec_clk                 190.9        41.5      170.6 to 190.9       149.4 to 164.9
+FF         dec_clk with pkt_clk    190.9        45.4      170.6 to 190.9       145.5 to 164.9
 =========  ======================  ===========  ========  ===================  ===================
 
-The tightest rows are dec_clk's at FF (55.2 ps of skew) and its insertion
-delay at SS (375.4 ps). On the layout before the ECO's clock balance
-(``eco-2``) the report failed 14 rows: dec_clk's skew was 69.5 ps and its
-insertion delay 388.0 ps at SS (``runs/route_flow.rst``).
-
-Earlier layouts
----------------
-
-On the first routed layout (91,811 cells) ``hold-report`` gave 4.42% and
-``clock-report`` failed 14 rows, all for skew: the SRAM clock pins of dec_clk
-spread from 202 to 361 ps at SS against registers at 283 to 324 ps. A later
-routed layout had two nets that touched another net's metal, and extraction
-refused it, so ``hold-report`` and ``clock-report`` stopped there with exit 2
-and no figures.
+The tightest rows are the skew of dec_clk with pkt_clk at SS (50.8 ps) and
+dec_clk's at SS (50.5 ps). The slowest clock edge is 65.8 ps at SS on a leaf
+buffer of dec_clk, and the SRAM branches' repeaters and trunk buffers stay
+under it.
 
 Bad inputs
 ----------
@@ -128,11 +141,18 @@ Target             Input                                             Exit    Fai
                    chain 3 (``u_dec.u_seq.cand_layer[1]``) tied low          pass
 ``reset-sim``      routed netlist with the D pin of                  1       cfg_ack unknown on 5,798 edges from 50.025 ns
                    ``u_regs.ack_q`` fed from its own output
+``clock-report``   the layout of sign-off 3, whose SRAM branches     1       clock slew: 64 tree pins over 90 ps, 253.3 ps at
+                   ran one buffer over 250 um of wire                        ``sram_branch0_trunk_buffer/A`` at SS
+``check-route``    the layout of sign-off 3 with its constraints     1       unconstrained/func: 33 endpoints, 16 of them
+                   (resets bounded by set_max_delay only)                    allowed unread inputs, 17 open
+``check-route``    the new constraints without ``rxb_rst_n``'s       1       unconstrained/func: 3 endpoints open, the
+                   input delays                                              synchronizers of ``rxb_rst_n``
+DRC windows        one sign-off run's DRC windows                    1       71 of 351 windows, against three quarters
 =================  ================================================  ======  ===================================================
 
-``make views`` ends with ``scripts/check_views.py``, which compares the pins
-of the abstract and the three timing models with the netlist's ports. On the
-views of the final layout it passed all 8 items. With the ``rxa_valid`` pin
+``make views`` runs ``scripts/check_views.py``, which compares the pins of
+the abstract and the six timing models with the netlist's ports. On the
+views of release 1.0 it passed all 14 items. With the ``rxa_valid`` pin
 cut from a copy of the abstract it failed that item with exit 1 (``1
 missing, such as rxa_valid``), and with ``ccd_tt.lib`` gone it failed with
 ``FAIL  input``.
@@ -150,5 +170,6 @@ counts.
 Not run
 -------
 
-The checks have not yet run on a database that the make flow built past
-placement, nor on the ECO stage's output.
+The integration checks of the views (model against layout, and the stand-in
+top) are recorded in ``runs/integration.rst``. The hold report's slack on
+``scan_in[9]`` above was not compared with sign-off's path by path.

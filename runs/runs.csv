@@ -15,3 +15,12 @@ route-3,91c6ffe,routing on extracted wires,77.5,0,,-46.1,0,0,16143,93030,route_f
 eco-1,91c6ffe,ECO in three passes (final layout),77.5,0,291.9,3.0,0,0,16297,95142,route_flow.rst
 eco-2,193a86a with the ECO on extracted wires,ECO in three passes with slew repair (final layout),67.9,0,165.0,10.0,0,0,16245,94434,route_flow.rst
 eco-3,3118615,ECO in three passes with clock balance on extracted wires (final layout),67.7,0,165.1,8.2,0,0,16244,94417,route_flow.rst
+closure-1,c034e39 with repeated SRAM branches,global routing: stopped on one overflow edge,,,,,1,,,,closure.rst
+closure-2,c034e39 with BUFx8 repeaters every 60 um,ECO in three passes (final layout),65.3,0,159.6,4.0,0,0,,,closure.rst
+closure-3,c034e39 with root buffers aimed 5 ps early,ECO in three passes (final layout),17.6,0,149.5,5.0,0,0,15601,,closure.rst
+closure-4,c034e39 with a shared SRAM root buffer,global routing: stopped on one overflow edge,,,,,1,,,,closure.rst
+closure-5,closure-4 with 100 global routing rounds,global routing: stopped on one overflow edge,,,,,1,,,,closure.rst
+closure-6,closure-4 with M2 at 0.2,global routing: stopped on one overflow edge,,,,,1,,,,closure.rst
+closure-7,4043401,ECO in three passes (final layout),14.0,0,157.9,4.3,0,0,15637,,closure.rst
+closure-8,c8cfbc9 with the new power grid,ECO in three passes (final layout),13.5,0,154.7,7.3,0,0,,,ir_grid.rst
+closure-9,5597b7c,ECO in three passes (final layout),17.8,0,155.0,7.3,0,0,15692,88376,release_1.0.rst
