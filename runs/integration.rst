@@ -182,3 +182,21 @@ missing`` for an empty view folder. The view check failed on the shift model
 of one clock on five pins (``FAIL  timing model ccd_shift_ss clocks: no arc
 from pkt_clk, rxa_clk, rxb_clk, cfg_clk``) and on a folder without
 ``ccd_shift_ff.lib``.
+
+Release 1.0
+-----------
+
+``make views`` of release 1.0 (``runs/release_1.0.rst``) ran both checks on
+the final layout of commit ``1eac70d``. Every model agreed with the layout
+within 3.04 ps at SS, 2.97 ps at TT and 2.92 ps at FF in both modes (462
+passed, 0 failed each). The stand-in top passed 504 items in each of its
+four runs, with the worst slacks below.
+
+======  ======  =========================================  ==========================================
+corner  mode    worst setup slack                          worst hold slack
+======  ======  =========================================  ==========================================
+SS      func    +151.23 ps at ``scan_in[1]``               +38.78 ps at ``cfg_wdata[2]``
+FF      func    +347.84 ps at ``scan_in[1]``               +12.26 ps at ``cfg_wdata[9]``
+SS      shift   +4,155.57 ps at ``m_axis_tready``          +47.77 ps at ``rxa_rst_n``
+FF      shift   +4,419.82 ps at ``m_axis_tready``          +2.81 ps at ``cfg_rdata[29]``
+======  ======  =========================================  ==========================================

@@ -61,16 +61,20 @@ cells of 15,692 um2 besides fill, taps and SRAMs.
 ==================  ======  ==================================================================
 Target              Exit    Result
 ==================  ======  ==================================================================
-``check-floorplan`` 0       FLOORPLAN_RESULT
+``check-floorplan`` 0       all floorplan and scan checks, 16 chains each in one domain, all
+                            25,505 scan flops stitched, 78 plain flops, all synchronizer stages
 ``check-route``     0       both modes: no router marker, no unrouted net, no name that
                             matches nothing, no unconstrained endpoint, slack met at SS and FF
-``equiv``           0       EQUIV_RESULT
+``equiv``           0       both jobs EQUIVALENT (RTL with the synthesized netlist, and that
+                            with the final netlist, scan_en held at 0)
 ``check-cells``     0       SLVT 3.9% of 88,376 cells (LVT 9.6%, RVT 86.5%)
 ``hold-report``     0       3,730 hold buffers in 2,809 chains, 298.4 um2, 1.90% of cell area
 ``clock-report``    0       all 36 rows pass, and no tree pin over 90 ps in six scenes
                             (65.8 ps at SS the slowest)
-``scan-sim``        0       SCAN_RESULT
-``reset-sim``       0       RESET_RESULT
+``scan-sim``        0       16 chains pass: eleven of 2,012 flops and one of 2,009 on dec_clk,
+                            212 on pkt_clk, 529 on each link clock (inverted), 94 on cfg_clk
+``reset-sim``       0       all three outputs known from 10 ns (cfg_ack from 50 ns) to 2,050 ns,
+                            on the RTL and the netlist
 ==================  ======  ==================================================================
 
 Hold buffer area by class, and the area of the chains whose paths would miss
