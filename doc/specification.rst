@@ -228,9 +228,8 @@ cycle and is charged against the same 208 cycles. The scoreboard never
 stalls with this code, and reversing the order of every layer would cost 126
 stall cycles an iteration.
 
-The record reads that run during iteration 0 fetch the records that the
-previous codeword left. The lanes ignore them, because iteration 0 takes
-every old message as 0.
+The sequencer reads no records for iteration 0, which takes every old
+message as 0, so the records that the previous codeword left are never read.
 
 Release, combine and latency
 ----------------------------

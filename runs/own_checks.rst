@@ -94,7 +94,7 @@ shift-mode crossings    0         0          0%       0          0          0
 within one domain       11        0.80       0.01%    0          0          0
 ======================  ========  =========  =======  =========  =========  =========
 
-At FF about 156 um2 of the 298 um2 is needed, against 237 of 685 um2 on the
+At FF about 154 um2 of the 298 um2 is needed, against 235 of 685 um2 on the
 layout of sign-off 3, where the tree stage had repaired hold on placement
 estimates. The report's own session, with six scenes, times one chain on
 ``scan_in[9]`` at -6.2 ps in the shift mode at FF. Sign-off, one scene a
