@@ -1,6 +1,6 @@
 #!/bin/sh
 # Equivalence of a layout's netlist with the RTL, through the synthesized netlist
-# Usage: tools/equiv.sh NETLIST SYNTH_DIR WORK_DIR
+# Usage: tools/equiv.sh NETLIST SYNTH_DIR WORK_DIR, with DESIGN_JSON naming the sources (design.json by default)
 set -eu
 netlist=$(readlink -f "$1")
 synth_dir=$(readlink -f "$2")
@@ -28,7 +28,7 @@ libraries="$libraries $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64
 # eqcheck refuses a path through a symbolic link and inputs in its own folder, so they go one folder below a real one.
 rm -rf "$work/in"
 mkdir -p "$work/in"
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+sources=$(python3 -c "import json, sys; print(\" \".join(json.load(open(sys.argv[1]))[\"files\"]))" "${DESIGN_JSON:-design.json}")
 echo "equiv: reference of $(echo $sources | wc -w) sources"
 lib_options=""
 for library in $libraries; do
