@@ -138,64 +138,74 @@ final: $(BUILD)/eco/ccd.gds
 	@cp $(BUILD)/eco/ccd.odb $(BUILD)/eco/ccd.def $(BUILD)/eco/ccd.v $(BUILD)/eco/ccd.gds $(BUILD)/eco/drc.rpt $(BUILD)/final/
 	@echo "final: $(BUILD)/final/ccd.v, ccd.def, ccd.gds"
 
+# The layout that the views and the own checks read: release 1.0's final layout here, the ECO's through eco-*
+FINAL ?= $(BUILD)/final
+FINAL_TARGET ?= final
+VIEW_DIR ?= $(BUILD)/views
+CHECK_DIR ?= $(BUILD)/checks
+SYNTH_DIR ?= $(BUILD)/synth
+RESULT_DIR ?= $(BUILD)
+DESIGN_JSON ?= design.json
+RESET_RTL ?= $(sort $(wildcard rtl/*.sv))
+
 # Hand-off views of the final layout: abstract, timing models of both modes at SS, TT and FF, SPEF, netlist, GDS, DEF,
 # SDC and the hold report, checked against the netlist, the models against the layout, and a modem top built from the
 # views alone
-views: final
-	@mkdir -p $(BUILD)/views
+views: $(FINAL_TARGET)
+	@mkdir -p $(VIEW_DIR)
 	@for corner in SS TT FF; do for mode in func shift; do \
-	  CORNER=$$corner MODE=$$mode DATABASE=$(BUILD)/final/ccd.odb VIEW_DIR=$(BUILD)/views \
-	    $(PNR) -log $(BUILD)/views/$${corner}_$$mode.log flow/views.tcl > /dev/null || \
-	    { tail -20 $(BUILD)/views/$${corner}_$$mode.log; exit 1; }; \
-	  grep '^view' $(BUILD)/views/$${corner}_$$mode.log; \
+	  CORNER=$$corner MODE=$$mode DATABASE=$(FINAL)/ccd.odb VIEW_DIR=$(VIEW_DIR) \
+	    $(PNR) -log $(VIEW_DIR)/$${corner}_$$mode.log flow/views.tcl > /dev/null || \
+	    { tail -20 $(VIEW_DIR)/$${corner}_$$mode.log; exit 1; }; \
+	  grep '^view' $(VIEW_DIR)/$${corner}_$$mode.log; \
 	done; done
-	@rm -rf $(BUILD)/views/work
-	@cp $(BUILD)/final/ccd.v $(BUILD)/final/ccd.gds $(BUILD)/final/ccd.def constraints/ccd_func.sdc constraints/ccd_shift.sdc \
-	  $(BUILD)/views/
-	@python3 scripts/check_views.py --dir $(BUILD)/views
-	@$(MAKE) --no-print-directory hold-report HOLD_DIR=$(BUILD)/views/hold
-	@mkdir -p $(BUILD)/checks/models
+	@rm -rf $(VIEW_DIR)/work
+	@cp $(FINAL)/ccd.v $(FINAL)/ccd.gds $(FINAL)/ccd.def constraints/ccd_func.sdc constraints/ccd_shift.sdc \
+	  $(VIEW_DIR)/
+	@python3 scripts/check_views.py --dir $(VIEW_DIR)
+	@$(MAKE) --no-print-directory hold-report HOLD_DIR=$(VIEW_DIR)/hold
+	@mkdir -p $(CHECK_DIR)/models
 	@status=0; for corner in SS TT FF; do for mode in func shift; do \
 	  for side in layout model; do \
-	    log=$(BUILD)/checks/models/$${corner}_$${mode}_$$side.log; \
-	    CORNER=$$corner MODE=$$mode SIDE=$$side DATABASE=$(BUILD)/final/ccd.odb VIEW_DIR=$(BUILD)/views \
-	      WORK_DIR=$(BUILD)/checks/models $(PNR) -log $$log scripts/check_models.tcl > /dev/null || status=1; \
+	    log=$(CHECK_DIR)/models/$${corner}_$${mode}_$$side.log; \
+	    CORNER=$$corner MODE=$$mode SIDE=$$side DATABASE=$(FINAL)/ccd.odb VIEW_DIR=$(VIEW_DIR) \
+	      WORK_DIR=$(CHECK_DIR)/models $(PNR) -log $$log scripts/check_models.tcl > /dev/null || status=1; \
 	    grep -E '^(model check|FAIL|largest|[0-9]+ passed|Error)' $$log; \
 	  done; \
 	done; done; \
 	for corner in SS FF; do for mode in func shift; do \
-	  log=$(BUILD)/checks/integration_$${corner}_$$mode.log; \
-	  CORNER=$$corner MODE=$$mode VIEW_DIR=$(BUILD)/views $(PNR) -log $$log scripts/integration.tcl > /dev/null || status=1; \
+	  log=$(CHECK_DIR)/integration_$${corner}_$$mode.log; \
+	  CORNER=$$corner MODE=$$mode VIEW_DIR=$(VIEW_DIR) $(PNR) -log $$log scripts/integration.tcl > /dev/null || status=1; \
 	  grep -E '^(integration|FAIL|worst|[0-9]+ passed|Error)' $$log; \
 	done; done; exit $$status
 
 # Routed layout check: macros, supplies, wires, router markers, constraints and slack against signoff/pending
-check-route: final
-	@mkdir -p $(BUILD)/checks
+check-route: $(FINAL_TARGET)
+	@mkdir -p $(CHECK_DIR)
 	@status=0; for mode in func shift; do \
-	  MODE=$$mode DATABASE=$(BUILD)/final/ccd.odb ROUTER_REPORT=$(BUILD)/final/drc.rpt SPEF=$(BUILD)/checks/route_$$mode.spef \
-	    $(PNR) -log $(BUILD)/checks/route_$$mode.log scripts/check_route.tcl > /dev/null || status=1; \
-	  grep -E '^(pending|reading|parasitics|PASS|OPEN|FAIL|checks|failed|Error)' $(BUILD)/checks/route_$$mode.log | \
+	  MODE=$$mode DATABASE=$(FINAL)/ccd.odb ROUTER_REPORT=$(FINAL)/drc.rpt SPEF=$(CHECK_DIR)/route_$$mode.spef \
+	    $(PNR) -log $(CHECK_DIR)/route_$$mode.log scripts/check_route.tcl > /dev/null || status=1; \
+	  grep -E '^(pending|reading|parasitics|PASS|OPEN|FAIL|checks|failed|Error)' $(CHECK_DIR)/route_$$mode.log | \
 	    grep -v '^PASS  macro/'; \
 	done; exit $$status
 
 # Equivalence of the final netlist with the RTL
-equiv: final
-	EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIVALENCE_RUN) $(BUILD)/final/ccd.v $(BUILD)/synth $(BUILD)/equiv
+equiv: $(FINAL_TARGET)
+	EQUIV_THREADS=$(EQUIV_THREADS) DESIGN_JSON=$(DESIGN_JSON) $(EQUIVALENCE_RUN) $(FINAL)/ccd.v $(SYNTH_DIR) $(RESULT_DIR)/equiv
 
 
 # Own checks of the final layout, beside sign-off's
-LAYOUT_DB ?= $(BUILD)/final/ccd.odb
-LAYOUT_DEF ?= $(BUILD)/final/ccd.def
+LAYOUT_DB ?= $(FINAL)/ccd.odb
+LAYOUT_DEF ?= $(FINAL)/ccd.def
 SRAM_MODELS := rtl/models/fakeregfile_128x64.v rtl/models/fakeregfile_64x64.v
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 TIME_LIMIT := timeout 1200
-hold-report clock-report $(BUILD)/sim/ccd.v: PNR_THREADS := 4
+hold-report clock-report $(RESULT_DIR)/sim/ccd.v: PNR_THREADS := 4
 
 check-cells:
 	python3 scripts/check_cells.py --def $(LAYOUT_DEF)
 
-HOLD_DIR ?= $(BUILD)/hold
+HOLD_DIR ?= $(RESULT_DIR)/hold
 
 hold-report:
 	@mkdir -p $(HOLD_DIR)
@@ -206,49 +216,49 @@ hold-report:
 	  cat $(HOLD_DIR)/summary.txt 2> /dev/null; exit $$status
 
 clock-report:
-	@mkdir -p $(BUILD)/clock
+	@mkdir -p $(RESULT_DIR)/clock
 	@echo "clock report: $(LAYOUT_DB)"
-	@DATABASE=$(LAYOUT_DB) REPORT_DIR=$(BUILD)/clock $(TIME_LIMIT) $(PNR) scripts/clock_report.tcl > $(BUILD)/clock/log.txt 2>&1; \
-	  status=$$?; grep -E '^(reading|parasitics|tree of|clock sinks|PASS|FAIL|report|Error)' $(BUILD)/clock/log.txt; \
+	@DATABASE=$(LAYOUT_DB) REPORT_DIR=$(RESULT_DIR)/clock $(TIME_LIMIT) $(PNR) scripts/clock_report.tcl > $(RESULT_DIR)/clock/log.txt 2>&1; \
+	  status=$$?; grep -E '^(reading|parasitics|tree of|clock sinks|PASS|FAIL|report|Error)' $(RESULT_DIR)/clock/log.txt; \
 	  exit $$status
 
 # Netlist of the layout, and run-time copies of the kit's cell models for each threshold flavour
-$(BUILD)/stamps/netlist.sum: FORCE
+$(RESULT_DIR)/stamps/netlist.sum: FORCE
 	@$(STAMP) $@ $(LAYOUT_DB) scripts/write_netlist.tcl
 
-$(BUILD)/sim/ccd.v: $(BUILD)/stamps/netlist.sum
-	@mkdir -p $(BUILD)/sim
-	@DATABASE=$(LAYOUT_DB) NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(BUILD)/sim/netlist.log 2>&1 || \
-	  { tail -5 $(BUILD)/sim/netlist.log; exit 1; }
+$(RESULT_DIR)/sim/ccd.v: $(RESULT_DIR)/stamps/netlist.sum
+	@mkdir -p $(RESULT_DIR)/sim
+	@DATABASE=$(LAYOUT_DB) NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(RESULT_DIR)/sim/netlist.log 2>&1 || \
+	  { tail -5 $(RESULT_DIR)/sim/netlist.log; exit 1; }
 	@echo "netlist: $@ from $(LAYOUT_DB)"
 
-$(BUILD)/sim/cells.f:
-	@mkdir -p $(BUILD)/sim/cells
+$(RESULT_DIR)/sim/cells.f:
+	@mkdir -p $(RESULT_DIR)/sim/cells
 	@for model in $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v; do \
 	  for flavour in R L SL; do \
-	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(BUILD)/sim/cells/$$(basename $$model .v)_$$flavour.v; \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(RESULT_DIR)/sim/cells/$$(basename $$model .v)_$$flavour.v; \
 	  done; \
 	done
-	@ls $(BUILD)/sim/cells/*.v > $@
+	@ls $(RESULT_DIR)/sim/cells/*.v > $@
 
 # Scan shift through every chain of the netlist
-scan-sim: $(BUILD)/sim/ccd.v $(BUILD)/sim/cells.f
-	@mkdir -p $(BUILD)/scan
-	python3 scripts/scan_chains.py --netlist $(BUILD)/sim/ccd.v --out $(BUILD)/scan/chains.hex
-	@cat $(BUILD)/sim/cells.f > $(BUILD)/scan/files.f
-	@printf '%s\n' $(SRAM_MODELS) $(BUILD)/sim/ccd.v tests/scan/scan_tb.sv >> $(BUILD)/scan/files.f
-	$(TIME_LIMIT) $(call SIMULATE_NETLIST,scan_tb,$(BUILD)/scan/files.f) +chains=$(BUILD)/scan/chains.hex
+scan-sim: $(RESULT_DIR)/sim/ccd.v $(RESULT_DIR)/sim/cells.f
+	@mkdir -p $(RESULT_DIR)/scan
+	python3 scripts/scan_chains.py --netlist $(RESULT_DIR)/sim/ccd.v --out $(RESULT_DIR)/scan/chains.hex
+	@cat $(RESULT_DIR)/sim/cells.f > $(RESULT_DIR)/scan/files.f
+	@printf '%s\n' $(SRAM_MODELS) $(RESULT_DIR)/sim/ccd.v tests/scan/scan_tb.sv >> $(RESULT_DIR)/scan/files.f
+	$(TIME_LIMIT) $(call SIMULATE_NETLIST,scan_tb,$(RESULT_DIR)/scan/files.f) +chains=$(RESULT_DIR)/scan/chains.hex
 
 # Reset in four states, on the RTL and on the netlist
-reset-sim: $(BUILD)/sim/ccd.v $(BUILD)/sim/cells.f
-	@mkdir -p $(BUILD)/reset
-	@printf '%s\n' $(sort $(wildcard rtl/*.sv)) $(SRAM_MODELS) tests/reset/reset_tb.sv > $(BUILD)/reset/rtl.f
+reset-sim: $(RESULT_DIR)/sim/ccd.v $(RESULT_DIR)/sim/cells.f
+	@mkdir -p $(RESULT_DIR)/reset
+	@printf '%s\n' $(RESET_RTL) $(SRAM_MODELS) tests/reset/reset_tb.sv > $(RESULT_DIR)/reset/rtl.f
 	@echo "reset: RTL"
-	$(TIME_LIMIT) $(call SIMULATE_TOP,reset_tb,$(BUILD)/reset/rtl.f)
-	@cat $(BUILD)/sim/cells.f > $(BUILD)/reset/netlist.f
-	@printf '%s\n' $(SRAM_MODELS) $(BUILD)/sim/ccd.v tests/reset/reset_tb.sv >> $(BUILD)/reset/netlist.f
+	$(TIME_LIMIT) $(call SIMULATE_TOP,reset_tb,$(RESULT_DIR)/reset/rtl.f)
+	@cat $(RESULT_DIR)/sim/cells.f > $(RESULT_DIR)/reset/netlist.f
+	@printf '%s\n' $(SRAM_MODELS) $(RESULT_DIR)/sim/ccd.v tests/reset/reset_tb.sv >> $(RESULT_DIR)/reset/netlist.f
 	@echo "reset: netlist of $(LAYOUT_DB)"
-	$(TIME_LIMIT) $(call SIMULATE_NETLIST,reset_tb,$(BUILD)/reset/netlist.f)
+	$(TIME_LIMIT) $(call SIMULATE_NETLIST,reset_tb,$(RESULT_DIR)/reset/netlist.f)
 
 # Pictures of the floorplan and the placement
 pictures: $(BUILD)/place/ccd.odb
@@ -266,6 +276,89 @@ route-picture: final
 	  convert $(BUILD)/pictures/route.png -resize 800x -posterize 4 -colors 8 runs/route.png && \
 	  echo "picture: runs/route.png"
 
+# Revision 1.1: saturating counters, as an ECO on release 1.0's final layout
+# The patches in eco/ apply to a copy of the sources, whose synthesis is the reference of the ECO's equivalence. The
+# ECO stage edits 1.0's final database in place and leaves every 1.0 cell where it is.
+ECO := $(BUILD)/eco11
+ECO_SOURCE := $(ECO)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb tests doc model
+ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
+ECO_VARS := FINAL=$(ECO)/final FINAL_TARGET=eco-final VIEW_DIR=$(ECO)/views CHECK_DIR=$(ECO)/checks \
+  SYNTH_DIR=$(ECO)/synth RESULT_DIR=$(ECO) DESIGN_JSON=eco/design.json \
+  RESET_RTL="$(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))"
+
+.PHONY: eco-source eco-synth eco-layout eco-final eco-views eco-units eco-signoff-function
+
+$(ECO)/stamps/source.sum: FORCE
+	@$(STAMP) $@ $(ECO_PATCHES) $$(find $(ECO_COPIED) -type f -not -name '*.pyc' | sort)
+
+eco-source: $(ECO_SOURCE)/applied
+
+$(ECO_SOURCE)/applied: $(ECO)/stamps/source.sum
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	@find $(ECO_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	  echo "eco: $$patch applied"; \
+	done
+	@touch $@
+
+$(ECO)/stamps/synth.sum: $(ECO_SOURCE)/applied FORCE
+	@$(STAMP) $@ $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+
+eco-synth: $(ECO)/synth/ccd.v
+
+$(ECO)/synth/ccd.v: $(ECO)/stamps/synth.sum
+	@mkdir -p $(ECO)/synth
+	@echo "synthesis of revision 1.1: $(words $(ECO_RTL)) sources"
+	@$(SYNTHESIZE) $(ECO)/synth $(FUNC_SDC) $(ECO_RTL) > $(ECO)/synth/log.txt 2>&1 || \
+	  { tail -20 $(ECO)/synth/log.txt; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO)/synth/log.txt
+
+# The ECO stage on 1.0's final database
+ECO_FLOW := flow/eco_counters.tcl flow/corners.tcl flow/clock_report.tcl flow/timing_report.tcl flow/wires.tcl tools/tools.mk
+
+$(ECO)/stamps/layout.sum: final FORCE
+	@$(STAMP) $@ $(BUILD)/final/ccd.def $(FUNC_SDC) $(ECO_FLOW)
+
+eco-layout: $(ECO)/layout/ccd.odb
+
+$(ECO)/layout/ccd.odb: $(ECO)/stamps/layout.sum
+	@mkdir -p $(ECO)/layout
+	@echo "eco of revision 1.1: $(ECO)/layout"
+	@STAGE_DIR=$(ECO)/layout RELEASE_DB=$(BUILD)/final/ccd.odb SDC=$(FUNC_SDC) \
+	  $(PNR) -log $(ECO)/layout/log.txt flow/eco_counters.tcl > /dev/null || \
+	  { rm -f $@; tail -20 $(ECO)/layout/log.txt; exit 1; }
+	@grep -E '^(ECO (counter|ID|cells|placement|nets|slack)|Router|Scene )' $(ECO)/layout/log.txt
+
+$(ECO)/layout/ccd.gds: $(ECO)/layout/ccd.odb flow/gds.py
+	@$(GDS_MERGE) > $(ECO)/layout/gds.log 2>&1 || { tail -20 $(ECO)/layout/gds.log; exit 1; }
+	@tail -1 $(ECO)/layout/gds.log
+
+eco-final: $(ECO)/layout/ccd.gds
+	@mkdir -p $(ECO)/final
+	@cp $(ECO)/layout/ccd.odb $(ECO)/layout/ccd.def $(ECO)/layout/ccd.v $(ECO)/layout/ccd.gds $(ECO)/layout/drc.rpt \
+	  $(ECO)/final/
+	@echo "eco final: $(ECO)/final/ccd.v, ccd.def, ccd.gds"
+
+# Views and own checks of the ECO layout, with the 1.0 targets run on it: make eco-views, eco-check-route and so on
+eco-views eco-check-route eco-equiv eco-check-cells eco-hold-report eco-clock-report eco-scan-sim eco-reset-sim: eco-synth
+	@$(MAKE) --no-print-directory $(@:eco-%=%) $(ECO_VARS)
+
+# The ECO's abstract keeps 1.0's outline and pins, so the modem top's floorplan stands
+eco-check-abstract: eco-views views
+	python3 scripts/check_abstract.py $(BUILD)/views/ccd.lef $(ECO)/views/ccd.lef
+
+# Unit benches and sign-off's function checks on the patched sources
+eco-units: eco-source
+	bash $(ECO_SOURCE)/tests/units/run.sh
+
+eco-signoff-function: eco-source
+	signoff run signoff/ccd_eco.toml --only $(SIGNOFF_FUNCTION) --out $(ECO)/signoff/function
+
 # Generated sources and test cases, made again under build/generated for sign-off to compare with the committed ones
 generated:
 	@rm -rf $(BUILD)/generated
@@ -282,15 +375,22 @@ model:
 
 # Every result from the committed files to GDS, the whole sign-off run and the own checks
 OWN_CHECKS := check-floorplan check-route equiv check-cells hold-report clock-report scan-sim reset-sim
+ECO_OWN_CHECKS := eco-units eco-check-route eco-equiv eco-check-cells eco-hold-report eco-clock-report eco-scan-sim \
+  eco-reset-sim eco-check-abstract
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which no item may be open
 SIGNOFF_FLAGS ?=
 
-signoff: final views generated
+signoff: final views generated eco-final eco-views
 	@status=0; \
 	signoff run signoff/ccd.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	for target in $(OWN_CHECKS); do \
 	  echo "own check: $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; status=1; }; \
+	done; \
+	signoff run signoff/ccd_eco.toml $(SIGNOFF_FLAGS) --out $(ECO)/signoff/full || status=1; \
+	for target in $(ECO_OWN_CHECKS); do \
+	  echo "own check of the ECO: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; status=1; }; \
 	done; \
 	exit $$status

@@ -204,12 +204,21 @@ judge "unmatched/$mode" [expr {![llength $::unmatched]}] \
   "[llength $::unmatched] names that match nothing[expr {[llength $::unmatched] ? ", such as [lindex $::unmatched 0]" : ""}]"
 
 # Unconstrained endpoints, against the unread inputs that sign-off's configuration allows
+set configuration [expr {[info exists ::env(SIGNOFF_CONFIG)] ? $::env(SIGNOFF_CONFIG) : "signoff/ccd.toml"}]
 set allowed [exec python3 -c {
 import sys, tomllib
-with open(sys.argv[1], "rb") as file:
-    config = tomllib.load(file)
-print(" ".join(name for entry in config.get("allow", []) if entry.get("what") == "unread_input" for name in entry["names"]))
-} signoff/ccd.toml]
+
+def allowed(path):
+    with open(path, "rb") as file:
+        config = tomllib.load(file)
+    entries = list(config.get("allow", []))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        entries += allowed(name)
+    return entries
+
+print(" ".join(name for entry in allowed(sys.argv[1]) if entry.get("what") == "unread_input" for name in entry["names"]))
+} $configuration]
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
 set ends {}
 set count 0

@@ -1,0 +1,26 @@
+# Revision 1.1: saturating counters, an ECO on release 1.0's final layout
+include = ["signoff/ccd.limits.toml", "signoff/ccd_common.toml"]
+design = "eco/design.json"
+
+# The ECO's layout, and the synthesis of the patched sources as the reference of its equivalence
+[files]
+synth = "build/eco11/synth/ccd.v"
+def = "build/eco11/final/ccd.def"
+gds = "build/eco11/final/ccd.gds"
+
+# Release 1.0's final layout, which make rebuilds from the frozen sources
+[frozen]
+start = "build/final/ccd.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 2000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
