@@ -10,7 +10,7 @@ STAMP := scripts/stamp.sh
 
 .PHONY: all synth floorplan place early check-floorplan pictures clean check signoff-function tools-check model signoff FORCE
 .PHONY: cts route eco gds final views check-route equiv route-picture
-.PHONY: check-cells hold-report clock-report scan-sim reset-sim generated
+.PHONY: check-cells hold-report clock-report scan-sim reset-sim generated check-release-layout
 
 all: place check-floorplan
 
@@ -189,6 +189,10 @@ check-route: $(FINAL_TARGET)
 	    grep -v '^PASS  macro/'; \
 	done; exit $$status
 
+# Release 1.0's final layout and netlist, rebuilt from the frozen sources, against the checksums of the release run
+check-release-layout: final
+	@sha256sum --check runs/release_1.0.sha256
+
 # Equivalence of the final netlist with the RTL
 equiv: $(FINAL_TARGET)
 	EQUIV_THREADS=$(EQUIV_THREADS) DESIGN_JSON=$(DESIGN_JSON) $(EQUIVALENCE_RUN) $(FINAL)/ccd.v $(SYNTH_DIR) $(RESULT_DIR)/equiv
@@ -288,7 +292,7 @@ ECO_VARS := FINAL=$(ECO)/final FINAL_TARGET=eco-final VIEW_DIR=$(ECO)/views CHEC
   SYNTH_DIR=$(ECO)/synth RESULT_DIR=$(ECO) DESIGN_JSON=eco/design.json \
   RESET_RTL="$(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))"
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-views eco-units eco-signoff-function
+.PHONY: eco-source eco-synth eco-layout eco-final eco-views eco-units eco-signoff-function eco-picture eco-check-abstract
 
 $(ECO)/stamps/source.sum: FORCE
 	@$(STAMP) $@ $(ECO_PATCHES) $$(find $(ECO_COPIED) -type f -not -name '*.pyc' | sort)
@@ -352,6 +356,12 @@ eco-views eco-check-route eco-equiv eco-check-cells eco-hold-report eco-clock-re
 eco-check-abstract: eco-views views
 	python3 scripts/check_abstract.py $(BUILD)/views/ccd.lef $(ECO)/views/ccd.lef
 
+# Picture of the ECO layout with the added cells marked
+eco-picture: eco-final
+	@mkdir -p $(ECO)/pictures runs
+	@python3 flow/eco_picture.py --def $(ECO)/final/ccd.def --svg $(ECO)/pictures/eco.svg
+	@convert $(ECO)/pictures/eco.svg -colors 8 runs/eco_1.1.png && echo "picture: runs/eco_1.1.png"
+
 # Unit benches and sign-off's function checks on the patched sources
 eco-units: eco-source
 	bash $(ECO_SOURCE)/tests/units/run.sh
@@ -374,7 +384,7 @@ model:
 	bash model/murphi/run.sh
 
 # Every result from the committed files to GDS, the whole sign-off run and the own checks
-OWN_CHECKS := check-floorplan check-route equiv check-cells hold-report clock-report scan-sim reset-sim
+OWN_CHECKS := check-floorplan check-release-layout check-route equiv check-cells hold-report clock-report scan-sim reset-sim
 ECO_OWN_CHECKS := eco-units eco-check-route eco-equiv eco-check-cells eco-hold-report eco-clock-report eco-scan-sim \
   eco-reset-sim eco-check-abstract
 

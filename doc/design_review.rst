@@ -98,20 +98,66 @@ follow the same form. No requirement was eased.
    id    failing case                              severity fix                                           covered by
    ===== ========================================= ======== ============================================= =======================================
    C1    no clock-path transition limit, and an    serious  a 90 ps limit on clock paths in both modes;   the clock report measures every tree
-         SRAM trunk buffer's input at 286 ps at             SRAM branches fed through BUFx8 repeaters     pin in six scenes and fails over the
-         SS, driven by a delay buffer over                  at most 60 um apart from a shared root        limit (it failed sign-off 3's layout
-         250 um of wire                                     buffer, delayed at the trunk                  with 64 pins over); sign-off's
+         SRAM trunk buffer's input at 286 ps at             SRAM branches fed through BUFx8 repeaters at  pin in six scenes and fails over the
+         SS, driven by a delay buffer over 250 um           most 60 um apart from a shared root buffer,   limit (it failed sign-off 3's layout
+         of wire                                            delayed at the trunk                          with 64 pins over); sign-off's
                                                                                                           electrical check
-   C2    the reset pins had only a set_max_delay   serious  a port budget against each reset's own        the routed layout check reads the
-         bound, so the timing models carried no             clock with its hold check; paths into the     allowance from the sign-off
-         arc for them and 17 synchronizer inputs            other domains bounded by the slower clock's   configuration; the model check and the
-         counted as unconstrained                           period                                        integration session require the arcs
-   C3    the block's own static drop (2.59%)      serious  the power grid over the SRAM columns (see     sign-off's ir check on every whole run
-         left the top 0.41% of the 3% budget                the integration notes)
-   C4    mutant 108 survives: the store-chain      minor    none in the design                            the sequencer unit bench on a stalling
-         rule has no test                                                                                 code ROM (M3)
+   C2    the reset pins had only a set_max_delay   serious  a port budget against each reset's own clock  the routed layout check reads the
+         bound, so the timing models carried no             with its hold check; paths into the other     allowance from the sign-off
+         arc for them and 17 synchronizer inputs            domains bounded by the slower clock's period  configuration; the model check and the
+         counted as unconstrained                                                                         integration session require the arcs
+   C3    the block's own static drop (2.59%) left  serious  the power grid over the SRAM columns (see the sign-off's ir check on every whole run
+         the top 0.41% of the 3% budget                     integration notes)
+   C4    mutant 108 survives: the store-chain rule minor    none in the design                            the sequencer unit bench on a stalling
+         has no test                                                                                      code ROM (M3)
    C5    DRC ran on 71 of 351 windows              minor    further seeds of sign-off's window draw       the DRC window record of release 1.0
-   C6    hold repaired on placement estimates      minor    no hold repair before routing; the ECO pads   the hold report by mode and corner
-         with margins of 5 to 20 ps, 4.22% of cell          on extracted wires to a margin derived in
-         area where a third was needed at FF                the specification
+   C6    hold repaired on placement estimates with minor    no hold repair before routing; the ECO pads   the hold report by mode and corner
+         margins of 5 to 20 ps, 4.22% of cell area          on extracted wires to a margin derived in the
+         where a third was needed at FF                     specification
+   ===== ========================================= ======== ============================================= =======================================
+
+Revision 1.1 (saturating counters) was read against the specification and
+the interface before its patch was written. The cases below were worked
+through the 1.0 RTL, its netlist and the 1.0 layout's timing.
+
+.. table:: Findings on revision 1.1
+
+   ===== ========================================= ======== ============================================= =======================================
+   id    failing case                              severity fix                                           covered by
+   ===== ========================================= ======== ============================================= =======================================
+   E1    DUPLICATE at 0xFFFE adds 2 in one cycle,  serious  a 17-bit sum whose carry selects 0xFFFF, so   the register-port unit bench (+2 and +1
+         and a counter that only stops at 0xFFFF            that 0xFFFE + 2 and 0xFFFF + 2 read 0xFFFF    from 0xFFFD, 0xFFFE and 0xFFFF); the
+         reads 0x0000                                                                                     planted fault duplicate_wraps fails it
+   E2    GAP adds 40,001 twice (0x13882), and the  serious  the carry counts only with release_pulse; the the outage run of the top-level bench
+         distance register keeps its value after            largest distance from the ports, 65,527, is   from port events alone, and the
+         the release, so a carry that                       stated in the specification                   register-port unit bench; the planted
+         release_pulse does not qualify saturates                                                         fault gap_wraps fails the outage run
+         GAP a cycle later with no second release
+   E3    the 1.0 netlist folds reset and enable    serious  each saturation term is ANDed with the        equivalence of the ECO netlist with the
+         into the last gate before each counter's           synchronized reset level, taken from the      patched sources' synthesis; the benches
+         D pin, so an OR placed after it would              reset's own buffer tree, before the OR at D   reset saturated counters
+         hold 0xFFFF through dec_rst_n
+   E4    gap_q[15] had 69.7 ps at SS in 1.0, and a serious  GAP's carry by look-ahead beside the adder    the ECO stage's slack table of every
+         carry taken from the adder's ripple chain          from buffered taps of the count, and its OR   counter before and after, and sign-off
+         with an OR per bit was estimated to leave          at D in SLVT                                  of the ECO layout
+         -5 to +15 ps
+   E5    a read taken in the cycle that saturates  minor    none in the logic; the collision table now    the register-port unit bench reads in
+         returns the count before the addition,             names additions and rules out a wrapped value the saturating cycle and while the
+         and the collision table named increments                                                         counter holds
+         only
+   E6    a counter held at 0xFFFF gives no rate    serious  none: the request fixes saturation with reset the benches check the hold over further
+         between two reads and only a reset clears          as the only clear; the interface states that  events; the rate itself is the
+         it (RELEASED after about 96 ms of full             0xFFFF reads as at least 65,535 since reset   integrator's to handle
+         traffic)
+   E7    the reset table named dec_rst_n's clear   minor    the specification names both resets of a link the unit benches and the outage run
+         of the link counters only in passing, and          counter, and pkt_rst_n's row states that      clear saturated counters with each
+         pkt_rst_n's row said nothing of counters           counters keep their values                    reset and keep them through cfg_rst_n
+                                                                                                          and the other link's reset
+   E8    dec_rst_n after dec has acknowledged a    minor    none in 1.1: the behaviour of 1.0, left as it not covered; listed as open
+         read can let cfg take a value that                 is
+         changes under its sample (0xFFFF to 0)
+   E9    only GAP, SHORT and OVERFLOW can reach    minor    the specification states that the unit        the register-port and front-end unit
+         0xFFFF from the ports in a short run               benches drive the other counters' events      benches for all 13 counters; RXB_SHORT
+                                                            directly and may preload FRAMES and LONG      from 65,536 sops in the top-level
+                                                                                                          errors run
    ===== ========================================= ======== ============================================= =======================================

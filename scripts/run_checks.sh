@@ -27,7 +27,7 @@ run_check() {
     fi
 }
 
-steps=${CHECKS:-"model units dec signoff-function synth place early floorplan check-route equiv"}
+steps=${CHECKS:-"model units dec signoff-function synth place early floorplan check-route check-release-layout equiv eco-units eco-function eco-check-route eco-equiv"}
 
 for step in $steps; do
     case $step in
@@ -39,6 +39,7 @@ for step in $steps; do
         place)            run_check place make place ;;
         early)            run_check early make early ;;
         floorplan)        run_check floorplan make check-floorplan ;;
+        eco-function)     run_check eco-function make eco-signoff-function SIGNOFF_FUNCTION=lock,design,bench,coverage,mutants ;;
         *)                run_check "$step" make "$step" ;;
     esac
 done

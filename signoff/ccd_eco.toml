@@ -24,3 +24,32 @@ max = 2000
 [[goal]]
 figure = "nets_rerouted"
 max = 2000
+
+# Each counter kind turned back into wrapping, in the patched sources of a copy
+[[fault]]
+name = "gap_wraps"
+build = "sh tests/faults/eco_wrap.sh gap"
+fails = "bench"
+
+[[fault]]
+name = "short_wraps"
+build = "sh tests/faults/eco_wrap.sh short"
+fails = "bench"
+
+[[fault]]
+name = "duplicate_wraps"
+build = "sh tests/faults/eco_wrap.sh duplicate"
+command = "bash build/eco11/source/tests/units/run.sh"
+says = "FAIL"
+
+[[fault]]
+name = "released_wraps"
+build = "sh tests/faults/eco_wrap.sh released"
+command = "bash build/eco11/source/tests/units/run.sh"
+says = "FAIL"
+
+[[fault]]
+name = "frames_wraps"
+build = "sh tests/faults/eco_wrap.sh frames"
+command = "bash build/eco11/source/tests/units/run.sh"
+says = "FAIL"
