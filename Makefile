@@ -336,7 +336,7 @@ $(ECO)/layout/ccd.odb: $(ECO)/stamps/layout.sum
 	@STAGE_DIR=$(ECO)/layout RELEASE_DB=$(BUILD)/final/ccd.odb SDC=$(FUNC_SDC) \
 	  $(PNR) -log $(ECO)/layout/log.txt flow/eco_counters.tcl > /dev/null || \
 	  { rm -f $@; tail -20 $(ECO)/layout/log.txt; exit 1; }
-	@grep -E '^(ECO (counter|ID|cells|placement|nets|slack)|Router|Scene )' $(ECO)/layout/log.txt
+	@grep -E '^(ECO (counter|ID|cells|placement|nets|repair|slack|path)|Router|Scene )' $(ECO)/layout/log.txt
 
 $(ECO)/layout/ccd.gds: $(ECO)/layout/ccd.odb flow/gds.py
 	@$(GDS_MERGE) > $(ECO)/layout/gds.log 2>&1 || { tail -20 $(ECO)/layout/gds.log; exit 1; }
@@ -352,8 +352,8 @@ eco-final: $(ECO)/layout/ccd.gds
 eco-views eco-check-route eco-equiv eco-check-cells eco-hold-report eco-clock-report eco-scan-sim eco-reset-sim: eco-synth
 	@$(MAKE) --no-print-directory $(@:eco-%=%) $(ECO_VARS)
 
-# The ECO's abstract keeps 1.0's outline and pins, so the modem top's floorplan stands
-eco-check-abstract: eco-views views
+# The ECO's abstract keeps 1.0's outline and pins, so the modem top's floorplan stands (make views and eco-views first)
+eco-check-abstract:
 	python3 scripts/check_abstract.py $(BUILD)/views/ccd.lef $(ECO)/views/ccd.lef
 
 # Picture of the ECO layout with the added cells marked

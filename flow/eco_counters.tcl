@@ -574,6 +574,26 @@ foreach base $bases {
   puts [format "ECO slack %-26s %8.1f %8.1f %8.1f %8.1f" $base $setup_before $setup_after $hold_before $hold_after]
 }
 
+# Report the worst setup and hold paths through the new cells at each corner
+set eco_cells [get_cells eco_*]
+with_output_to_variable paths {
+  foreach corner {slow fast} {
+    report_checks -through $eco_cells -path_delay max -corner $corner -fields {fanout cap slew} -digits 1
+    report_checks -through $eco_cells -path_delay min -corner $corner -fields {fanout cap slew} -digits 1
+  }
+}
+set channel [open $out/eco_paths.rpt w]
+puts $channel $paths
+close $channel
+foreach corner {slow fast} {
+  foreach delay {max min} {
+    set path [lindex [lsort -real -command {apply {{a b} { expr {[$a slack] < [$b slack] ? -1 : 1} }}} \
+      [find_timing_paths -through $eco_cells -path_delay $delay -corner $corner]] 0]
+    puts [format "ECO path %s %s: %.1f ps, %s to %s" $corner [expr {$delay eq "max" ? "setup" : "hold"}] \
+      [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
+  }
+}
+
 # Save the layout and its netlist
 write_db $out/ccd.odb
 write_def $out/ccd.def
