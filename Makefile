@@ -149,8 +149,9 @@ DESIGN_JSON ?= design.json
 RESET_RTL ?= $(sort $(wildcard rtl/*.sv))
 
 # Hand-off views of the final layout: abstract, timing models of both modes at SS, TT and FF, SPEF, netlist, GDS, DEF,
-# SDC and the hold report, checked against the netlist, the models against the layout, and a modem top built from the
-# views alone
+# the constraints as each corner resolves them beside the sourced originals, and the hold report, checked against the
+# netlist, the resolved constraints read back from the views, the models against the layout, and a modem top built
+# from the views alone
 views: $(FINAL_TARGET)
 	@mkdir -p $(VIEW_DIR)
 	@for corner in SS TT FF; do for mode in func shift; do \
@@ -164,8 +165,13 @@ views: $(FINAL_TARGET)
 	  $(VIEW_DIR)/
 	@python3 scripts/check_views.py --dir $(VIEW_DIR)
 	@$(MAKE) --no-print-directory hold-report HOLD_DIR=$(VIEW_DIR)/hold
-	@mkdir -p $(CHECK_DIR)/models
+	@mkdir -p $(CHECK_DIR)/models $(CHECK_DIR)/constraints
 	@status=0; for corner in SS TT FF; do for mode in func shift; do \
+	  log=$(CHECK_DIR)/constraints/$${corner}_$$mode.log; \
+	  CORNER=$$corner MODE=$$mode VIEW_DIR=$(VIEW_DIR) $(PNR) -log $$log scripts/check_constraints.tcl > /dev/null || status=1; \
+	  grep -E '^(constraint check|FAIL|port delays|[0-9]+ passed|Error)' $$log; \
+	done; done; \
+	for corner in SS TT FF; do for mode in func shift; do \
 	  for side in layout model; do \
 	    log=$(CHECK_DIR)/models/$${corner}_$${mode}_$$side.log; \
 	    CORNER=$$corner MODE=$$mode SIDE=$$side DATABASE=$(FINAL)/ccd.odb VIEW_DIR=$(VIEW_DIR) \
@@ -211,13 +217,22 @@ check-cells:
 
 HOLD_DIR ?= $(RESULT_DIR)/hold
 
+SIGNOFF_REPORT ?= $(BUILD)/signoff/full/report.json
+
+# One session a mode and corner, as sign-off times them; the first extracts the wires and the others read its SPEF
 hold-report:
 	@mkdir -p $(HOLD_DIR)
 	@echo "hold report: $(LAYOUT_DB)"
-	@rm -f $(HOLD_DIR)/summary.txt
-	@DATABASE=$(LAYOUT_DB) REPORT_DIR=$(HOLD_DIR) $(TIME_LIMIT) $(PNR) scripts/hold_report.tcl > $(HOLD_DIR)/log.txt 2>&1; \
-	  status=$$?; grep -E '^(reading|parasitics|hold buffers|buffer chains|FAIL  input|Error)' $(HOLD_DIR)/log.txt; \
-	  cat $(HOLD_DIR)/summary.txt 2> /dev/null; exit $$status
+	@rm -f $(HOLD_DIR)/summary.txt $(HOLD_DIR)/hold_report.txt $(HOLD_DIR)/chains_*.tsv $(HOLD_DIR)/ccd.spef
+	@for corner in SS TT FF; do for mode in func shift; do \
+	  log=$(HOLD_DIR)/$${corner}_$$mode.log; \
+	  wires=$$([ -f $(HOLD_DIR)/ccd.spef ] && echo SPEF=$(HOLD_DIR)/ccd.spef); \
+	  env $$wires CORNER=$$corner MODE=$$mode DATABASE=$(LAYOUT_DB) REPORT_DIR=$(HOLD_DIR) \
+	    $(TIME_LIMIT) $(PNR) scripts/hold_report.tcl > $$log 2>&1; \
+	  status=$$?; grep -E '^(reading|parasitics|hold buffers|buffer chains|scene|FAIL  input|Error)' $$log; \
+	  [ $$status -eq 0 ] || exit $$status; \
+	done; done
+	@python3 scripts/hold_summary.py --dir $(HOLD_DIR) --def $(LAYOUT_DEF) --signoff $(SIGNOFF_REPORT)
 
 clock-report:
 	@mkdir -p $(RESULT_DIR)/clock
@@ -289,7 +304,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb tests doc model
 ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 ECO_VARS := FINAL=$(ECO)/final FINAL_TARGET=eco-final VIEW_DIR=$(ECO)/views CHECK_DIR=$(ECO)/checks \
-  SYNTH_DIR=$(ECO)/synth RESULT_DIR=$(ECO) DESIGN_JSON=eco/design.json \
+  SYNTH_DIR=$(ECO)/synth RESULT_DIR=$(ECO) DESIGN_JSON=eco/design.json SIGNOFF_REPORT=$(ECO)/signoff/full/report.json \
   RESET_RTL="$(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))"
 
 .PHONY: eco-source eco-synth eco-layout eco-final eco-views eco-units eco-signoff-function eco-picture eco-check-abstract

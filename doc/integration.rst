@@ -153,8 +153,11 @@ Views
    ``ccd.spef``                   extracted parasitics of the final layout
    ``ccd.v``, ``ccd.def``,        netlist, layout and stream of the final layout
    ``ccd.gds``
-   ``ccd_func.sdc``,              the block's own constraints of both modes
-   ``ccd_shift.sdc``
+   ``ccd_func_ss.sdc``, ``_tt``,  the constraints of each mode and corner as
+   ``_ff``, ``ccd_shift_ss.sdc``, resolved on the final layout, with numbers and
+   ``_tt``, ``_ff``               reference pins and nothing sourced
+   ``ccd_func.sdc``,              the project's own constraints of both modes,
+   ``ccd_shift.sdc``              which source the sign-off installation's helper
    ``hold/``                      hold report: buffers by path class, by mode and
                                   corner, with the margin the repair aimed at
    ============================== ==================================================
@@ -164,10 +167,29 @@ path through an SRAM, and every model arc that passes one, is an estimate at
 SS and FF. The constraints derate the SRAMs by 10% instead of 5% for that
 reason. Each model was written in a session of its own corner.
 
+Read ``ccd_<mode>_<corner>.sdc`` when you time the block's netlist with its
+SPEF. ``ccd_func.sdc`` and ``ccd_shift.sdc`` are the project's own
+constraints. They take each port budget's reference register from the clock
+arrivals of the session that reads them, through a helper that only the
+sign-off installation provides, so they cannot be read without it. Each
+resolved file was written in a session of one corner with the wires read
+first, as sign-off reads the constraints. It names the register that the
+helper chose there and carries the budgets, drivers, loads, derates and
+exceptions as plain numbers in ps. Its second line gives the worst setup and
+hold slack of that session. ``make views`` reads each file back with only
+the netlist, the SPEF and the kit's cells of its corner, and fails on any
+message from the reader or a worst slack more than 0.1 ps from that line.
+Each corner picks its own reference registers, so use the file of the corner
+that you time. In the shift files every port budget counts from a register
+behind a clock gate, so your timer must pass the clock through the gates
+while ``scan_en`` is held at 1. OpenSTA 3.1.0 with the kit's SEQ libraries
+as shipped does not, and times no input port of the shift mode.
+
 Checking an integration
 -----------------------
 
-``make views`` checks the views in two steps after the pin check. First,
+After the pin check and the read-back of the resolved constraints,
+``make views`` checks the views in two steps. First,
 each timing model is timed against the layout it was written from: the flat
 netlist with its SPEF, and the model as the one instance of a small top,
 under the same boundary (zero port delays against each port's own clock,

@@ -170,8 +170,9 @@ the lane gives the wire from the rotators to the farthest lane a cycle of
 its own.
 
 The write-back of position k of a layer whose last position issued in cycle
-t_last starts in cycle t_last + 8 + k. Q is taken from the FIFO and the new
-APP is registered. It is rotated back in two registered stages, the second
+t_last starts in cycle t_last + 8 + k, in which the new APP is registered
+from the Q that the lane moved out of its FIFO at the end of cycle
+t_last + 7 + k. It is rotated back in two registered stages, the second
 of which stands beside the macros, and written at the end of cycle
 t_last + 11 + k. A read of the same column
 sees the new value when it issues in cycle t_last + 12 + k or later.
@@ -219,6 +220,16 @@ every iteration, because the schedule does not depend on the data.
    idle cycles at the end                  110, of 48 needed
    deepest lane FIFO occupancy             12 entries
    ======================================= ===========
+
+Each lane's FIFO has one entry for each of the 12 positions. The entry of
+position k, issued in cycle t, is held at the end of every cycle from t+6,
+whose closing edge writes Q into it, to t_last + 6 + k. The closing edge of cycle
+t_last + 7 + k moves Q out, and the same edge may write the entry again for
+the next layer. The occupancy is the number of entries held at the end of a
+cycle, and all 12 are held at the end of cycle t_last + 6 of every layer. A
+write into an entry that is still held is an overflow. The sequencer asserts
+against it, and the reference model checks every schedule with the same
+count.
 
 No information column stands in two consecutive layers, so neighbouring
 layers share only their staircase parity column. That column comes first in

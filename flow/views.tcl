@@ -39,11 +39,31 @@ set spef [expr {$handoff ? "$out/ccd.spef" : "$out/work/ccd_${mode}_$name.spef"}
 write_spef $spef
 read_spef $spef
 
-# Read the constraints of the mode without the input drivers
-# A driving cell on the clock ports would count into every arc of the timing model.
+# Write the constraints of the mode as this corner resolves them
+# The port budgets take their reference registers from this session's clock arrivals, with the wires read and the
+# drivers set, as in a sign-off session of this corner. The file names those registers and sources nothing.
+set ::clock_tree_built 1
+read_sdc constraints/ccd_$mode.sdc
+set written $out/work/ccd_${mode}_$name.sdc
+write_sdc -digits 4 $written
+set worst_setup [worst_slack -max]
+set worst_hold [worst_slack -min]
+set stream [open $written]
+set text [read $stream]
+close $stream
+set resolved $out/ccd_${mode}_$name.sdc
+set stream [open $resolved w]
+puts $stream "# ccd $mode mode at $corner: constraints/ccd_$mode.sdc as resolved on $::env(DATABASE)"
+puts $stream [format "# worst slack at $corner on the extracted wires: setup %.4f ps, hold %.4f ps" $worst_setup $worst_hold]
+puts -nonewline $stream $text
+close $stream
+puts [format "view: %s, worst setup %+.1f ps, hold %+.1f ps" $resolved $worst_setup $worst_hold]
+
+# Read the constraints again without the input drivers
+# A driving cell on the clock ports would count into every arc of the timing model, and only a new mode drops one.
+set_mode model
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-set ::clock_tree_built 1
 read_sdc constraints/ccd_$mode.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell

@@ -21,6 +21,7 @@ RECORD_WRITE_START = 9
 RECORD_WORDS = 16
 LANE_FIFO_ENTRIES = 12
 STALL_LAYER = 1
+STALL_CYCLES = 2
 ROM_PATH = os.path.join(code.REPO_DIR, "rtl", "ccd_code_rom.sv")
 REPORT_PATH = os.path.join(code.MODEL_DIR, "schedule_report.txt")
 
@@ -121,19 +122,38 @@ def iteration_summary(result, iteration):
     return {"last_write": last_write, "active": active, "idle": ITERATION_CYCLES - active, "stalls": hazard}
 
 
-def fifo_depth(result):
-    pushes = []
-    pops = []
+def fifo_entries(result):
+    # hold each entry from the edge that writes Q to the edge that moves it into the lane's head register
+    entries = []
     for (iteration, layer, position), cycle in result["issue"].items():
-        pushes.append(cycle + FIFO_PUSH)
-        pops.append(result["last"][(iteration, layer)] + WRITEBACK_START + position)
-    events = sorted([(c, 1) for c in pushes] + [(c + 1, -1) for c in pops])
+        taken = cycle + FIFO_PUSH
+        freed = result["last"][(iteration, layer)] + WRITEBACK_START - 1 + position
+        entries.append((taken, freed, position, iteration, layer))
+    return sorted(entries)
+
+
+def fifo_depth(result):
+    events = []
+    for taken, freed, _, _, _ in fifo_entries(result):
+        events += [(taken, 1), (freed, -1)]
     held = 0
     deepest = 0
-    for _, step in events:
+    for _, step in sorted(events):
         held += step
         deepest = max(deepest, held)
     return deepest
+
+
+def fifo_overflows(result):
+    # a position may write its entry at the edge that frees it, never before
+    problems = []
+    freed_at = {}
+    for taken, freed, position, iteration, layer in fifo_entries(result):
+        if position in freed_at and taken < freed_at[position]:
+            problems.append(f"lane FIFO overflow: iteration {iteration} layer {layer} writes entry {position}"
+                            f" at the end of cycle {taken}, before it is freed at the end of cycle {freed_at[position]}")
+        freed_at[position] = freed
+    return problems
 
 
 def port_conflicts(result):
@@ -195,18 +215,16 @@ def search_order(shift, iterations=2):
 
 
 def stall_order(table, layer=STALL_LAYER):
-    # move the column shared with the previous layer forward, as far as the lane FIFO allows
-    chosen = None
+    # move the column shared with the previous layer forward until it waits STALL_CYCLES for its write-back
     for position in range(code.POSITIONS - 2, 0, -1):
         trial = [list(row) for row in table]
         trial[layer].insert(position, trial[layer].pop())
         result = simulate(trial)
-        if fifo_depth(result) > LANE_FIFO_ENTRIES or check_schedule(result):
+        if check_schedule(result):
             break
-        chosen = trial
-    if chosen is None or not store_chain_binds(chosen):
-        raise ValueError(f"no order of layer {layer} makes the store chain bind")
-    return chosen
+        if layer_stalls(result, 0, layer)[0] == STALL_CYCLES and store_chain_binds(trial):
+            return trial
+    raise ValueError(f"no order of layer {layer} waits {STALL_CYCLES} cycles and makes the store chain bind")
 
 
 def store_chain_binds(table):
@@ -362,7 +380,9 @@ def format_report(result):
 
 
 def check_schedule(result):
-    problems = list(port_conflicts(result))
+    problems = list(port_conflicts(result)) + fifo_overflows(result)
+    if fifo_depth(result) > LANE_FIFO_ENTRIES:
+        problems.append(f"lane FIFO holds {fifo_depth(result)} entries of {LANE_FIFO_ENTRIES}")
     for (iteration, layer), cycle in result["first"].items():
         if cycle - ITERATION_CYCLES * iteration != result["first"][(0, layer)]:
             problems.append(f"iteration {iteration} layer {layer} starts off the iteration 0 pattern")

@@ -325,13 +325,39 @@ def test_schedule_sees_every_write():
     assert min(result["slack"]) >= 0
 
 
+def test_lane_fifo_entries():
+    result = schedule.simulate(TABLE)
+    assert schedule.fifo_overflows(result) == []
+    assert schedule.fifo_depth(result) == schedule.LANE_FIFO_ENTRIES
+
+    # rewrite entries at the very edge that frees them, as the sequencer allows
+    tight = [list(row) for row in TABLE]
+    tight[schedule.STALL_LAYER].insert(1, tight[schedule.STALL_LAYER].pop())
+    tight_result = schedule.simulate(tight)
+    freed_at = {}
+    gaps = []
+    for taken, freed, position, _, _ in schedule.fifo_entries(tight_result):
+        if position in freed_at:
+            gaps.append(taken - freed_at[position])
+        freed_at[position] = freed
+    print(f"  deepest {schedule.fifo_depth(result)} entries, tightest rewrite {min(gaps)} cycles after the free")
+    assert min(gaps) == 0
+    assert schedule.fifo_overflows(tight_result) == []
+    assert schedule.fifo_depth(tight_result) == schedule.LANE_FIFO_ENTRIES
+
+    # a write-back of layer 0 six cycles late leaves its entries held when layer 1 writes them
+    late = dict(result, last=dict(result["last"]))
+    late["last"][(0, 0)] += 6
+    problems = schedule.check_schedule(late)
+    assert any("lane FIFO overflow" in p for p in problems)
+    assert any(f"lane FIFO holds {schedule.LANE_FIFO_ENTRIES + 2} entries" in p for p in problems)
+
+
 def store_chain_problems(table):
     problems = []
     result = schedule.simulate(table)
     if not schedule.store_chain_binds(table):
         problems.append("the store chain never holds a position")
-    if schedule.fifo_depth(result) > schedule.LANE_FIFO_ENTRIES:
-        problems.append(f"lane FIFO holds {schedule.fifo_depth(result)} entries")
     return problems + schedule.check_schedule(result)
 
 

@@ -200,3 +200,52 @@ FF      func    +347.84 ps at ``scan_in[1]``               +12.26 ps at ``cfg_wd
 SS      shift   +4,155.57 ps at ``m_axis_tready``          +47.77 ps at ``rxa_rst_n``
 FF      shift   +4,419.82 ps at ``m_axis_tready``          +2.81 ps at ``cfg_rdata[29]``
 ======  ======  =========================================  ==========================================
+
+Resolved constraints
+--------------------
+
+``ccd_func.sdc`` and ``ccd_shift.sdc`` source the sign-off installation's
+helper for their port budgets, so a top without that installation cannot
+read them. ``flow/views.tcl`` now also writes each mode's constraints as its
+own corner resolves them (``ccd_func_ss.sdc`` to ``ccd_shift_ff.sdc``). It
+reads the constraints with their drivers after the SPEF, writes them, and
+then starts a new mode for the timing model, which is read without the
+drivers as before. The drivers count into the clock arrivals, and without
+them the helper picked other reference registers for ``dec_rst_n`` in the
+functional mode and for every port in the shift mode. The six timing models
+and the abstract came out byte for byte as in release 1.0.
+
+``scripts/check_constraints.tcl`` reads each file with only ``ccd.v``,
+``ccd.spef`` and the kit's cells of its corner. All six read without a
+message, hold no ``source`` and no call of the helper, and time the layout
+as the session that wrote them did:
+
+======  ======  ================  ==============  =====================
+Corner  Mode    Worst setup       Worst hold      Reference registers
+======  ======  ================  ==============  =====================
+SS      func    +17.8 ps          +15.4 ps        5
+TT      func    +210.4 ps         +12.0 ps        5
+FF      func    +310.4 ps         +7.3 ps         5
+SS      shift   +4,171.1 ps       +13.0 ps        1
+TT      shift   +4,344.2 ps       +11.4 ps        1
+FF      shift   +4,431.9 ps       +7.3 ps         1
+======  ======  ================  ==============  =====================
+
+The check failed on three bad inputs: the FF shift file with a line that
+calls ``at_mean_arrival`` (``invalid command name``, 2 of 4 failed), the FF
+shift file read at SS (setup 259.7 ps and hold 4.8 ps off), and
+``ccd_func.sdc`` itself with the two figure lines added (it sources a file,
+picks no reference register in that session, and times 11.3 ps and 12.5 ps
+off). Without the figure lines ``ccd_func.sdc`` fails as an input. The view
+check failed on a folder without ``ccd_shift_ff.sdc``.
+
+OpenSTA 3.1.0 (``sta``) also reads the files without a message. The
+functional files time there within 4.2 ps of the router's timer (FF: setup
++314.6 ps, hold +7.3 ps). In the shift files, every port delay counts from
+a register behind a clock gate, and with the kit's SEQ libraries as shipped
+that timer passes no rising clock through a gate once ``scan_en`` is held
+at 1, so it times no path from an input port. Sign-off's own written
+constraints of that mode time no input port there either. The committed
+constraints, which pick their reference register in that session, time the
+ports there but not the scan inputs, whose capture registers also sit
+behind gates. This was not followed further.

@@ -28,9 +28,12 @@ Make target         What it measures                                           L
 ==================  =========================================================  =================================
 
 The targets read ``LAYOUT_DB`` and ``LAYOUT_DEF``, by default the final
-layout under ``build/final``. The two reports time the layout in the router's timing engine with
-one scene for each mode and corner, on extracted wires once the layout is
-routed. The SRAMs' single typical view serves all three corners.
+layout under ``build/final``. The two reports time the layout in the router's
+timing engine on extracted wires once the layout is routed. The clock report
+has one scene for each mode and corner in one session. The hold report times
+each mode and corner in a session of its own, with the wires read before the
+constraints as sign-off reads them, and ``scripts/hold_summary.py`` joins the
+six. The SRAMs' single typical view serves all three corners.
 
 Hold buffers are found by the names that hold repair gives them
 (``hold`` and a number). Buffers in series form a chain, and each chain is
@@ -39,7 +42,9 @@ shift (the path ends on SI), front-end write ports, SRAM inputs, dec/pkt 2:1,
 shift-mode crossings (start and end on different clock pins) or within one
 domain. For each corner the report also gives the area of the chains whose
 path would miss hold there without them, estimated as the slack less the
-chain's delay on the path.
+chain's delay on the path. It ends with each scene's worst hold slack over
+every path beside sign-off's, where ``build/signoff/full/report.json`` was
+made from the same DEF.
 
 Clock arrivals are the late rising arrivals at register and SRAM clock pins,
 with the constraints' 5% derate, so insertion and skew are about 5% above those
@@ -171,9 +176,65 @@ cfg_clk edge. The netlist gives no such help, and cfg_ack there is known only
 from 27.9 ns against 7.9 ns in the RTL, so the netlist run is the one that
 counts.
 
+Hold report against sign-off
+----------------------------
+
+After the release, the report's -6.2 ps on ``scan_in[9]`` was followed to
+its cause. The path ends at
+``u_dec.g_group[3].u_group.g_lane[7].u_lane.g_fifo[8].value_n[7]$_DFF_P_/SI``
+through the chain ``hold15010``, and its minimum input delay of 0 ps counts
+from the clock arrival at the reference register that ``at_mean_arrival``
+picks while the constraints are read. The report read both modes before it
+defined its six scenes and before it read the wires, so the helper measured
+in the default scene, with the FF cells (read last) and no wires. There the
+shift clock's mean arrival was 115.9 ps and the nearest register
+``u_feb.g_chunk[11].chunk_q[0]$_DFF_P_/CLK`` on the rxb_clk tree. On the
+extracted wires at FF that register's early arrival is 138.1 ps, 15.1 ps
+ahead of the register that a session of that corner alone picks, and the
+same register served all three corners. Each scene took its own corner's arrival at that register
+(247.5, 177.8 and 138.1 ps at SS, TT and FF), so no corner took another
+corner's latency. The error was the register.
+
+Sign-off times one corner a session and reads its SPEF before the
+constraints, so the helper picks a register near that corner's mean on the
+extracted layout. The hold report now does the same, one session for each
+mode and corner, and joins the six. Path ``scan_in[9]`` to ``value_n[7]/SI``,
+shift mode at FF:
+
+======================================  ==============================================================  ===========  ========
+Session                                 Reference register (its clock pin)                              Early        Slack
+                                                                                                        arrival
+======================================  ==============================================================  ===========  ========
+report, six scenes, constraints first   ``u_feb.g_chunk[11].chunk_q[0]``                                138.1 ps     -6.2 ps
+report, one scene, wires first          ``u_dec.g_group[0].u_group.g_lane[2].u_lane.magnitude_q[1]``    153.2 ps     +8.9 ps
+same, with sign-off's SPEF              as picked on those wires                                        155.0 ps     +10.6 ps
+sign-off                                ``u_dec.g_group[3].u_group.g_lane[6].u_lane.old_addend_q[4]``   not written  +11.2 ps
+======================================  ==============================================================  ===========  ========
+
+Sign-off's figure is the right one, since the budgets are meant to count
+from the mean clock arrival at the corner being timed. The report now ends with each scene's
+worst hold slack beside sign-off's. On the release layout it reads 0.5 to
+1.2 ps above sign-off in five scenes and 2.7 ps above in the shift mode at
+FF (+7.3 ps against +4.6 ps, at different ends). With sign-off's SPEF read
+in place of the flow's, the same timer came within 0.1 ps of sign-off's
+worst figure in the functional mode and 0.8 ps in the shift mode (+4.3 ps
+against +4.6 ps at FF, on sign-off's worst end
+``u_align.event_frame_q[0][9]``), so the rest is the difference of the two
+extractions. The ports rows of the shift mode change most:
+
+===========  ==================  ==================
+Shift mode   before              after
+===========  ==================  ==================
+SS           1.69 um2, 13.9 ps   1.69 um2, 19.0 ps
+TT           2.19 um2, 5.3 ps    0.73 um2, 16.6 ps
+FF           2.19 um2, -6.2 ps   0.80 um2, 8.9 ps
+===========  ==================  ==================
+
+The buffer totals by class and the 1.90% share are unchanged. The clock
+report still reads both modes in one session, since it reads no port budget.
+
 Not run
 -------
 
 The integration checks of the views (model against layout, and the stand-in
-top) are recorded in ``runs/integration.rst``. The hold report's slack on
-``scan_in[9]`` above was not compared with sign-off's path by path.
+top) are recorded in ``runs/integration.rst``.

@@ -83,6 +83,7 @@ def main():
 
     files = ["ccd.v", "ccd.lef", "ccd.gds", "ccd.def", "ccd.spef", "ccd_func.sdc", "ccd_shift.sdc"]
     files += [f"{model}.lib" for model in MODELS]
+    files += [f"ccd_{mode}_{corner}.sdc" for mode in ("func", "shift") for corner in CORNERS]
     missing = [name for name in files if not (args.dir / name).is_file() or (args.dir / name).stat().st_size == 0]
     if missing:
         print(f"FAIL  input: {', '.join(missing)} missing or empty in {args.dir}")

@@ -12,6 +12,19 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set corners {ss SS tt TT ff FF}
 set modes {func constraints/ccd_func.sdc shift constraints/ccd_shift.sdc}
+
+# Time one mode at one corner where the caller names them
+set single [expr {[info exists ::env(CORNER)] || [info exists ::env(MODE)]}]
+if {$single} {
+  set scene_corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
+  set scene_mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
+  if {$scene_corner ni {SS TT FF} || ![dict exists $modes $scene_mode]} {
+    puts "FAIL  input: CORNER '$scene_corner' and MODE '$scene_mode' name no corner of SS, TT, FF and mode of func, shift"
+    exit 1
+  }
+  set corners [list [string tolower $scene_corner] $scene_corner]
+  set modes [dict create $scene_mode [dict get $modes $scene_mode]]
+}
 set macro_libraries [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib]
 
 # Read LEF
@@ -44,20 +57,25 @@ foreach library $macro_libraries {
   read_liberty $library
 }
 
-# Read the layout and both modes, behind the clock tree
+# Read the layout, behind the clock tree
 read_db $database
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-dict for {mode sdc} $modes {
-  read_sdc -mode $mode $sdc
-}
 
-# One scene for each mode and corner
+# Read both modes, with one scene for each mode and corner
+# The constraints pick their port budgets' reference registers while they are read, here in the default scene with
+# the FF cells, read last, and no wires, so the registers fit none of the six scenes. Only the clock report, which
+# reads no port budget, times this way.
 set scenes {}
-dict for {mode sdc} $modes {
-  foreach {corner name} $corners {
-    define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner]
-    lappend scenes ${mode}_$corner
+if {!$single} {
+  dict for {mode sdc} $modes {
+    read_sdc -mode $mode $sdc
+  }
+  dict for {mode sdc} $modes {
+    foreach {corner name} $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner]
+      lappend scenes ${mode}_$corner
+    }
   }
 }
 
@@ -70,7 +88,14 @@ foreach net [$block getNets] {
   }
 }
 source $platform/setRC.tcl
-if {$routed} {
+if {$routed && [info exists ::env(SPEF)]} {
+  if {![file isfile $::env(SPEF)]} {
+    puts "FAIL  input: $::env(SPEF) is missing"
+    exit 1
+  }
+  puts "parasitics: read from $::env(SPEF)"
+  read_spef $::env(SPEF)
+} elseif {$routed} {
   puts "parasitics: extracted from the routed wires"
   file mkdir $::env(REPORT_DIR)
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -80,6 +105,14 @@ if {$routed} {
   puts "parasitics: estimated from the placement"
   source flow/wires.tcl
   estimate_parasitics -placement
+}
+
+# Read the one mode after the wires, as sign-off does
+# Its port budgets then refer to the register nearest this corner's mean clock arrival on this layout.
+if {$single} {
+  read_sdc [dict get $modes $scene_mode]
+  set scenes [list ${scene_mode}_[string tolower $scene_corner]]
+  puts "scene $scene_mode at $scene_corner: [dict get $modes $scene_mode] read after the wires"
 }
 
 # Return the clock port behind a clock pin, through buffers, inverters and clock gates
