@@ -21,10 +21,10 @@ index 6ebdeeb..08b97f2 100644
      def forward(self, frame):
          return (frame - self.last_released - 1) % FRAME_MODULUS
 diff --git a/model/test_model.py b/model/test_model.py
-index 1e5012e..f103d25 100644
+index 0ced9b8..7d9da2f 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -453,6 +453,21 @@ def test_release_accepts_frame_after_long_outage():
+@@ -479,6 +479,21 @@ def test_release_accepts_frame_after_long_outage():
      assert outage_problems(*run_release(script, SignedWindow)) != []
  
  

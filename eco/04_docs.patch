@@ -52,10 +52,10 @@ index f097869..d21bb65 100644
                 cfg_rst_n falls (the reset synchronizer). Register values in other
                 domains stay.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 61394a0..42d567b 100644
+index 147e570..7a6ffef 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -251,7 +251,7 @@ to its frame number minus 1.
+@@ -262,7 +262,7 @@ to its frame number minus 1.
  
  A copy that lags more than 8 frames behind L cannot be told from one that
  comes after an outage, so it is taken as new. It is released with the gap
@@ -64,7 +64,7 @@ index 61394a0..42d567b 100644
  only beyond the specified skew of four codewords.
  
  Table and rules
-@@ -392,6 +392,52 @@ pkt which slot to send next.
+@@ -403,6 +403,52 @@ pkt which slot to send next.
  In the shift mode all five clock pins carry one 100 MHz clock in phase, so
  every crossing is a timed hold path.
  
