@@ -14,3 +14,18 @@ ccd,setup_slack_ns,0.024497
 ccd,synth_cells,74710
 ccd,timed_endpoints,105830
 ccd,wire_length_um,605733
+ccd_eco,bench_codeword_cycles,2048
+ccd_eco,bench_latency_cycles,2006
+ccd_eco,cell_area_um2,15732.1
+ccd_eco,core_area_um2,31927.4
+ccd_eco,die_area_um2,32766.3
+ccd_eco,excepted_endpoints,337
+ccd_eco,exceptions,14
+ccd_eco,hold_slack_ns,0.004613
+ccd_eco,max_delays_ns,13.546
+ccd_eco,period_ns,0.689655
+ccd_eco,power_mw,225.013
+ccd_eco,setup_slack_ns,0.024497
+ccd_eco,synth_cells,74753
+ccd_eco,timed_endpoints,105830
+ccd_eco,wire_length_um,607667

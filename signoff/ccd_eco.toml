@@ -17,13 +17,15 @@ keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 figure = "cells_moved"
 max = 0
 
+# The change's estimate (see the run record of the ECO): 397 cells of logic and a tenth more for timing repair; the
+# 444 nets whose pins change, the new nets, and a tenth of the former for neighbours that the router moves
 [[goal]]
 figure = "cells_added"
-max = 2000
+max = 440
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 930
 
 # Each counter kind turned back into wrapping, in the patched sources of a copy
 [[fault]]
@@ -40,16 +42,16 @@ fails = "bench"
 name = "duplicate_wraps"
 build = "sh tests/faults/eco_wrap.sh duplicate"
 command = "bash build/eco11/source/tests/units/run.sh"
-says = "FAIL"
+says = "tb_regs_dec: failed"
 
 [[fault]]
 name = "released_wraps"
 build = "sh tests/faults/eco_wrap.sh released"
 command = "bash build/eco11/source/tests/units/run.sh"
-says = "FAIL"
+says = "tb_regs_dec: failed"
 
 [[fault]]
 name = "frames_wraps"
 build = "sh tests/faults/eco_wrap.sh frames"
 command = "bash build/eco11/source/tests/units/run.sh"
-says = "FAIL"
+says = "tb_fe: failed"

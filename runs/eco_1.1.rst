@@ -1,0 +1,187 @@
+ECO 1.1: saturating counters
+============================
+
+Revision 1.1 makes the 13 counters saturate at 0xFFFF and sets ID to
+0x0CCD0101. It is built as a functional ECO on release 1.0's final layout.
+``rtl/``, the flow and the constraints of 1.0 are unchanged, and ``make``
+still rebuilds 1.0's final layout: ``make check-release-layout`` compares
+the rebuilt DEF and netlist with the SHA-256 sums of the release run
+(``runs/release_1.0.sha256``). It passed on the main build and on clean
+checkouts, and it failed on a DEF with one changed character.
+
+The change itself is four patches in ``eco/``, which ``make eco-source``
+applies to a copy of the sources under ``build/eco11/source``:
+
+.. table:: Patches
+
+   ==================== ==================================================================
+   patch                contents
+   ==================== ==================================================================
+   ``01_rtl.patch``     saturating increments in ``ccd_fe`` and ``ccd_regs_dec``, 17-bit
+                        sums with a carry-out select for DUPLICATE and GAP, ID 0x0CCD0101
+   ``02_model.patch``   saturating counters in the release model, and its GAP test
+   ``03_bench.patch``   the register-port unit bench, saturation in the front-end and
+                        top-level benches, ID 0x0CCD0101
+   ``04_docs.patch``    the interface (ID fields, counters, collisions, pkt_rst_n) and the
+                        specification's Counters section
+   ==================== ==================================================================
+
+The patched sources' synthesis (``make eco-synth``, 74,773 cells) is the
+reference of the ECO's equivalence, and sign-off's ``files.synth`` in
+``signoff/ccd_eco.toml``.
+
+The ECO stage
+-------------
+
+``flow/eco_counters.tcl`` (``make eco-layout``) reads 1.0's final database
+and leaves every 1.0 cell in place. For each counter it finds the 16
+registers by name, keeps their next-state logic as it is, and puts an OR
+with a saturation term at each D pin:
+
+- RELEASED, SINGLE, DECODE_FAIL and the eight link counters: all 16 bits at
+  one, from the registers' QN nets through NOR4 and AND gates;
+- DUPLICATE: bits [15:1] at one, and bit 0 set or both links dropping a copy
+  (one OAI21);
+- GAP: the carry of count plus distance, by four levels of look-ahead
+  beside the 1.0 adder, from buffered taps of the count and the distance,
+  with release_pulse.
+
+Each term is ANDed with the domain's synchronized reset level, taken from the
+net of the reset's buffer tree nearest the counter, so that a reset still
+clears a saturated counter. ID bit 0 gains the load term of ID bit 8 (the ID
+read) through one OR. Each new cell goes into the free run of sites nearest
+the cells that it connects to, and the fill under it is taken out. Only the
+new nets and the nets whose pins changed lose their wires, and the router
+routes them incrementally. A repair step then swaps new cells on any path
+under 15 ps of setup slack at SS to a faster threshold flavour, whose layout
+is the same, so nothing moves and no wire changes. It had nothing to do. Run
+once with a 60 ps margin, it made 24 swaps and brought SINGLE from 49.6 to
+105.7 ps, so the step works.
+
+.. table:: Cells added by the ECO stage
+
+   ============================== ===== ==========================================
+   cell                           count use
+   ============================== ===== ==========================================
+   OR2x2 (RVT)                    193   at the D pins, and ID bit 0
+   OR2x2 (SLVT)                   16    at GAP's D pins
+   NOR4xp75, NOR3x1, NOR2x1       72    all-ones detection, GAP's generate terms
+   AND4x1, AND3x1, AND2x2         41    saturation terms, GAP's propagate terms
+   AO21x1                         15    GAP's carry look-ahead
+   NAND2xp5                       16    GAP's propagate terms
+   BUFx4                          13    each counter's term to its 16 OR gates
+   BUFx2                          32    taps of GAP's count and distance
+   INVx1, OAI21xp5                4     reset literals, DUPLICATE's low bit
+   total                          402   40.0 um2 (sign-off's cell area
+                                        15,692.1 to 15,732.1 um2)
+   ============================== ===== ==========================================
+
+The change's estimate, written as the sign-off configuration's goals: 397
+cells of logic (24 for each of the 11 incrementing counters, 25 for
+DUPLICATE, 105 for GAP, 3 for ID) and a tenth more for timing repair, so at
+most 440 cells added. Nets: 208 D nets and 208 QN nets of the counters, 19
+QN nets of DUPLICATE's and GAP's event registers, about 6 reset-tree nets
+and 3 ID nets change their pins (444), the new nets are as many as the new
+cells, and a tenth of the 444 allows for neighbours that the router moves,
+so at most 930 nets rerouted.
+
+.. table:: Sign-off's frozen figures on the ECO layout (sign-off run of the ECO, see below)
+
+   ================== ====== ========
+   figure             value  goal
+   ================== ====== ========
+   cells_added        402    440 most
+   cells_removed      0
+   cells_resized      0
+   cells_moved        0      0
+   nets_rerouted      859    930 most
+   ================== ====== ========
+
+A comparison of the two DEFs finds 402 new nets and 458 changed nets of
+1.0, 445 of them with changed pins and 13 moved by the router around them;
+sign-off counts 859 in all. The frozen check
+kept placement, clock tree, pins, pin order and outline, with no exception.
+The fill cells taken out from under the new cells (1,461) and the 116 put
+into the gaps left beside them are not counted as cells.
+
+Timing before and after
+-----------------------
+
+Sign-off's slack on 1.0's release run and on the ECO layout, in ps:
+
+.. table:: Worst slack by mode and corner
+
+   =========== ======= ======= ======= ======= ==============================================
+   mode/corner setup   setup   hold    hold    note
+               1.0     1.1     1.0     1.1
+   =========== ======= ======= ======= ======= ==============================================
+   func SS     24.5    24.5    14.8    14.8    same ends (align's duplicate check)
+   func TT     215.8   215.8   11.0    11.0    same ends
+   func FF     316.1   316.1   6.2     6.2     same ends
+   shift SS    4,174.2 4,173.1 12.4    10.8    same ends (rxa_rst_n's first synchronizer)
+   shift TT    4,345.0 4,345.1 10.2    10.1    same ends
+   shift FF    4,433.0 4,432.7 4.6     4.6     same end (u_fea.slot_frame_q to align)
+   =========== ======= ======= ======= ======= ==============================================
+
+.. table:: Worst setup slack at SS and hold slack at FF at each counter's D pins (functional mode, sign-off)
+
+   ========================= ======= ======= ======= =======
+   counter registers         setup   setup   hold    hold
+                             1.0     1.1     1.0     1.1
+   ========================= ======= ======= ======= =======
+   u_regs_dec.released_q     184.9   123.2   48.3    72.1
+   u_regs_dec.single_q       148.7   56.8    39.1    58.1
+   u_regs_dec.decode_fail_q  156.2   105.4   47.5    67.7
+   u_regs_dec.duplicate_q    172.3   134.4   45.2    64.6
+   u_regs_dec.gap_q          69.7    31.9    45.8    59.9
+   u_fea counters            1,955.0 1,856.5 42.1    61.8
+   u_feb counters            1,921.3 1,891.1 42.5    62.1
+   u_regs.local_data_q       4,296.5 4,229.0 26.0    25.9
+   ========================= ======= ======= ======= =======
+
+The worst path through the new logic is GAP's old adder into the new OR at
+gap_q[15]: 31.9 ps at SS in sign-off, 27.1 ps in the ECO stage's own timing,
+against 69.7 ps in 1.0. The OR (SLVT) takes 38 ps there. A first trial with
+the OR in RVT and the carry taken straight from the count's QN nets left
+2.6 ps in the stage's timing; the count's QN nets are the start of the
+adder's own critical path, and the new loads slowed them. The buffered taps
+and the SLVT OR recovered 24.5 ps. SINGLE's worst path is now the reset
+level into the new AND tree (56.8 ps). The hold slack at the counters rose,
+because each D pin has the OR in front of it. The one figure that moved
+elsewhere is shift-mode hold at SS at rxa_rst_n's first synchronizer stage,
+12.4 to 10.8 ps. That path's cells and wires are unchanged, and new wires
+pass near the synchronizer, which feeds the link A counters' new logic. The
+cause was not traced further.
+
+Checks of the ECO
+-----------------
+
+- Equivalence (``make eco-equiv``): the patched RTL against its synthesis,
+  and that synthesis against the ECO's netlist register by register, both
+  EQUIVALENT. The same job with 1.0's final netlist in place of the ECO's
+  gave NOT-EQUIVALENT. Sign-off's equiv and rtl checks passed in the ECO's
+  configuration.
+- Benches: the patched unit benches (8 passed) and the top-level bench
+  (12 runs) pass. Each saturation check failed on the 1.0 RTL, and five
+  planted faults, each turning one counter kind back into wrapping
+  (``tests/faults/eco_wrap.sh``), are listed as ``[[fault]]`` entries. GAP
+  and SHORT fail the top-level bench; DUPLICATE, RELEASED and FRAMES fail
+  the unit benches. Sign-off's own mutant draw did not fall on the new
+  saturation logic, and its two survivors (16 and 108) are those of 1.0.
+- Gate simulation: sign-off ran all 12 runs on the patched synthesis and on
+  the ECO's netlist (24 items), including RXB_SHORT reaching 0xFFFF from
+  65,536 sops and GAP passing 0xFFFF from two long outages.
+- Views: ``make eco-views`` wrote the abstract, models and resolved
+  constraints of the ECO layout, and the view, constraint, model and
+  stand-in top checks passed. ``make eco-check-abstract`` found the
+  abstract's outline (268.488 x 122.04 um) and its 255 pins with 345 shapes
+  equal to 1.0's, so the modem top's floorplan stands. It failed on a copy
+  with one pin moved and the height changed.
+- Own checks on the ECO layout: routed layout check (0 failed in both
+  modes), cell check (SLVT 3.9%), clock report, scan shift and reset
+  simulation all passed.
+
+DRC windows on the ECO layout
+-----------------------------
+
+See the release record.
