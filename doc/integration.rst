@@ -162,6 +162,14 @@ Views
                                   corner, with the margin the repair aimed at
    ============================== ==================================================
 
+Revision 1.1 (saturating counters, ID 0x0CCD0101) has the same set of
+views in ``build/eco11/views`` (``make eco-views``). Its abstract has the
+outline and pins of 1.0, shape for shape, so a floorplan made for 1.0 stands
+(``make eco-check-abstract``). Take its timing models and resolved
+constraints in place of 1.0's. On the stand-in top they gave the same worst
+figures as 1.0's at the same pins within 0.5 ps, the tightest being hold at cfg_rdata[29] in
+the shift mode at FF (+2.44 ps against +2.81 ps).
+
 The SRAMs have one typical timing view, which serves every corner, so every
 path through an SRAM, and every model arc that passes one, is an estimate at
 SS and FF. The constraints derate the SRAMs by 10% instead of 5% for that

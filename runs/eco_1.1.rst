@@ -33,6 +33,15 @@ reference of the ECO's equivalence, and sign-off's ``files.synth`` in
 The ECO stage
 -------------
 
+.. image:: eco_1.1.png
+   :width: 600
+
+The picture (``make eco-picture``) shows the 402 added cells in red, drawn
+1.5 pixels larger than they are so that they can be seen, and the 208
+counter registers that they serve in blue, over the other cells in grey and
+the SRAMs in green. Most counters stand in the die's lower left corner.
+
+
 ``flow/eco_counters.tcl`` (``make eco-layout``) reads 1.0's final database
 and leaves every 1.0 cell in place. For each counter it finds the 16
 registers by name, keeps their next-state logic as it is, and puts an OR
@@ -184,4 +193,27 @@ Checks of the ECO
 DRC windows on the ECO layout
 -----------------------------
 
-See the release record.
+Sign-off's drc check runs the deck on 71 of the die's 351 windows. Seed 0 is
+the draw of the ECO's sign-off in the release run of 1.1. Seeds 1 to 8 ran
+on the main build's ECO layout, whose DEF is the release run's (MD5
+``d80e29e4``), each in its own folder::
+
+   signoff run signoff/ccd_eco.toml -j 2 --only drc --seed N --out DIR
+   $PYTHON_EXE scripts/drc_windows.py --die 268.488 122.04 0=DIR0 1=DIR1 ... 8=DIR8
+
+     seed  windows   new  covered   share  markers    stock  verdict
+        0       71    71       71   20.2%        0    36425  pass
+        1       71    55      126   35.9%        0    37030  pass
+        2       71    37      163   46.4%        0    36721  pass
+        3       71    32      195   55.6%        0    37623  pass
+        4       71    29      224   63.8%        0    37907  pass
+        5       71    15      239   68.1%        0    38088  pass
+        6       71    14      253   72.1%        0    37632  pass
+        7       71     9      262   74.6%        0    37664  pass
+        8       71     5      267   76.1%        0    37457  pass
+   PASS  drc windows: 267 of 351 checked at least once (76.1%, goal 75%)
+
+No run found a marker beyond the stock classes. Seeds 1 to 8 alone covered
+256 windows (72.9%), below the goal, and the count failed on them. Whether
+the windows over the added cells were among those checked was not looked
+at. The other 84 windows were not checked on the ECO layout.

@@ -249,3 +249,25 @@ constraints of that mode time no input port there either. The committed
 constraints, which pick their reference register in that session, time the
 ports there but not the scan inputs, whose capture registers also sit
 behind gates. This was not followed further.
+
+Revision 1.1
+------------
+
+``make eco-views`` wrote the same views for the ECO layout of revision 1.1
+(main build, the layout of the release run of 1.1 with the same DEF). Every
+model agreed with the layout within 3.04 ps at SS, 2.97 ps at TT and 2.92 ps
+at FF (462 passed, 0 failed each), the six resolved constraint files read
+back with no message and the writing session's slacks, and the stand-in top
+passed 504 items in each of its four runs:
+
+======  ======  =========================================  ==========================================
+corner  mode    worst setup slack                          worst hold slack
+======  ======  =========================================  ==========================================
+SS      func    +151.23 ps at ``scan_in[1]``               +38.78 ps at ``cfg_wdata[2]``
+FF      func    +347.47 ps at ``scan_in[1]``               +12.31 ps at ``cfg_wdata[9]``
+SS      shift   +4,155.57 ps at ``m_axis_tready``          +47.36 ps at ``rxa_rst_n``
+FF      shift   +4,419.46 ps at ``m_axis_tready``          +2.44 ps at ``cfg_rdata[29]``
+======  ======  =========================================  ==========================================
+
+The abstract's outline and its 255 pins with 345 shapes equal 1.0's
+(``make eco-check-abstract``).

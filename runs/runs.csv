@@ -24,3 +24,4 @@ closure-6,closure-4 with M2 at 0.2,global routing: stopped on one overflow edge,
 closure-7,4043401,ECO in three passes (final layout),14.0,0,157.9,4.3,0,0,15637,,closure.rst
 closure-8,c8cfbc9 with the new power grid,ECO in three passes (final layout),13.5,0,154.7,7.3,0,0,,,ir_grid.rst
 closure-9,5597b7c,ECO in three passes (final layout),17.8,0,155.0,7.3,0,0,15692,88376,release_1.0.rst
+eco11-1,6926977,ECO 1.1 on 1.0's final layout (release run),17.2,0,,7.3,0,0,15732,88778,eco_1.1.rst
