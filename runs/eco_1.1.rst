@@ -40,6 +40,8 @@ The picture (``make eco-picture``) shows the 402 added cells in red, drawn
 1.5 pixels larger than they are so that they can be seen, and the 208
 counter registers that they serve in blue, over the other cells in grey and
 the SRAMs in green. Most counters stand in the die's lower left corner.
+The script fails unless it finds all 208 registers (seen with GAP's
+registers renamed in a copy of the DEF: 192 found).
 
 
 ``flow/eco_counters.tcl`` (``make eco-layout``) reads 1.0's final database
