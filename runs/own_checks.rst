@@ -63,24 +63,24 @@ The checks ran in ``make signoff`` of release 1.0 (``runs/release_1.0.rst``),
 on the final layout built from its clean checkout. It holds 88,376 standard
 cells of 15,692 um2 besides fill, taps and SRAMs.
 
-==================  ======  ==================================================================
-Target              Exit    Result
-==================  ======  ==================================================================
-``check-floorplan`` 0       all floorplan and scan checks, 16 chains each in one domain, all
-                            25,505 scan flops stitched, 78 plain flops, all synchronizer stages
-``check-route``     0       both modes: no router marker, no unrouted net, no name that
-                            matches nothing, no unconstrained endpoint, slack met at SS and FF
-``equiv``           0       both jobs EQUIVALENT (RTL with the synthesized netlist, and that
-                            with the final netlist, scan_en held at 0)
-``check-cells``     0       SLVT 3.9% of 88,376 cells (LVT 9.6%, RVT 86.5%)
-``hold-report``     0       3,730 hold buffers in 2,809 chains, 298.4 um2, 1.90% of cell area
-``clock-report``    0       all 36 rows pass, and no tree pin over 90 ps in six scenes
-                            (65.8 ps at SS the slowest)
-``scan-sim``        0       16 chains pass: eleven of 2,012 flops and one of 2,009 on dec_clk,
-                            212 on pkt_clk, 529 on each link clock (inverted), 94 on cfg_clk
-``reset-sim``       0       all three outputs known from 10 ns (cfg_ack from 50 ns) to 2,050 ns,
-                            on the RTL and the netlist
-==================  ======  ==================================================================
+===================  ======  ==================================================================
+Target               Exit    Result
+===================  ======  ==================================================================
+``check-floorplan``  0       all floorplan and scan checks, 16 chains each in one domain, all
+                             25,505 scan flops stitched, 78 plain flops, all synchronizer stages
+``check-route``      0       both modes: no router marker, no unrouted net, no name that
+                             matches nothing, no unconstrained endpoint, slack met at SS and FF
+``equiv``            0       both jobs EQUIVALENT (RTL with the synthesized netlist, and that
+                             with the final netlist, scan_en held at 0)
+``check-cells``      0       SLVT 3.9% of 88,376 cells (LVT 9.6%, RVT 86.5%)
+``hold-report``      0       3,730 hold buffers in 2,809 chains, 298.4 um2, 1.90% of cell area
+``clock-report``     0       all 36 rows pass, and no tree pin over 90 ps in six scenes
+                             (65.8 ps at SS the slowest)
+``scan-sim``         0       16 chains pass: eleven of 2,012 flops and one of 2,009 on dec_clk,
+                             212 on pkt_clk, 529 on each link clock (inverted), 94 on cfg_clk
+``reset-sim``        0       all three outputs known from 10 ns (cfg_ack from 50 ns) to 2,050 ns,
+                             on the RTL and the netlist
+===================  ======  ==================================================================
 
 Hold buffer area by class, and the area of the chains whose paths would miss
 hold without them, by mode and corner (in the functional mode, and where the
@@ -232,6 +232,24 @@ FF           2.19 um2, -6.2 ps   0.80 um2, 8.9 ps
 
 The buffer totals by class and the 1.90% share are unchanged. The clock
 report still reads both modes in one session, since it reads no port budget.
+
+Checks of revision 1.1
+----------------------
+
+The release run of 1.1 ran every own check above on the ECO layout too, and
+three more. Each was seen to fail once:
+
+.. table:: Checks added with revision 1.1
+
+   ========================== ============================================ ==========================================
+   check                      release 1.1                                  failing input
+   ========================== ============================================ ==========================================
+   ``check-release-layout``   1.0's rebuilt DEF and netlist equal the      a DEF with one changed character: FAILED
+                              release run's SHA-256 sums
+   ``eco-check-abstract``     outline and 255 pins with 345 shapes equal   a copy with one pin moved and the height
+                              to 1.0's                                     changed: 2 differences
+   ``flow/eco_picture.py``    402 added cells, 208 counter registers       GAP's registers renamed: 192 found
+   ========================== ============================================ ==========================================
 
 Not run
 -------
