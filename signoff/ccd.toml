@@ -1,4 +1,4 @@
-include = ["signoff/ccd.limits.toml", "signoff/ccd_common.toml"]
+include = ["signoff/ccd.limits.toml", "signoff/ccd_common.toml", "signoff/ccd_1450.toml"]
 design = "design.json"
 
 # The last layout of the flow, after the ECO: make final

@@ -1,14 +1,7 @@
-# Sign-off settings shared by release 1.0 and the revision 1.1 ECO
+# Sign-off settings shared by release 1.0, the revision 1.1 ECO and the 1.6 GHz grade; the modes and the settings
+# that follow dec_clk's period stand in signoff/ccd_1450.toml and in signoff/ccd_1600.toml
 
 related_clocks = [["dec_clk", "pkt_clk"]]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ccd_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ccd_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -115,12 +108,6 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0, 20]
 output_pct = [0, 20]
-
-# The dec and pkt resets: a fifth of dec_clk's period outside, against their own clocks
-[[timing.port]]
-name = ["dec_rst_n", "pkt_rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.138]
 
 # The registers are 16 bits wide or less, so the upper half of a write is not used
 [[allow]]

@@ -1,5 +1,5 @@
 # Revision 1.1: saturating counters, an ECO on release 1.0's final layout
-include = ["signoff/ccd.limits.toml", "signoff/ccd_common.toml"]
+include = ["signoff/ccd.limits.toml", "signoff/ccd_common.toml", "signoff/ccd_1450.toml"]
 design = "eco/design.json"
 
 # The ECO's layout, and the synthesis of the patched sources as the reference of its equivalence
