@@ -3,9 +3,15 @@
 include tools/tools.mk
 
 BUILD := build
+# Constraints of both modes, by the prefix that every own report reads them by
+SDC_PREFIX ?= constraints/ccd_
+export SDC_PREFIX
 RTL := $(filter-out rtl/ccd_clock_gate.sv,$(sort $(wildcard rtl/*.sv))) flow/synth/ccd_clock_gate.sv
-FUNC_SDC := constraints/ccd_func.sdc
+FUNC_SDC := $(SDC_PREFIX)func.sdc
 FLOW_COMMON := flow/libraries.tcl flow/wires.tcl flow/regions.tcl tools/tools.mk
+# A grade of the block starts from the release's outline and pins
+FLOORPLAN_ENV ?=
+FLOORPLAN_INPUTS ?=
 STAMP := scripts/stamp.sh
 
 .PHONY: all synth floorplan place early check-floorplan pictures clean check signoff-function tools-check model signoff FORCE
@@ -20,7 +26,7 @@ $(BUILD)/stamps/synth.sum: FORCE
 
 $(BUILD)/stamps/floorplan.sum: $(BUILD)/synth/ccd.v FORCE
 	@$(STAMP) $@ $(BUILD)/synth/ccd.v $(FUNC_SDC) flow/floorplan.tcl flow/pdn.tcl flow/scan_rules.tcl \
-	  flow/scan_swap.tcl $(FLOW_COMMON)
+	  flow/scan_swap.tcl $(FLOW_COMMON) $(FLOORPLAN_INPUTS)
 
 $(BUILD)/stamps/place.sum: $(BUILD)/floorplan/ccd.odb FORCE
 	@$(STAMP) $@ $(BUILD)/floorplan/ccd.def $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl \
@@ -42,10 +48,10 @@ floorplan: $(BUILD)/floorplan/ccd.odb
 $(BUILD)/floorplan/ccd.odb: $(BUILD)/stamps/floorplan.sum
 	@mkdir -p $(BUILD)/floorplan
 	@echo "floorplan: $(BUILD)/floorplan"
-	@STAGE_DIR=$(BUILD)/floorplan NETLIST=$(BUILD)/synth/ccd.v SDC=$(FUNC_SDC) \
+	@$(FLOORPLAN_ENV) STAGE_DIR=$(BUILD)/floorplan NETLIST=$(BUILD)/synth/ccd.v SDC=$(FUNC_SDC) \
 	  $(PNR) -log $(BUILD)/floorplan/log.txt flow/floorplan.tcl > /dev/null || \
 	  { tail -20 $(BUILD)/floorplan/log.txt; exit 1; }
-	@grep -E '^(Die |Cells after|Scan swap|Hard blockages)' $(BUILD)/floorplan/log.txt
+	@grep -E '^(Die |Cells after|Scan swap|Hard blockages|Outline of|Pins placed)' $(BUILD)/floorplan/log.txt
 
 # Placement and scan chains
 place: $(BUILD)/place/ccd.odb
@@ -67,7 +73,7 @@ check-floorplan: $(BUILD)/place/ccd.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/ccd.def --placed $(BUILD)/place/ccd.def
 
 # Clock trees, repaired at both corners
-SHIFT_SDC := constraints/ccd_shift.sdc
+SHIFT_SDC := $(SDC_PREFIX)shift.sdc
 CTS_FLOW := flow/cts.tcl flow/corners.tcl flow/clock_report.tcl flow/timing_report.tcl flow/wires.tcl tools/tools.mk
 
 $(BUILD)/stamps/cts.sum: $(BUILD)/place/ccd.odb FORCE
@@ -161,8 +167,9 @@ views: $(FINAL_TARGET)
 	  grep '^view' $(VIEW_DIR)/$${corner}_$$mode.log; \
 	done; done
 	@rm -rf $(VIEW_DIR)/work
-	@cp $(FINAL)/ccd.v $(FINAL)/ccd.gds $(FINAL)/ccd.def constraints/ccd_func.sdc constraints/ccd_shift.sdc \
-	  $(VIEW_DIR)/
+	@cp $(FINAL)/ccd.v $(FINAL)/ccd.gds $(FINAL)/ccd.def $(VIEW_DIR)/
+	@cp $(FUNC_SDC) $(VIEW_DIR)/ccd_func.sdc
+	@cp $(SHIFT_SDC) $(VIEW_DIR)/ccd_shift.sdc
 	@python3 scripts/check_views.py --dir $(VIEW_DIR)
 	@$(MAKE) --no-print-directory hold-report HOLD_DIR=$(VIEW_DIR)/hold
 	@mkdir -p $(CHECK_DIR)/models $(CHECK_DIR)/constraints
@@ -383,6 +390,23 @@ eco-units: eco-source
 
 eco-signoff-function: eco-source
 	signoff run signoff/ccd_eco.toml --only $(SIGNOFF_FUNCTION) --out $(ECO)/signoff/function
+
+# Release 1.2: the 1.6 GHz grade of revision 1.1, a fresh implementation in its own build folder
+# Revision 1.1's sources as make eco-source builds them, synthesized and laid out at the grade's clocks with the
+# grade's constraints, in release 1.0's outline with its pins. Every stage target of the flow runs for the grade as
+# grade-TARGET: make grade-place, grade-final, grade-views, grade-check-route and so on.
+GRADE := $(BUILD)/g1600
+GRADE_VARS := BUILD=$(GRADE) RTL="$(ECO_RTL)" SDC_PREFIX=constraints/ccd_1600_ \
+  FLOORPLAN_ENV="RELEASE_FLOORPLAN=$(BUILD)/floorplan/ccd.def" FLOORPLAN_INPUTS=$(BUILD)/floorplan/ccd.def \
+  DESIGN_JSON=g1600/design.json SIGNOFF_REPORT=$(GRADE)/signoff/full/report.json \
+  RESET_RTL="$(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))"
+GRADE_TARGETS := synth floorplan place early check-floorplan cts route eco gds final views check-route equiv \
+  check-cells hold-report clock-report scan-sim reset-sim pictures route-picture
+
+.PHONY: $(addprefix grade-,$(GRADE_TARGETS))
+
+$(addprefix grade-,$(GRADE_TARGETS)): eco-source floorplan
+	@$(MAKE) --no-print-directory $(@:grade-%=%) $(GRADE_VARS)
 
 # Generated sources and test cases, made again under build/generated for sign-off to compare with the committed ones
 generated:

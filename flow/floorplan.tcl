@@ -41,6 +41,20 @@ set die_height [expr {((2 * $margin * ($ratio + 1)) + sqrt(pow(2 * $margin * ($r
 set rows [expr {int(ceil(($die_height - 2 * $margin) / $row_height))}]
 set die_height [expr {$rows * $row_height + 2 * $margin}]
 set sites [expr {int(round(($ratio * $die_height - 2 * $margin) / $site_width))}]
+
+# A grade of a released block keeps the release's outline and pins: its floorplan DEF gives the die, whose rows and
+# sites follow from the same margin.
+if {[info exists ::env(RELEASE_FLOORPLAN)]} {
+  set release_def [read [set channel_id [open $::env(RELEASE_FLOORPLAN)]]]
+  close $channel_id
+  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $release_def -> release_dbu] ||
+      ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $release_def -> release_width release_height]} {
+    error "no units or die area in $::env(RELEASE_FLOORPLAN)"
+  }
+  set rows [expr {int(round(($release_height / double($release_dbu) - 2 * $margin) / $row_height))}]
+  set sites [expr {int(round(($release_width / double($release_dbu) - 2 * $margin) / $site_width))}]
+  puts [format "Outline of %s: %d rows of %d sites" $::env(RELEASE_FLOORPLAN) $rows $sites]
+}
 initialize_floorplan -rows $rows -sites $sites -core_space $margin -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 align_tracks
@@ -196,13 +210,32 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x $halo -halo_width_y $halo -row_min_width $narrow
 
 # Place pins by edge
-set half [expr {$die_height / 2}]
-set_io_pin_constraint -pin_names [get_ports {rxa_*}] -region [format "left:%.3f-%.3f" $half $die_height]
-set_io_pin_constraint -pin_names [get_ports {rxb_*}] -region [format "left:0-%.3f" $half]
-set_io_pin_constraint -pin_names [get_ports {m_axis_* pkt_clk pkt_rst_n dec_clk dec_rst_n}] \
-  -region [format "right:0-%.3f" [expr {$core_y1 - $out_height - 2}]]
-set_io_pin_constraint -pin_names [get_ports {cfg_* scan_*}] -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5
+if {[info exists ::env(RELEASE_FLOORPLAN)]} {
+  # Each signal pin where the release has it, on the same layer and with the same shape
+  set placed 0
+  foreach {- name layer x0 y0 x1 y1 x y} [regexp -all -inline \
+      {\n    - (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} \
+      $release_def] {
+    set scale [expr {1.0 / $release_dbu}]
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x + ($x0 + $x1) / 2.0) * $scale}] [expr {($y + ($y0 + $y1) / 2.0) * $scale}]] \
+      -pin_size [list [expr {($x1 - $x0) * $scale}] [expr {($y1 - $y0) * $scale}]]
+    incr placed
+  }
+  set signal_pins [llength [lmap term [$block getBTerms] { expr {[$term getSigType] eq "SIGNAL" ? $term : [continue]} }]]
+  if {$placed != $signal_pins} {
+    error "$placed of $signal_pins signal pins found in $::env(RELEASE_FLOORPLAN)"
+  }
+  puts "Pins placed as in $::env(RELEASE_FLOORPLAN): $placed"
+} else {
+  set half [expr {$die_height / 2}]
+  set_io_pin_constraint -pin_names [get_ports {rxa_*}] -region [format "left:%.3f-%.3f" $half $die_height]
+  set_io_pin_constraint -pin_names [get_ports {rxb_*}] -region [format "left:0-%.3f" $half]
+  set_io_pin_constraint -pin_names [get_ports {m_axis_* pkt_clk pkt_rst_n dec_clk dec_rst_n}] \
+    -region [format "right:0-%.3f" [expr {$core_y1 - $out_height - 2}]]
+  set_io_pin_constraint -pin_names [get_ports {cfg_* scan_*}] -region bottom:*
+  place_pins -hor_layers M4 -ver_layers M5
+}
 
 # Build the power grid
 source flow/pdn.tcl

@@ -43,7 +43,8 @@ read_spef $spef
 # The port budgets take their reference registers from this session's clock arrivals, with the wires read and the
 # drivers set, as in a sign-off session of this corner. The file names those registers and sources nothing.
 set ::clock_tree_built 1
-read_sdc constraints/ccd_$mode.sdc
+set sdc_file [expr {[info exists ::env(SDC_PREFIX)] ? $::env(SDC_PREFIX) : "constraints/ccd_"}]$mode.sdc
+read_sdc $sdc_file
 set written $out/work/ccd_${mode}_$name.sdc
 write_sdc -digits 4 $written
 set worst_setup [worst_slack -max]
@@ -53,7 +54,7 @@ set text [read $stream]
 close $stream
 set resolved $out/ccd_${mode}_$name.sdc
 set stream [open $resolved w]
-puts $stream "# ccd $mode mode at $corner: constraints/ccd_$mode.sdc as resolved on $::env(DATABASE)"
+puts $stream "# ccd $mode mode at $corner: $sdc_file as resolved on $::env(DATABASE)"
 puts $stream [format "# worst slack at $corner on the extracted wires: setup %.4f ps, hold %.4f ps" $worst_setup $worst_hold]
 puts -nonewline $stream $text
 close $stream
@@ -64,7 +65,7 @@ puts [format "view: %s, worst setup %+.1f ps, hold %+.1f ps" $resolved $worst_se
 set_mode model
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/ccd_$mode.sdc
+read_sdc $sdc_file
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 

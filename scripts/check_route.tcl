@@ -197,7 +197,8 @@ foreach scene {slow fast} {
 }
 puts "parasitics: extracted, read from $::env(SPEF) at both corners"
 set ::unmatched {}
-set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints/ccd_$mode.sdc"}]
+set sdc_prefix [expr {[info exists ::env(SDC_PREFIX)] ? $::env(SDC_PREFIX) : "constraints/ccd_"}]
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "${sdc_prefix}$mode.sdc"}]
 puts "constraints: $constraints"
 read_sdc $constraints
 judge "unmatched/$mode" [expr {![llength $::unmatched]}] \

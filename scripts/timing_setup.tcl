@@ -11,7 +11,9 @@ puts "reading $database"
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set corners {ss SS tt TT ff FF}
-set modes {func constraints/ccd_func.sdc shift constraints/ccd_shift.sdc}
+# Constraints by the prefix that make gives, constraints/ccd_ unless a grade names its own
+set sdc_prefix [expr {[info exists ::env(SDC_PREFIX)] ? $::env(SDC_PREFIX) : "constraints/ccd_"}]
+set modes [list func ${sdc_prefix}func.sdc shift ${sdc_prefix}shift.sdc]
 
 # Time one mode at one corner where the caller names them
 set single [expr {[info exists ::env(CORNER)] || [info exists ::env(MODE)]}]
