@@ -160,9 +160,183 @@ and the SLVT OR recovered 24.5 ps. SINGLE's worst path is now the reset
 level into the new AND tree (56.8 ps). The hold slack at the counters rose,
 because each D pin has the OR in front of it. The one figure that moved
 elsewhere is shift-mode hold at SS at rxa_rst_n's first synchronizer stage,
-12.4 to 10.8 ps. That path's cells and wires are unchanged, and new wires
-pass near the synchronizer, which feeds the link A counters' new logic. The
-cause was not traced further.
+12.4 to 10.8 ps. That path's cells and wires are unchanged. The section
+below traces the 1.7 ps to a different reference register of the port
+budgets (1.0 ps) and to new wires beside the capture clock's branch (0.6 ps).
+
+Shift hold at rxa_rst_n's first synchronizer
+--------------------------------------------
+
+The worst shift-mode hold path at SS starts at the input port ``rxa_rst_n``,
+passes the input buffer ``input5121`` (BUFx2) and ends at
+``u_resets.u_rxa_rxa.stage1_q$_DFF_P_/D`` (DFFHQNx1). The flop is clocked
+from ``rxa_clk`` through the three pad buffers, ``clkbuf_0_rxa_clk``,
+``clkbuf_leaf_5_rxa_clk``, ``clkbuf_3_7__f_rxa_clk`` and
+``clkbuf_leaf_18_rxa_clk``. The port's minimum input delay is 0 against the
+register clock pin that the constraints' ``at_mean_arrival shift_clk`` picks,
+so the launch edge of this path is that register's early clock arrival.
+Sign-off gave 12.439 ps on 1.0 and 10.758 ps on the ECO layout, 1.681 ps
+less. The path's cells are the same, and its data and capture clock nets have
+the same pins and wires in both DEFs.
+
+Lines of sign-off's ``hold.rpt`` (ns), 1.0 first and the ECO second::
+
+   0.0401  0.0026  0.2549 ^ u_dec.u_read_rotator.coarse_q[138]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   0.0263  0.0009  0.2789 ^ u_resets.u_rxa_rxa.stage1_q$_DFF_P_/CLK (DFFHQNx1_ASAP7_75t_R)
+                   0.0124   slack (MET)
+
+   0.0416  0.0051  0.2538 ^ u_dec.g_group[3].u_group.g_lane[7].u_lane.g_fifo[8].value_n[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   0.0264  0.0009  0.2794 ^ u_resets.u_rxa_rxa.stage1_q$_DFF_P_/CLK (DFFHQNx1_ASAP7_75t_R)
+                   0.0108   slack (MET)
+
+The table gives the stages that changed, from the trace sessions described
+below, which read sign-off's SPEF of each layout and sign-off's reference
+register.
+
+.. table:: Stages of the path that changed (shift, SS, ps)
+
+   ===================================================== ======= ======= ==========
+   stage                                                 1.0     1.1     difference
+   ===================================================== ======= ======= ==========
+   launch, reference register's early clock arrival      254.844 253.820 -1.025
+   ``input5121`` (BUFx2)                                 49.290  49.306  +0.016
+   ``net5121`` to the D pin                              7.954   7.965   +0.011
+   data arrival                                          315.527 314.529 -0.998
+   ``clkbuf_leaf_5_rxa_clk`` (BUFx16f)                   31.370  31.417  +0.048
+   ``clknet_leaf_5_rxa_clk``                             2.678   2.744   +0.066
+   ``clkbuf_3_7__f_rxa_clk`` (BUFx4)                     30.055  30.316  +0.261
+   ``clknet_3_7__f_rxa_clk``                             0.400   0.416   +0.016
+   ``clkbuf_leaf_18_rxa_clk`` (BUFx8)                    33.424  33.587  +0.163
+   ``clknet_leaf_18_rxa_clk``                            0.931   0.943   +0.012
+   capture clock arrival at the flop                     278.829 279.395 +0.566
+   clock uncertainty                                     8.000   8.000   0
+   clock reconvergence pessimism                         0       0       0
+   library hold time                                     16.307  16.342  +0.036
+   data required                                         303.136 303.738 +0.602
+   slack, trace session                                  12.391  10.791  -1.600
+   slack, sign-off                                       12.439  10.758  -1.681
+   ===================================================== ======= ======= ==========
+
+Cause
+~~~~~
+
+Most of the loss, 1.025 ps, comes from a different reference register for the
+port budgets, and none of the path's own cells or wires is involved. The
+register is picked as the one whose clock arrival, midway between early and
+late, lies nearest the mean of the 25,583 shift_clk registers. The ECO's wires
+moved the arrivals of 2,334 registers, by up to 1.4 ps later, with the
+largest sums in ``u_regs_dec``, ``u_align``, ``u_fea`` and ``u_feb``, and the
+mean rose by 0.011 ps, from 279.777 to 279.788 ps. Sign-off's ``effective.sdc`` then names
+``u_dec.u_read_rotator.coarse_q[138]$_DFF_P_/CLK`` on 1.0 and
+``u_dec.g_group[3].u_group.g_lane[7].u_lane.g_fifo[8].value_n[3]$_DFF_P_/CLK``
+on 1.1. Neither register's own arrival changed (279.777 and 279.788 ps in both
+runs). Their midpoints differ by only 0.011 ps, but the early and late arrivals
+of ``value_n[3]`` lie 51.9 ps apart, against 49.8 ps for ``coarse_q[138]``.
+Hold takes the early one, which is 1.025 ps earlier. Every input port's hold
+slack in shift mode at SS fell by about as much (median -1.107 ps over the
+184 hold paths from input ports in sign-off's list), and setup from the input ports by
+1.1 ps through the later late arrival, among them the mode's worst setup path
+from ``m_axis_tready`` (4,174.2 to 4,173.1 ps).
+
+The other 0.575 ps comes from the capture clock. Three ``rxa_clk`` nets of the
+branch keep their routing in the DEF and their resistance and segments in the
+SPEF, but they gained capacitance from new and rerouted wires beside and
+under them. The largest step is at
+``clkbuf_3_7__f_rxa_clk``, a BUFx4 that drives only 1.8 fF, so 0.12 fF more
+costs it 0.26 ps. Its output net runs 0.63 um beside the new net
+``eco_sat_u_feb_long_count_q_or12_y``, the OR at
+``u_feb.long_count_q[12]``'s D pin. ``clknet_leaf_18_rxa_clk`` gained most
+from ``_024633_``, the QN net of this synchronizer's second stage, which the
+ECO rerouted to four new cells of ``u_fea``'s saturation logic. The later clock
+slew adds 0.036 ps to the hold time, and 0.009 fF more on ``net5121`` makes
+the data 0.027 ps slower, which gives back that much.
+
+.. table:: Capacitance of the path's nets in sign-off's SPEF (fF)
+
+   ========================== ====== ====== ============ =============================================
+   net                        1.0    1.1    1.1 without  largest new couplings in 1.1
+                                            new wires
+   ========================== ====== ====== ============ =============================================
+   ``clknet_leaf_5_rxa_clk``  5.592  5.749  5.642        0.141 more to ground, new ECO nets and the
+                                                         rerouted ``_046739_`` 0.005 to 0.007 each
+   ``clknet_3_7__f_rxa_clk``  0.983  1.103  1.025        ``eco_sat_u_feb_long_count_q_or12_y`` 0.069,
+                                                         rerouted ``_000284_`` 0.048
+   ``clknet_leaf_18_rxa_clk`` 3.412  3.485  3.450        rerouted ``_024633_`` 0.002 to 0.047,
+                                                         ``eco_id_load_a0_0_y`` 0.012
+   ``net5121``                9.151  9.161  9.159        rerouted ``_065002_`` 0.002
+   ========================== ====== ====== ============ =============================================
+
+On ``clknet_leaf_5_rxa_clk`` the SPEF gives 0.141 fF of the 0.157 fF as
+ground capacitance, which it does not split by neighbour. The net's M6 run at
+y = 9.1 um and its M7 run at x = 14.0 um, over the lower left corner where
+most counters stand, have wires of 31 and 22 new or rerouted nets below them
+in 1.1, against 10 and 4 in 1.0.
+
+.. table:: Hold slack of the path in the trace sessions (shift, SS, ps)
+
+   ====== ==================== ================================= =======
+   layout reference register   parasitics                        slack
+   ====== ==================== ================================= =======
+   1.0    ``coarse_q[138]``    sign-off's, 1.0                   12.391
+   1.0    ``value_n[3]``       sign-off's, 1.0                   11.366
+   1.1    ``coarse_q[138]``    sign-off's, 1.1                   11.816
+   1.1    ``value_n[3]``       1.1 without the new nets' wires   11.165
+   1.1    ``value_n[3]``       sign-off's, 1.1                   10.791
+   ====== ==================== ================================= =======
+
+With the reference register held, the ECO layout costs 0.575 ps, of which the
+402 new nets' wires take 0.375 ps and the rerouted nets of 1.0 take 0.200 ps.
+With the layout held, the change of register costs 1.025 ps. The hold margin
+of every input port therefore depends on which register the budgets refer to,
+and a change anywhere in the shift_clk tree can move it by about 1 ps. The
+constraints were not changed.
+
+What was run
+~~~~~~~~~~~~
+
+Sign-off's ``sta.tsv``, ``hold.rpt`` and ``effective.sdc`` of the release
+run's two sign-off folders gave the slacks, the reference register and the
+arrival of every shift_clk register.
+
+The trace sessions ran the layout tool on a script that sources
+``scripts/timing_setup.tcl`` in one scene, with the release's database (``build/final/ccd.odb`` or
+``build/eco11/final/ccd.odb``) and sign-off's ``SS.spef`` of the same
+release::
+
+   CORNER=SS MODE=shift DATABASE=build/eco11/final/ccd.odb SPEF=<sign-off>/parasitics/SS.spef \
+     SDC_PREFIX=<copy>/pinned_ REFERENCE_PIN=<register>/CLK $(PNR) trace.tcl
+   report_checks -path_delay min -from [get_ports rxa_rst_n] -to [get_pins {u_resets.u_rxa_rxa.stage1_q$_DFF_P_/D}] \
+     -format full_clock_expanded -fields {input_pin slew cap net fanout} -digits 5
+
+With ``ccd_shift.sdc`` as it stands, the layout tool's sessions pick other
+registers (``coarse_q[225]`` on 1.0 and ``pos_q[1]`` on 1.1), because there
+sign-off's port budget script measures the mean with public commands, and they gave
+11.771 and 11.583 ps, which do not reproduce sign-off. The trace sessions
+therefore read a copy of ``ccd_shift.sdc`` in which only the
+``at_mean_arrival`` line names sign-off's register. They come within 0.05 ps
+of sign-off on both layouts. Two more sessions swap the registers between the
+layouts.
+
+The SPEF entries of the path's nets were compared with the coupling grouped by
+the partner net, and the nets of the two DEFs were compared by pins and
+wires (402 new, 445 with changed pins, 13 with changed wires only). For the
+last session, the ECO layout was extracted once more with the new nets' wires
+removed. That extraction ran in OpenROAD with sign-off's rules file and
+via resistances, because the layout tool's own extraction gives other
+figures than sign-off's (3.695 fF on ``clknet_leaf_18_rxa_clk`` against
+3.485 fF).
+
+Not checked
+~~~~~~~~~~~
+
+- Shift mode at TT and FF, and functional mode at SS. Their reference
+  registers also changed between the two runs, and shift TT hold went from
+  10.2 to 10.1 ps, but these were not traced.
+- Which neighbours make up the 0.141 fF of ground capacitance on
+  ``clknet_leaf_5_rxa_clk``, beyond the count of wires below its runs.
+- The 0.03 to 0.05 ps between the trace sessions and sign-off. Sign-off reads
+  its own copies of the sequential libraries, a database made from the DEF and
+  the SPEF twice, and the sessions do not.
 
 Checks of the ECO
 -----------------
