@@ -16,7 +16,7 @@ STAMP := scripts/stamp.sh
 
 .PHONY: all synth floorplan place early check-floorplan pictures clean check signoff-function tools-check model signoff FORCE
 .PHONY: cts route eco gds final views check-route equiv route-picture
-.PHONY: check-cells hold-report clock-report scan-sim reset-sim generated check-release-layout
+.PHONY: check-cells hold-report clock-report scan-sim reset-sim generated check-release-layout path-report
 
 all: place check-floorplan
 
@@ -65,8 +65,10 @@ $(BUILD)/place/ccd.odb: $(BUILD)/stamps/place.sum
 	@grep -E '^(Clock |Scan enable|Flavours)' $(BUILD)/place/log.txt
 
 # Sign-off's early checks on the placed layout
+SIGNOFF_CONFIG ?= signoff/ccd.toml
+
 early: $(BUILD)/place/ccd.odb
-	signoff run signoff/ccd.toml --early $(BUILD)/place/ccd.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/ccd.def --out $(BUILD)/signoff/early
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place/ccd.odb
@@ -197,6 +199,7 @@ check-route: $(FINAL_TARGET)
 	@mkdir -p $(CHECK_DIR)
 	@status=0; for mode in func shift; do \
 	  MODE=$$mode DATABASE=$(FINAL)/ccd.odb ROUTER_REPORT=$(FINAL)/drc.rpt SPEF=$(CHECK_DIR)/route_$$mode.spef \
+	    SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
 	    $(PNR) -log $(CHECK_DIR)/route_$$mode.log scripts/check_route.tcl > /dev/null || status=1; \
 	  grep -E '^(pending|reading|parasitics|PASS|OPEN|FAIL|checks|failed|Error)' $(CHECK_DIR)/route_$$mode.log | \
 	    grep -v '^PASS  macro/'; \
@@ -217,7 +220,7 @@ LAYOUT_DEF ?= $(FINAL)/ccd.def
 SRAM_MODELS := rtl/models/fakeregfile_128x64.v rtl/models/fakeregfile_64x64.v
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 TIME_LIMIT := timeout 1200
-hold-report clock-report $(RESULT_DIR)/sim/ccd.v: PNR_THREADS := 4
+hold-report clock-report path-report $(RESULT_DIR)/sim/ccd.v: PNR_THREADS := 4
 
 check-cells:
 	python3 scripts/check_cells.py --def $(LAYOUT_DEF)
@@ -247,6 +250,19 @@ clock-report:
 	@DATABASE=$(LAYOUT_DB) REPORT_DIR=$(RESULT_DIR)/clock $(TIME_LIMIT) $(PNR) scripts/clock_report.tcl > $(RESULT_DIR)/clock/log.txt 2>&1; \
 	  status=$$?; grep -E '^(reading|parasitics|tree of|clock sinks|PASS|FAIL|report|Error)' $(RESULT_DIR)/clock/log.txt; \
 	  exit $$status
+
+# Setup paths at SS by unit and path class, on a stage's database (PATH_STAGE=place, cts, route or final)
+PATH_STAGE ?= final
+path-report:
+	@mkdir -p $(RESULT_DIR)/paths/$(PATH_STAGE)
+	@echo "path report: $(BUILD)/$(PATH_STAGE)/ccd.odb"
+	@CORNER=SS MODE=func DATABASE=$(BUILD)/$(PATH_STAGE)/ccd.odb REPORT_DIR=$(RESULT_DIR)/paths/$(PATH_STAGE) \
+	  $(TIME_LIMIT) $(PNR) scripts/path_classes.tcl > $(RESULT_DIR)/paths/$(PATH_STAGE)/log.txt 2>&1 || \
+	  { grep -E '^(FAIL|Error)' $(RESULT_DIR)/paths/$(PATH_STAGE)/log.txt; exit 1; }
+	@grep -E '^(clocks|parasitics|endpoints|paths):' $(RESULT_DIR)/paths/$(PATH_STAGE)/log.txt
+	@python3 scripts/path_classes.py --dir $(RESULT_DIR)/paths/$(PATH_STAGE) \
+	  --title "Setup at SS by unit and path class: $(BUILD)/$(PATH_STAGE)" > $(RESULT_DIR)/paths/$(PATH_STAGE)/report.rst
+	@sed -n 4p $(RESULT_DIR)/paths/$(PATH_STAGE)/report.rst
 
 # Netlist of the layout, and run-time copies of the kit's cell models for each threshold flavour
 $(RESULT_DIR)/stamps/netlist.sum: FORCE
@@ -311,7 +327,8 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb tests doc model
 ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 ECO_VARS := FINAL=$(ECO)/final FINAL_TARGET=eco-final VIEW_DIR=$(ECO)/views CHECK_DIR=$(ECO)/checks \
-  SYNTH_DIR=$(ECO)/synth RESULT_DIR=$(ECO) DESIGN_JSON=eco/design.json SIGNOFF_REPORT=$(ECO)/signoff/full/report.json \
+  SYNTH_DIR=$(ECO)/synth RESULT_DIR=$(ECO) DESIGN_JSON=eco/design.json SIGNOFF_CONFIG=signoff/ccd_eco.toml \
+  SIGNOFF_REPORT=$(ECO)/signoff/full/report.json \
   RESET_RTL="$(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))"
 
 .PHONY: eco-source eco-synth eco-layout eco-final eco-views eco-units eco-signoff-function eco-picture eco-check-abstract
@@ -398,15 +415,26 @@ eco-signoff-function: eco-source
 GRADE := $(BUILD)/g1600
 GRADE_VARS := BUILD=$(GRADE) RTL="$(ECO_RTL)" SDC_PREFIX=constraints/ccd_1600_ \
   FLOORPLAN_ENV="RELEASE_FLOORPLAN=$(BUILD)/floorplan/ccd.def" FLOORPLAN_INPUTS=$(BUILD)/floorplan/ccd.def \
-  DESIGN_JSON=g1600/design.json SIGNOFF_REPORT=$(GRADE)/signoff/full/report.json \
+  DESIGN_JSON=g1600/design.json SIGNOFF_CONFIG=signoff/ccd_1600.toml SIGNOFF_REPORT=$(GRADE)/signoff/full/report.json \
   RESET_RTL="$(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))"
 GRADE_TARGETS := synth floorplan place early check-floorplan cts route eco gds final views check-route equiv \
-  check-cells hold-report clock-report scan-sim reset-sim pictures route-picture
+  check-cells hold-report clock-report scan-sim reset-sim pictures route-picture path-report
 
 .PHONY: $(addprefix grade-,$(GRADE_TARGETS))
 
 $(addprefix grade-,$(GRADE_TARGETS)): eco-source floorplan
 	@$(MAKE) --no-print-directory $(@:grade-%=%) $(GRADE_VARS)
+
+.PHONY: grade-signoff-function grade-check-abstract
+
+# Sign-off's function checks of the grade: its lock and design file (the bench is revision 1.1's, run for the ECO)
+grade-signoff-function: eco-source
+	signoff run signoff/ccd_1600.toml --only $(SIGNOFF_FUNCTION) --out $(GRADE)/signoff/function
+
+# The grade's abstract keeps 1.0's outline and pins, so either grade drops into the modem top (make views and
+# grade-views first)
+grade-check-abstract:
+	python3 scripts/check_abstract.py $(BUILD)/views/ccd.lef $(GRADE)/views/ccd.lef
 
 # Generated sources and test cases, made again under build/generated for sign-off to compare with the committed ones
 generated:
