@@ -641,3 +641,126 @@ RTL builds 64 lanes and rejects every other value at elaboration. The
 32-lane variant is specified here but not built. LANES goes to 32 only if
 64 lanes would not fit sign-off on one level (about 110,000 synthesized
 cells) or land far off 85,000 cells as placed.
+
+1.6 GHz grade
+-------------
+
+The 1.6 GHz grade is a second implementation of revision 1.1's RTL for
+terminals whose PLL runs faster. dec_clk runs at 1.6 GHz and pkt_clk at
+800 MHz, still 2:1 and edge-aligned at the pins. The grade has release 1.0's
+outline, pin places and pin order, so the modem top takes either grade
+without a floorplan change. Its constraints are ``ccd_1600_func.sdc`` and
+``ccd_1600_shift.sdc``, and it is built in its own build folder by the same
+stages as the 1.45 GHz block (``make grade-final``).
+
+.. table:: What changes with the grade
+
+   ================================ ================ ================
+   item                             1.45 GHz         1.6 GHz
+   ================================ ================ ================
+   dec_clk period, setup margin     689.66, 20.69 ps 625, 18.75 ps
+   pkt_clk period, setup margin     1,379.31, 41.38  1,250, 37.5 ps
+   AXI4-Stream outside budget       550 ps           500 ps
+   dec and pkt reset outside budget 138 ps           125 ps
+   data crossing bound              689 ps           625 ps
+   SRAM power for IR drop           3.0 mW each      3.3 mW each
+   codeword time (2,048 cycles)     1.41 us          1.28 us
+   soft values per second           1.45 G           1.6 G
+   release to first word            1.38 us          1.25 us
+   ================================ ================ ================
+
+Everything counted in cycles stays: 2,048 cycles a codeword, 2,006 cycles
+from release to the first word, the output allowance of 960 pkt_clk cycles
+per packet, and every reset length. A link now delivers a codeword every
+2,341 dec_clk cycles, so a decoder fed by the links alone is idle for 293
+cycles of every codeword.
+
+Setup budget at 625 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table divides the dec_clk period at SS for the three kinds of path. The
+clock row is what the 5% derates leave between a late launch and an early
+capture after the common part of the tree is given back, with the tree's
+local skew. Register figures are the medians of the 50 worst dec_clk paths
+of the first routed run of the grade, SRAM figures come from their typical
+view with the 10% derate of the constraints, and an SRAM's branch is planned
+25 ps early.
+
+.. table:: Setup budget of a dec_clk cycle at SS (ps)
+
+   =============================== ========== ========== ==========
+   item                            register   SRAM read  SRAM write
+   =============================== ========== ========== ==========
+   period                          625        625        625
+   setup margin (3%)               19         19         19
+   clock: derates, skew, CRPR      34         9          59
+   clock-to-output                 105        240        105
+   setup time                      28         28         50
+   left for logic and wires        439        329        392
+   levels at 30 ps each            14         10         13
+   =============================== ========== ========== ==========
+
+A level costs about 30 ps at SS in the mix of flavours that repair leaves,
+and the wires of the worst paths take under 30 ps in total, because every
+critical unit sits beside its SRAMs and registers. 14 levels fit a register
+path. The 5% late derate is already inside the cell delays of the table, and
+takes about 20 ps of the logic's share. Going to 625 ps costs 65 ps of
+period and gives back 2 ps of margin, so each class needs about 60 ps more
+than it used at 1.45 GHz.
+
+Fixes by path class
+~~~~~~~~~~~~~~~~~~~
+
+The trial placed revision 1.1 with the grade's constraints and the 1.45 GHz
+flow settings (run record "Trial of the 1.6 GHz grade"). Every class met 625
+ps at placement with ideal clocks, so the grade keeps the 1.45 GHz flow and
+changes only what the clock itself sets.
+
+.. table:: Path classes at the trial's placement and the fix for each
+
+   ======================== ========== ==================================================
+   class                    worst, ps  fix
+   ======================== ========== ==================================================
+   align's frame comparison +10.2      synthesis at the grade's clock; repair's sizing
+   lanes' write-back adder  +11.7      synthesis at the grade's clock; repair's sizing
+   lanes' Q stage           +13.7      as above
+   lanes' min update        +18.6      as above
+   combiner's sums          +39.5      none
+   rotators                 +69.3      none
+   SRAM write               +91.1      none; the branch offset stays 25 ps early
+   port paths               +93.4      none
+   2:1 crossing             +215.0     none
+   SRAM read                +226.3     none
+   ======================== ========== ==================================================
+
+Synthesis reads the grade's constraints, so it maps for 625 ps. The trial
+compared this with revision 1.1's netlist as synthesized for 1.45 GHz: both
+met at placement, but the 1.45 GHz netlist took 8.6% SLVT cells against
+6.0%. No macro moves, no placement region is added and the power grid stays,
+since the worst paths spend under 30 ps in wires and the SRAM classes have
+the most slack. Faster flavours come only from the repair, which swaps them
+on the paths that need them. The clock trees keep their targets (one
+insertion delay of at most 380 ps, 60 ps of skew, 90 ps edges).
+
+Flavours and hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SLVT cells may make up at most 32% of the cells. The 1.45 GHz block uses
+3.9% and the trial 6.0%. The grade is planned at no more than 10%, because
+SLVT leakage sets the terminal's standby power and every swap to SLVT
+shortens hold paths at FF. Hold buffers must stay under 7% of the cell area
+in each path class and corner. The 1.45 GHz block used 4.2%. Faster cells
+in the lanes and in align make their short paths shorter at FF, so the
+grade is planned at up to 6%, with the hold repair's margins unchanged
+(8 ps at register ends and 13 ps at SRAM inputs).
+
+Power, IR drop and skew
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.6 GHz the switching power rises with the clock, by about 10%, and the
+IR-drop budget gives each SRAM 3.3 mW. The 1.45 GHz block drops 1.13% of the
+3% budget, so the grade is expected near 1.25% with the same grid. The
+dec_clk and pkt_clk trees keep one insertion delay and at most 60 ps of
+skew between them. The 2:1 crossing has over 180 ps of setup slack, so the
+skew between the two trees matters for hold only, which the hold repair
+covers at FF in both modes.
