@@ -6,6 +6,9 @@ BUILD := build
 # Constraints of both modes, by the prefix that every own report reads them by
 SDC_PREFIX ?= constraints/ccd_
 export SDC_PREFIX
+# The modem top's stand-in constraints that the view checks time the models in
+INTEGRATION_PREFIX ?= tests/cases/integration_
+export INTEGRATION_PREFIX
 RTL := $(filter-out rtl/ccd_clock_gate.sv,$(sort $(wildcard rtl/*.sv))) flow/synth/ccd_clock_gate.sv
 FUNC_SDC := $(SDC_PREFIX)func.sdc
 FLOW_COMMON := flow/libraries.tcl flow/wires.tcl flow/regions.tcl tools/tools.mk
@@ -414,6 +417,7 @@ eco-signoff-function: eco-source
 # grade-TARGET: make grade-place, grade-final, grade-views, grade-check-route and so on.
 GRADE := $(BUILD)/g1600
 GRADE_VARS := BUILD=$(GRADE) RTL="$(ECO_RTL)" SDC_PREFIX=constraints/ccd_1600_ \
+  INTEGRATION_PREFIX=tests/cases/integration_1600_ \
   FLOORPLAN_ENV="RELEASE_FLOORPLAN=$(BUILD)/floorplan/ccd.def" FLOORPLAN_INPUTS=$(BUILD)/floorplan/ccd.def \
   DESIGN_JSON=g1600/design.json SIGNOFF_CONFIG=signoff/ccd_1600.toml SIGNOFF_REPORT=$(GRADE)/signoff/full/report.json \
   RESET_RTL="$(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))"
@@ -458,7 +462,10 @@ ECO_OWN_CHECKS := eco-units eco-check-route eco-equiv eco-check-cells eco-hold-r
 # SIGNOFF_FLAGS=--release applies the release bars, under which no item may be open
 SIGNOFF_FLAGS ?=
 
-signoff: final views generated eco-final eco-views
+GRADE_OWN_CHECKS := grade-check-floorplan grade-check-route grade-equiv grade-check-cells grade-hold-report \
+  grade-clock-report grade-scan-sim grade-reset-sim grade-check-abstract
+
+signoff: final views generated eco-final eco-views grade-final grade-views
 	@status=0; \
 	signoff run signoff/ccd.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	for target in $(OWN_CHECKS); do \
@@ -468,6 +475,11 @@ signoff: final views generated eco-final eco-views
 	signoff run signoff/ccd_eco.toml $(SIGNOFF_FLAGS) --out $(ECO)/signoff/full || status=1; \
 	for target in $(ECO_OWN_CHECKS); do \
 	  echo "own check of the ECO: $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; status=1; }; \
+	done; \
+	signoff run signoff/ccd_1600.toml $(SIGNOFF_FLAGS) --out $(GRADE)/signoff/full || status=1; \
+	for target in $(GRADE_OWN_CHECKS); do \
+	  echo "own check of the 1.6 GHz grade: $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; status=1; }; \
 	done; \
 	exit $$status

@@ -12,7 +12,7 @@ set work_dir $::env(WORK_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set layout_values $work_dir/layout_${mode}_$name.txt
-set boundary tests/cases/integration_model_$mode.sdc
+set boundary [expr {[info exists ::env(INTEGRATION_PREFIX)] ? $::env(INTEGRATION_PREFIX) : "tests/cases/integration_"}]model_$mode.sdc
 
 # Tolerance in ps
 # Reading the model's tables back leaves up to 1.5 ps, most on the clock-to-output delays, whose load axis steps from

@@ -177,11 +177,13 @@ def main():
         difference = "-" if theirs is None else f"{slack - theirs:+.1f}"
         theirs_text = "-" if theirs is None else f"{theirs:+.1f}"
         say(f"{scene:<10} {slack:+8.1f} {theirs_text:>9} {difference:>21}  {end}")
-    say("Each scene reads its wires before its constraints, so the port budgets refer to the register nearest the mean")
-    say("clock arrival at its one corner, as in sign-off. Sign-off extracts the wires itself and times them with its own")
-    say("timer. On release 1.0's layout, this report's timer read sign-off's wires in place of the flow's and came within")
-    say("0.1 ps of sign-off's figures in the functional mode and 0.8 ps in the shift mode, so most of what is left above")
-    say("is the difference of the two extractions.")
+    say("Each scene reads its wires before its constraints, so the port budgets refer to a register near the mean clock")
+    say("arrival at its one corner. Sign-off's helper finds that register by another route in this timer than in its own,")
+    say("and on the 1.0 and 1.1 layouts the two picked different registers, which moved the port paths' slack by about")
+    say("1 ps. Sign-off also extracts the wires itself and times them with its own timer. On release 1.0's layout, this")
+    say("report's timer read sign-off's wires in place of the flow's and came within 0.1 ps of sign-off's figures in the")
+    say("functional mode and 0.8 ps in the shift mode, so most of what is left above is the difference of the two")
+    say("extractions and of the reference registers.")
     say()
 
     share = total / cell_area

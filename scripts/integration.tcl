@@ -10,7 +10,8 @@ set view_dir $::env(VIEW_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library [expr {$mode eq "func" ? "ccd_$name" : "ccd_${mode}_$name"}]
 set model [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : "$view_dir/$library.lib"}]
-set top_sdc [expr {[info exists ::env(TOP_SDC)] ? $::env(TOP_SDC) : "tests/cases/integration_$mode.sdc"}]
+set prefix [expr {[info exists ::env(INTEGRATION_PREFIX)] ? $::env(INTEGRATION_PREFIX) : "tests/cases/integration_"}]
+set top_sdc [expr {[info exists ::env(TOP_SDC)] ? $::env(TOP_SDC) : "${prefix}$mode.sdc"}]
 set abstract $view_dir/ccd.lef
 
 # Pins without arcs
