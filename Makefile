@@ -15,6 +15,9 @@ FLOW_COMMON := flow/libraries.tcl flow/wires.tcl flow/regions.tcl tools/tools.mk
 # A grade of the block starts from the release's outline and pins
 FLOORPLAN_ENV ?=
 FLOORPLAN_INPUTS ?=
+# Stage settings of a grade, read by the stages that take them
+FLOW_SETTINGS ?=
+ECO_ENV := $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS))
 STAMP := scripts/stamp.sh
 
 .PHONY: all synth floorplan place early check-floorplan pictures clean check signoff-function tools-check model signoff FORCE
@@ -117,22 +120,22 @@ $(BUILD)/route/ccd.gds: $(BUILD)/route/ccd.odb flow/gds.py
 
 # ECO on the routed layout for the last violations
 $(BUILD)/stamps/eco.sum: $(BUILD)/route/ccd.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route/ccd.def $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl $(CTS_FLOW)
+	@$(STAMP) $@ $(BUILD)/route/ccd.def $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl $(CTS_FLOW) $(FLOW_SETTINGS)
 
 eco: $(BUILD)/eco/ccd.odb
 
 $(BUILD)/eco/ccd.odb: $(BUILD)/stamps/eco.sum
 	@mkdir -p $(BUILD)/eco/func $(BUILD)/eco/shift
 	@echo "eco: $(BUILD)/eco, functional, shift and functional constraints again"
-	@STAGE_DIR=$(BUILD)/eco/func ROUTE_DB=$(BUILD)/route/ccd.odb ROUTE_DRC=$(BUILD)/route/drc.rpt SDC=$(FUNC_SDC) \
+	@$(ECO_ENV) STAGE_DIR=$(BUILD)/eco/func ROUTE_DB=$(BUILD)/route/ccd.odb ROUTE_DRC=$(BUILD)/route/drc.rpt SDC=$(FUNC_SDC) \
 	  $(PNR) -log $(BUILD)/eco/func/log.txt flow/eco.tcl > /dev/null || \
 	  { rm -f $@; tail -20 $(BUILD)/eco/func/log.txt; exit 1; }
 	@grep -E '^(ECO|Router|Scene )' $(BUILD)/eco/func/log.txt
-	@STAGE_DIR=$(BUILD)/eco/shift ROUTE_DB=$(BUILD)/eco/func/ccd.odb ROUTE_DRC=$(BUILD)/eco/func/drc.rpt SDC=$(SHIFT_SDC) \
+	@$(ECO_ENV) STAGE_DIR=$(BUILD)/eco/shift ROUTE_DB=$(BUILD)/eco/func/ccd.odb ROUTE_DRC=$(BUILD)/eco/func/drc.rpt SDC=$(SHIFT_SDC) \
 	  $(PNR) -log $(BUILD)/eco/shift/log.txt flow/eco.tcl > /dev/null || \
 	  { rm -f $@; tail -20 $(BUILD)/eco/shift/log.txt; exit 1; }
 	@grep -E '^(ECO|Router|Scene )' $(BUILD)/eco/shift/log.txt
-	@STAGE_DIR=$(BUILD)/eco ROUTE_DB=$(BUILD)/eco/shift/ccd.odb ROUTE_DRC=$(BUILD)/eco/shift/drc.rpt SDC=$(FUNC_SDC) \
+	@$(ECO_ENV) STAGE_DIR=$(BUILD)/eco ROUTE_DB=$(BUILD)/eco/shift/ccd.odb ROUTE_DRC=$(BUILD)/eco/shift/drc.rpt SDC=$(FUNC_SDC) \
 	  $(PNR) -log $(BUILD)/eco/log.txt flow/eco.tcl > /dev/null || \
 	  { rm -f $@; tail -20 $(BUILD)/eco/log.txt; exit 1; }
 	@grep -E '^(ECO|Router|Scene |Clock )' $(BUILD)/eco/log.txt
@@ -315,11 +318,13 @@ pictures: $(BUILD)/place/ccd.odb
 	done
 
 # Picture of the final layout with its signal wires
+ROUTE_PICTURE ?= runs/route.png
+
 route-picture: final
 	@mkdir -p $(BUILD)/pictures runs
 	@DEF=$(BUILD)/final/ccd.def PICTURE_FILE=$(BUILD)/pictures/route.png PICTURE_WIRES=1 $(PICTURE) flow/picture.tcl > /dev/null && \
-	  convert $(BUILD)/pictures/route.png -resize 800x -posterize 4 -colors 8 runs/route.png && \
-	  echo "picture: runs/route.png"
+	  convert $(BUILD)/pictures/route.png -resize 800x -posterize 4 -colors 8 $(ROUTE_PICTURE) && \
+	  echo "picture: $(ROUTE_PICTURE)"
 
 # Revision 1.1: saturating counters, as an ECO on release 1.0's final layout
 # The patches in eco/ apply to a copy of the sources, whose synthesis is the reference of the ECO's equivalence. The
@@ -417,7 +422,7 @@ eco-signoff-function: eco-source
 # grade-TARGET: make grade-place, grade-final, grade-views, grade-check-route and so on.
 GRADE := $(BUILD)/g1600
 GRADE_VARS := BUILD=$(GRADE) RTL="$(ECO_RTL)" SDC_PREFIX=constraints/ccd_1600_ \
-  INTEGRATION_PREFIX=tests/cases/integration_1600_ \
+  INTEGRATION_PREFIX=tests/cases/integration_1600_ ROUTE_PICTURE=runs/g1600.png FLOW_SETTINGS=flow/settings_1600.tcl \
   FLOORPLAN_ENV="RELEASE_FLOORPLAN=$(BUILD)/floorplan/ccd.def" FLOORPLAN_INPUTS=$(BUILD)/floorplan/ccd.def \
   DESIGN_JSON=g1600/design.json SIGNOFF_CONFIG=signoff/ccd_1600.toml SIGNOFF_REPORT=$(GRADE)/signoff/full/report.json \
   RESET_RTL="$(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))"

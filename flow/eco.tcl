@@ -358,10 +358,17 @@ set_case_analysis $scan_value [get_ports scan_en]
 # derate scales.
 set hold_target 8.0
 set sram_target 13.0
+set port_target $hold_target
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}
 set ends {}
-foreach path [find_timing_paths -path_delay min -slack_max $sram_target -group_path_count 100000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max [expr {max($sram_target, $port_target)}] -group_path_count 100000 \
+    -endpoint_path_count 1] {
   set name [get_full_name [$path pin]]
+  set target $hold_target
   if {[llength [get_ports -quiet $name]]} {
+    set target $port_target
     set driver ""
     foreach term [[[$block findBTerm $name] getNet] getITerms] {
       if {[$term isOutputSignal]} {
@@ -374,7 +381,6 @@ foreach path [find_timing_paths -path_delay min -slack_max $sram_target -group_p
     }
     set name "[get_full_name [sta::find_instance [$driver getName]]]/A"
   }
-  set target $hold_target
   if {[string match fakeregfile* [get_property [get_cells -of_objects [get_pins $name]] ref_name]]} {
     set target $sram_target
   }

@@ -27,7 +27,7 @@ run_check() {
     fi
 }
 
-steps=${CHECKS:-"model units dec signoff-function synth place early floorplan check-route check-release-layout equiv eco-units eco-function eco-check-route eco-equiv"}
+steps=${CHECKS:-"model units dec signoff-function synth place early floorplan check-route check-release-layout equiv eco-units eco-function eco-check-route eco-equiv grade-function grade-early grade-check-route grade-equiv"}
 
 for step in $steps; do
     case $step in
@@ -40,6 +40,7 @@ for step in $steps; do
         early)            run_check early make early ;;
         floorplan)        run_check floorplan make check-floorplan ;;
         eco-function)     run_check eco-function make eco-signoff-function SIGNOFF_FUNCTION=lock,design,bench,coverage,mutants ;;
+        grade-function)   run_check grade-function make grade-signoff-function SIGNOFF_FUNCTION=lock,design ;;
         *)                run_check "$step" make "$step" ;;
     esac
 done
