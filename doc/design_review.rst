@@ -161,3 +161,61 @@ through the 1.0 RTL, its netlist and the 1.0 layout's timing.
                                                             directly and may preload FRAMES and LONG      from 65,536 sops in the top-level
                                                                                                           errors run
    ===== ========================================= ======== ============================================= =======================================
+
+The plan of the 1.6 GHz grade (the specification's section on the grade)
+was read against the grade's limits, its constraints and the trial by a
+reviewer who had not written it. The reviewer read the plan and the trial
+only, not the grade's routed runs, which the last column cites.
+
+.. table:: Findings on the plan of the 1.6 GHz grade
+
+   ===== ========================================= ======== ============================================= =======================================
+   id    failing case                              severity fix                                           covered by
+   ===== ========================================= ======== ============================================= =======================================
+   G1    the trial met 625 ps with ideal clocks    serious  the trial's netlist was taken through the     runs g16-1 and g16-2 of the grade's run
+         only. Taking the budget's own 34 ps clock          tree, routing and ECO stages before the flow  record (path classes of the final
+         row off the trial's worst paths leaves             was kept, and the classes were reported again layout) and sign-off's setup slack of
+         align's frame comparison at -23.8 ps, the          with propagated clocks and extracted wires;   the grade
+         write-back adder at -22.3, the Q stage at          every class keeps 32 ps or more, so no
+         -20.3 and the min update at -15.4, and             further fix was needed
+         the placement repair stops at zero slack,
+         so the trial alone does not show that the
+         1.45 GHz flow finds the clock row at 625
+         ps
+   G2    the budget's register rows did not fit    minor    the budget has one row for each class, with   the specification's setup budget of the
+         the tight classes: their setup times are           the class's clock-to-output, setup time and   grade; the path reports of the trial
+         33 to 64 ps against the table's 28, and            cell and wire delay from the trial, the clock and the final layout
+         align's worst path (19 levels, 486.6 ps            row, the estimate at 625 ps and the routed
+         of cells and wires) and the write-back             figure
+         adder's (467.8 ps) exceed the 439 ps that
+         the table left for logic, so a count of
+         levels says nothing about a class
+   G3    the SRAM rows and the 2:1 crossing took   minor    the SRAM rows and the crossing are charged    the SRAM write, SRAM read and 2:1
+         the register row's credit for a common             the derates of the whole branch or tree, the  crossing classes of the final layout's
+         tree. An SRAM branch leaves its clock at           offset, and a tenth of the SRAM's setup time; path report (runs g16-1 and g16-2)
+         the root buffer, so its derates take               the ECO's balance band stays, since the
+         about 29 ps, and a branch at the edge of           routed SRAM writes keep 45.8 ps
+         the ECO's 20 ps band takes that much
+         more; the SRAM's 50 ps setup is typical
+         and unscaled. The two trees share no
+         path, so the crossing keeps about 126 ps,
+         not over 180
+   G4    the plan put the 1.45 GHz block at 4.2%   minor    the specification quotes release 1.1's        the grade's hold report by mode and
+         of cell area in hold buffers, the figure           figures by class and aims the grade at 3% in  corner (1.86% in all, none within one
+         from before finding C6. Release 1.1 uses           all; the hold report gives paths within one   domain)
+         1.90%, scan shift the largest class at             domain, where the lanes and align fall, as a
+         0.99%, and 11 buffers within one domain,           class of their own
+         so a 6% ceiling would let a tree or
+         repair fault pass unseen
+   G5    the 10% SLVT ceiling had no figure behind note     the specification gives release 1.1's leakage the cell check (SLVT share) and sign-
+         it: the plan gave no leakage for 3.9%,             at TT (2.63 mW at 3.9%) and judges a run past off's power at TT on the workload, for
+         6.0% or 10% and did not say what follows           10% by its leakage against it, with the       both grades, in the grade's run record
+         a repair that needs more                           specification's 32% as the limit
+   G6    the modem top's side changes with the     note     the integration notes give the grade's        the grade's views and their checks
+         grade: the AXI4-Stream neighbour loses 50          clocks, outside budgets, static drop and      (stand-in top at the grade's clocks),
+         ps (550 to 500 ps), the dec and pkt reset          views beside the 1.45 GHz figures, from the   and sign-off's IR drop of the grade
+         controllers 13 ps, and the top keeps               grade's own sign-off
+         about 1.75% of the IR budget instead of
+         1.87%, but the integration notes gave the
+         1.45 GHz figures only
+   ===== ========================================= ======== ============================================= =======================================

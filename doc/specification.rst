@@ -678,89 +678,120 @@ cycles of every codeword.
 Setup budget at 625 ps
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The table divides the dec_clk period at SS for the three kinds of path. The
-clock row is what the 5% derates leave between a late launch and an early
-capture after the common part of the tree is given back, with the tree's
-local skew. Register figures are the medians of the 50 worst dec_clk paths
-of the first routed run of the grade, SRAM figures come from their typical
-view with the 10% derate of the constraints, and an SRAM's branch is planned
-25 ps early.
+Going from 689.66 to 625 ps takes 65 ps of period and gives back 2 ps of
+setup margin. The table divides the dec_clk period at SS by path class. The
+clock-to-output, setup time and delay of cells and wires are those of each
+class's worst path in the trial's placement, where the clocks are ideal. The
+clock row is what the trees cost once they are built: the 5% derates
+between a late launch and an early capture after the common part of the
+tree is given back, and the local skew. For registers it is 34 ps, the
+median over the 50 worst dec_clk paths of the first routed run of the
+grade. An SRAM branch leaves its clock at the root buffer beside the pin, so
+nearly all of its insertion is uncommon and its derates take about 29 ps.
+Its planned offset of 25 ps early costs a write that much and gives a read
+as much.
 
-.. table:: Setup budget of a dec_clk cycle at SS (ps)
+.. table:: Setup budget of a dec_clk cycle at SS by path class (ps)
 
-   =============================== ========== ========== ==========
-   item                            register   SRAM read  SRAM write
-   =============================== ========== ========== ==========
-   period                          625        625        625
-   setup margin (3%)               19         19         19
-   clock: derates, skew, CRPR      34         9          59
-   clock-to-output                 105        240        105
-   setup time                      28         28         50
-   left for logic and wires        439        329        392
-   levels at 30 ps each            14         10         13
-   =============================== ========== ========== ==========
+   ======================== ======== ====== ================ ===== ========== ========
+   class                    clock to setup  cells and wires  clock estimate   routed
+                            output          (trial)          row   at 625 ps  (g16-2)
+   ======================== ======== ====== ================ ===== ========== ========
+   align's frame comparison 69.5     39.9   486.6            34    -23.8      +32.3
+   lanes' write-back adder  70.4     56.4   467.8            34    -22.3      +42.7
+   lanes' Q stage           116.2    37.1   439.3            34    -20.3      +48.1
+   lanes' min update        103.5    62.5   421.7            34    -15.4      +49.6
+   combiner's sums          48.6     60.9   457.2            34    +5.5       +67.6
+   rotators                 87.0     64.1   385.7            34    +35.4      +69.1
+   SRAM write               58.5     55.0   406.6            54    +32.1      +45.8
+   SRAM read                240.0    -      -                4     +222       +218.3
+   2:1 crossing             -        -      -                89    +126       +185.2
+   ======================== ======== ====== ================ ===== ========== ========
 
-A level costs about 30 ps at SS in the mix of flavours that repair leaves,
-and the wires of the worst paths take under 30 ps in total, because every
-critical unit sits beside its SRAMs and registers. 14 levels fit a register
-path. The 5% late derate is already inside the cell delays of the table, and
-takes about 20 ps of the logic's share. Going to 625 ps costs 65 ps of
-period and gives back 2 ps of margin, so each class needs about 60 ps more
-than it used at 1.45 GHz.
+The SRAM write's setup time adds a tenth of the SRAM's 50 ps to its typical
+view's figure, since nothing scales it at SS. The SRAM read's
+clock-to-output is the typical view's 218 ps with the constraints' 10%
+derate, and the trial's report details no path with more than 150 ps of
+slack, so its other columns are empty. A branch that the ECO stage leaves
+at the edge of its 20 ps balance band costs a write up to 20 ps more. The
+2:1 crossing shares no tree between dec_clk and pkt_clk, so it
+takes the derates of a whole tree and up to 60 ps of skew off the trial's
++215 ps. The estimate leaves the four tightest classes 15 to 24 ps short,
+because the placement's repair stops once the ideal-clock slack is positive.
+The tree, routing and ECO stages repair setup again on propagated clocks
+and routed wires, as they do at 1.45 GHz, where they took the placement's
++2 to +28 ps to +17.8 ps at the final layout. The routed column shows that
+they recover the clock row at 625 ps too, with 32 ps or more left in every
+class.
 
 Fixes by path class
 ~~~~~~~~~~~~~~~~~~~
 
-The trial placed revision 1.1 with the grade's constraints and the 1.45 GHz
-flow settings (run record "Trial of the 1.6 GHz grade"). Every class met 625
-ps at placement with ideal clocks, so the grade keeps the 1.45 GHz flow and
-changes only what the clock itself sets.
+Every class met 625 ps at the trial's placement with ideal clocks, and
+every class of the first routed run met it with the trees built (run record
+"Trial of the 1.6 GHz grade" and the grade's run record). The grade
+therefore keeps the 1.45 GHz flow and changes only what the clock itself
+sets.
 
-.. table:: Path classes at the trial's placement and the fix for each
+.. table:: Path classes and the fix for each
 
-   ======================== ========== ==================================================
-   class                    worst, ps  fix
-   ======================== ========== ==================================================
-   align's frame comparison +10.2      synthesis at the grade's clock; repair's sizing
-   lanes' write-back adder  +11.7      synthesis at the grade's clock; repair's sizing
-   lanes' Q stage           +13.7      as above
-   lanes' min update        +18.6      as above
-   combiner's sums          +39.5      none
-   rotators                 +69.3      none
-   SRAM write               +91.1      none; the branch offset stays 25 ps early
-   port paths               +93.4      none
-   2:1 crossing             +215.0     none
-   SRAM read                +226.3     none
-   ======================== ========== ==================================================
+   ======================== ==================================================
+   class                    fix
+   ======================== ==================================================
+   align's frame comparison synthesis at the grade's clock; the stages' repair
+   lanes' write-back adder  as above
+   lanes' Q stage           as above
+   lanes' min update        as above
+   combiner's sums          none
+   rotators                 none
+   SRAM write               none; the branch offset stays 25 ps early
+   SRAM read                none
+   2:1 crossing             none
+   port paths               none
+   ======================== ==================================================
 
 Synthesis reads the grade's constraints, so it maps for 625 ps. The trial
 compared this with revision 1.1's netlist as synthesized for 1.45 GHz: both
 met at placement, but the 1.45 GHz netlist took 8.6% SLVT cells against
-6.0%. No macro moves, no placement region is added and the power grid stays,
-since the worst paths spend under 30 ps in wires and the SRAM classes have
-the most slack. Faster flavours come only from the repair, which swaps them
-on the paths that need them. The clock trees keep their targets (one
-insertion delay of at most 380 ps, 60 ps of skew, 90 ps edges).
+6.0%. No macro moves, no placement region is added and the power grid
+stays, since the worst paths spend under 30 ps in wires. Faster flavours
+come only from the repair, which swaps them on the paths that need them.
+The clock trees keep their targets (one insertion delay of at most 380 ps,
+60 ps of skew, 90 ps edges), and the ECO stage keeps its balance band.
+
+The modem top times the outputs in shift mode against its registers at the
+block's latest tree, where sign-off takes the register at the mean clock
+arrival. At FF the grade's pkt_clk tree stands 15 ps past the mean, so the
+grade's ECO stage pads output ports to 46 ps past their hold limit instead
+of 8 ps (``flow/settings_1600.tcl`` gives the derivation). The 1.45 GHz
+block is built as before.
 
 Flavours and hold buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-SLVT cells may make up at most 32% of the cells. The 1.45 GHz block uses
-3.9% and the trial 6.0%. The grade is planned at no more than 10%, because
-SLVT leakage sets the terminal's standby power and every swap to SLVT
-shortens hold paths at FF. Hold buffers must stay under 7% of the cell area
-in each path class and corner. The 1.45 GHz block used 4.2%. Faster cells
-in the lanes and in align make their short paths shorter at FF, so the
-grade is planned at up to 6%, with the hold repair's margins unchanged
-(8 ps at register ends and 13 ps at SRAM inputs).
+SLVT cells may make up at most 32% of the cells. Release 1.1 uses 3.9% and
+leaks 2.63 mW at TT on the workload. The trial placed 6.0%. SLVT leakage
+sets the terminal's standby power, and every swap to SLVT shortens hold
+paths at FF, so the grade aims at no more than 10%. A run whose repair
+needs more is judged by its leakage at TT against release 1.1's, and the
+specification's 32% stays the limit.
+
+Hold buffers must stay under 7% of the cell area in each path class and
+corner. Release 1.1 uses 1.90% in all, most of it at FF: scan shift 0.99%,
+and the rest at ports, SRAM inputs and the front-end write ports. Paths
+within one domain, where the lanes and align fall, took 11 buffers. The
+grade keeps the hold repair's margins (8 ps at register ends and 13 ps at
+SRAM inputs) and aims at no more than 3% in all. A hold buffer in one
+domain's logic would lengthen a max path of the tight classes, so the hold
+report lists that class separately.
 
 Power, IR drop and skew
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 At 1.6 GHz the switching power rises with the clock, by about 10%, and the
-IR-drop budget gives each SRAM 3.3 mW. The 1.45 GHz block drops 1.13% of the
-3% budget, so the grade is expected near 1.25% with the same grid. The
-dec_clk and pkt_clk trees keep one insertion delay and at most 60 ps of
-skew between them. The 2:1 crossing has over 180 ps of setup slack, so the
-skew between the two trees matters for hold only, which the hold repair
-covers at FF in both modes.
+IR-drop budget gives each SRAM 3.3 mW. Release 1.1 drops 1.13% of the 3%
+budget, so the grade is expected near 1.25% with the same grid, and leaves
+the modem top about 1.75%. The dec_clk and pkt_clk trees keep one insertion
+delay and at most 60 ps of skew between them. The 2:1 crossing keeps over
+120 ps of setup slack with that skew, so the skew between the two trees
+matters for hold only, which the hold repair covers at FF in both modes.
