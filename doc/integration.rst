@@ -193,6 +193,51 @@ behind a clock gate, so your timer must pass the clock through the gates
 while ``scan_en`` is held at 1. OpenSTA 3.1.0 with the kit's SEQ libraries
 as shipped does not, and times no input port of the shift mode.
 
+The 1.6 GHz grade
+-----------------
+
+The 1.6 GHz grade of revision 1.1 drops into the same place. Its views are
+in ``build/g1600/views`` (``make grade-views``), and its abstract has the
+outline and pins of 1.0 shape for shape (``make grade-check-abstract``), so
+the floorplan, the power grid's drop points and the pin wiring of the top
+stand. Take its timing models and resolved constraints in place of 1.45 GHz
+ones, and give the top the grade's clocks and budgets.
+
+.. table:: What the top changes for the 1.6 GHz grade
+
+   ================================== ================== ==================
+   item                               1.45 GHz           1.6 GHz
+   ================================== ================== ==================
+   dec_clk period                     689.655 ps         625 ps
+   pkt_clk period                     1,379.31 ps        1,250 ps
+   ``m_axis_*`` max outside           550 ps             500 ps
+   ``dec_rst_n``, ``pkt_rst_n`` max   138 ps             125 ps
+   outside
+   scan ports on dec_clk, pkt_clk     137.94, 275.87 ps  125, 250 ps
+   tree ends at SS (late)             290 to 317 ps      299 to 322 ps
+   tree ends at FF (late)             160 to 191 ps      160 to 200 ps
+   dec_clk and pkt_clk skew, SS / FF  50.8 / 45.4 ps     44.5 / 45.6 ps
+   block's own static drop (VDD)      1.13%              1.24%
+   ================================== ================== ==================
+
+The grade's drop counts 3.3 mW for each active SRAM and the workload's power
+at 1.6 GHz, so the top has about 1.75% of the 3% budget left at this block.
+The other clocks, budgets, resets and scan ports are as above. The grade's
+ECO stage pads its outputs to 46 ps past their hold limit, because at FF
+its pkt_clk tree ends 15 ps after the mean of its registers, and the stand-in
+top times the shift mode's outputs from the latest tree.
+
+.. table:: Stand-in top on the views of the 1.6 GHz grade
+
+   ======  ======  =====================  =====================
+   corner  mode    worst setup slack      worst hold slack
+   ======  ======  =====================  =====================
+   SS      func    +162.1 ps              +41.1 ps
+   FF      func    +310.5 ps              +12.3 ps
+   SS      shift   +4,119.2 ps            +46.0 ps
+   FF      shift   +4,399.3 ps            +28.8 ps
+   ======  ======  =====================  =====================
+
 Checking an integration
 -----------------------
 
