@@ -25,3 +25,7 @@ closure-7,4043401,ECO in three passes (final layout),14.0,0,157.9,4.3,0,0,15637,
 closure-8,c8cfbc9 with the new power grid,ECO in three passes (final layout),13.5,0,154.7,7.3,0,0,,,ir_grid.rst
 closure-9,5597b7c,ECO in three passes (final layout),17.8,0,155.0,7.3,0,0,15692,88376,release_1.0.rst
 eco11-1,6926977,ECO 1.1 on 1.0's final layout (release run),17.2,0,,7.3,0,0,15732,88778,eco_1.1.rst
+g16-trial-a,4d949e5,placement of the 1.6 GHz grade (trial A),10.2,0,215.0,,,,,80625,g1600_trial.rst
+g16-trial-b,4d949e5 with revision 1.1's 1.45 GHz netlist,placement of the 1.6 GHz grade (trial B),7.4,0,216.5,,,,,81258,g1600_trial.rst
+g16-1,4d949e5,ECO in three passes of the 1.6 GHz grade (final layout),32.4,0,185.2,6.2,0,0,15729,88122,g1600.rst
+g16-2,59d28ca,ECO in three passes with the output hold target (final layout),32.3,0,185.2,6.1,0,0,15740,88280,g1600.rst
