@@ -669,11 +669,23 @@ stages as the 1.45 GHz block (``make grade-final``).
    release to first word            1.38 us          1.25 us
    ================================ ================ ================
 
-Everything counted in cycles stays: 2,048 cycles a codeword, 2,006 cycles
-from release to the first word, the output allowance of 960 pkt_clk cycles
-per packet, and every reset length. A link now delivers a codeword every
-2,341 dec_clk cycles, so a decoder fed by the links alone is idle for 293
-cycles of every codeword.
+Everything counted in dec_clk cycles stays: 2,048 cycles a codeword, 1,986
+cycles from release to the first word, the output allowance of 960 pkt_clk
+cycles per packet, and every reset length. A link now delivers a codeword
+every 2,341 dec_clk cycles, so a decoder fed by the links alone is idle for
+293 cycles of every codeword.
+
+The count from the port events moves by one cycle. The front end raises a
+slot's full level two rx_clk cycles after the edge that samples the
+completing beat, and two rx_clk cycles are 8.29 dec_clk cycles at 1.45 GHz
+but 9.14 at 1.6 GHz. The full level therefore reaches align's synchronizer
+output at E + 11 or E + 12 instead of E + 10 or E + 11, and the first TVALID
+comes 2,005 to 2,007 cycles after E instead of 2,004 to 2,006, still within
+a spread of 2 cycles and far under the limit of 2,150. The 1.45 GHz window
+holds for any dec_clk period from 635 to 714 ps, where two rx_clk cycles
+span more than 8 and at most 9 dec_clk cycles. Revision 1.1's testbench
+checks the 1.45 GHz window, so its latency check fails at 1.6 GHz in the
+runs that measure a codeword at 2,007 cycles.
 
 Setup budget at 625 ps
 ~~~~~~~~~~~~~~~~~~~~~~

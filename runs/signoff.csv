@@ -14,6 +14,21 @@ ccd,setup_slack_ns,0.024497
 ccd,synth_cells,74710
 ccd,timed_endpoints,105830
 ccd,wire_length_um,605733
+ccd_1600,bench_codeword_cycles,2048
+ccd_1600,bench_latency_cycles,2006
+ccd_1600,cell_area_um2,15740.2
+ccd_1600,core_area_um2,31927.4
+ccd_1600,die_area_um2,32766.3
+ccd_1600,excepted_endpoints,337
+ccd_1600,exceptions,14
+ccd_1600,hold_slack_ns,0.004901
+ccd_1600,max_delays_ns,13.482
+ccd_1600,period_ns,0.625
+ccd_1600,power_mw,244.152
+ccd_1600,setup_slack_ns,0.04306
+ccd_1600,synth_cells,74826
+ccd_1600,timed_endpoints,105830
+ccd_1600,wire_length_um,605080
 ccd_eco,bench_codeword_cycles,2048
 ccd_eco,bench_latency_cycles,2006
 ccd_eco,cell_area_um2,15732.1
