@@ -251,6 +251,31 @@ three more. Each was seen to fail once:
    ``flow/eco_picture.py``    402 added cells, 208 counter registers       GAP's registers renamed: 192 found
    ========================== ============================================ ==========================================
 
+Checks of the 1.6 GHz grade
+---------------------------
+
+``make signoff`` runs every own check above on the grade's layout too, as
+``grade-TARGET`` (floorplan and scan targets, routed layout in both modes,
+equivalence, cells, hold report, clock report, scan shift, reset), with the
+grade's abstract against 1.0's and the grade's views with their checks. Two
+parts are new, and each was seen to fail once:
+
+.. table:: Checks added with the 1.6 GHz grade
+
+   ============================== ============================================ ==========================================
+   check                          on the grade (run g16-2)                     failing input
+   ============================== ============================================ ==========================================
+   the floorplan's pin copy       253 signal pins placed as in 1.0's           1.0's DEF with cfg_ack taken out: "252 of
+   (``flow/floorplan.tcl``)       floorplan DEF                                253 signal pins found", exit 1
+   ``path-report``                53,030 endpoints, worst +32.3 ps at SS       an endpoint list with a line that does
+   (``scripts/path_classes.py``)                                               not parse, and one with no path file:
+                                                                               FAIL input, exit 1
+   ============================== ============================================ ==========================================
+
+The stand-in modem top of the grade's views failed 16 of 504 checks on run
+g16-1 (hold at cfg_rdata[31:16] in shift mode at FF, worst -2.59 ps), which
+the grade's output hold target mended (run record of the 1.6 GHz grade).
+
 Not run
 -------
 
