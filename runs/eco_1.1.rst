@@ -369,13 +369,16 @@ Checks of the ECO
 DRC windows on the ECO layout
 -----------------------------
 
-Sign-off's drc check runs the deck on 71 of the die's 351 windows. Seed 0 is
-the draw of the ECO's sign-off in the release run of 1.1. Seeds 1 to 8 ran
-on the main build's ECO layout, whose DEF is the release run's (MD5
-``d80e29e4``), each in its own folder::
+Sign-off's drc check runs the deck on 71 of the die's 351 windows, a grid of
+27 by 13 windows of 9.944 by 9.388 um. Seed 0 is the draw of the ECO's sign-off in the
+release run of 1.1. Seeds 1 to 8 ran on the main build's ECO layout, and
+seeds 9 to 20 on a clean clone of the repository with copies of the same
+DEF, GDS, netlist and database (MD5 of the DEF ``d80e29e4``). Each run has
+its own folder, and you can repeat the count with the second line::
 
    signoff run signoff/ccd_eco.toml -j 2 --only drc --seed N --out DIR
-   $PYTHON_EXE scripts/drc_windows.py --die 268.488 122.04 0=DIR0 1=DIR1 ... 8=DIR8
+   $PYTHON_EXE scripts/drc_windows.py --die 268.488 122.04 \
+      --added build/final/ccd.def build/eco11/final/ccd.def 0=DIR0 1=DIR1 ... 20=DIR20
 
      seed  windows   new  covered   share  markers    stock  verdict
         0       71    71       71   20.2%        0    36425  pass
@@ -387,9 +390,72 @@ on the main build's ECO layout, whose DEF is the release run's (MD5
         6       71    14      253   72.1%        0    37632  pass
         7       71     9      262   74.6%        0    37664  pass
         8       71     5      267   76.1%        0    37457  pass
-   PASS  drc windows: 267 of 351 checked at least once (76.1%, goal 75%)
+        9       71    10      277   78.9%        0    36532  pass
+       10       71     6      283   80.6%        0    36738  pass
+       11       71     4      287   81.8%        0    36303  pass
+       12       71     2      289   82.3%        0    37912  pass
+       13       71     1      290   82.6%        0    39217  pass
+       14       71     0      290   82.6%        0    37317  pass
+       15       71     2      292   83.2%        0    37707  pass
+       16       71     5      297   84.6%        0    36385  pass
+       17       71     3      300   85.5%        0    37323  pass
+       18       71     2      302   86.0%        0    38018  pass
+       19       71     1      303   86.3%        0    37846  pass
+       20       71     2      305   86.9%        0    35744  pass
+   PASS  drc windows: 305 of 351 checked at least once (86.9%, goal 75%)
 
-No run found a marker beyond the stock classes. Seeds 1 to 8 alone covered
-256 windows (72.9%), below the goal, and the count failed on them. Whether
-the windows over the added cells were among those checked was not looked
-at. The other 84 windows were not checked on the ECO layout.
+No run found a marker beyond the stock classes. The twelve new seeds raised
+the count from 267 to 305 windows, but the last eight found only 16 new
+windows between them, and the draws kept returning to the dense part of
+the die. The 46 windows that were never drawn hold a median of about 390
+signal wire shapes, against about 12,500 in the windows that were.
+
+Windows over the added cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``--added`` the script takes every component of the ECO's DEF that
+release 1.0's DEF does not hold, sizes it from the kit's LEFs and counts it
+in each window that its box overlaps. The ECO's DEF adds 402 cells and 116
+fillers. The fillers are left out, and each window that holds an added filler
+also holds an added cell. The script fails while a window over an added cell
+is unchecked, and on a DEF that is missing, cut short or holds a component it
+cannot read. It was seen to fail on a copy of the ECO's DEF cut at 30 MB
+(``no END DESIGN, the file is cut short``) and on one with a placement
+coordinate garbled.
+
+.. table:: Windows over the added cells (a cell on a window edge counts in both)
+
+   ====== === ============= ============= ===== ===== ===============================
+   column row x (um)        y (um)        cells first seeds that checked it
+   ====== === ============= ============= ===== ===== ===============================
+   0      0   0.000-9.944   0.000-9.388   1     none
+   1      0   9.944-19.888  0.000-9.388   86    3     3 5 7 8 11 14 20
+   2      0   19.888-29.832 0.000-9.388   20    0     0 2 4 6 7 12 13 20
+   3      0   29.832-39.776 0.000-9.388   2     1     1 11 14 20
+   4      0   39.776-49.720 0.000-9.388   2     6     6 16
+   1      1   9.944-19.888  9.388-18.775  51    1     1 11 19
+   2      1   19.888-29.832 9.388-18.775  71    0     0 1 2 4 8 10 14 17
+   3      1   29.832-39.776 9.388-18.775  160   1     1 3 4 5 8 9 10 12 13 16 17
+   4      1   39.776-49.720 9.388-18.775  27    7     7
+   3      2   29.832-39.776 18.775-28.163 20    0     0 9 15 17
+   3      4   29.832-39.776 37.551-46.938 1     10    10 20
+   ====== === ============= ============= ===== ===== ===============================
+
+The script's last line, after the list of windows, and its exit status 1::
+
+   FAIL  added cells: 10 of 11 windows checked at least once, unchecked (0,0)
+
+Seeds 0 to 8 had checked 9 of the 11 windows. Seed 10 checked window (3,4),
+which holds one INVx1 (``eco_sat_u_regs_dec_gap_q_n0``) apart from the
+other added cells.
+
+Window (0,0), at the die's lower left corner, stayed unchecked. It holds
+0.170 um of the NOR4xp75 ``eco_sat_u_fea_short_count_q_n1`` (x 9.774 to
+10.530 um), whose other 0.586 um lie in window (1,0), checked by seven seeds.
+Each window's stream holds the shapes near it whole, so those runs read the
+whole cell, but a marker lying entirely left of x = 9.944 um is not counted
+by window (1,0). Like the other windows that no seed drew, the corner
+window holds few signal wires.
+
+Seeds above 20 were not run, so window (0,0) and 45 other windows have not
+been checked on the ECO layout.
