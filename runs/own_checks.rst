@@ -249,6 +249,8 @@ three more. Each was seen to fail once:
    ``eco-check-abstract``     outline and 255 pins with 345 shapes equal   a copy with one pin moved and the height
                               to 1.0's                                     changed: 2 differences
    ``flow/eco_picture.py``    402 added cells, 208 counter registers       GAP's registers renamed: 192 found
+   ``drc_windows.py --added`` 10 of the 11 windows over the added cells    the ECO's DEF cut at 30 MB: no END
+                              checked in 21 draws; exits 1 on window (0,0) DESIGN, exit 1
    ========================== ============================================ ==========================================
 
 Checks of the 1.6 GHz grade
