@@ -128,22 +128,21 @@ Cells, flavours, hold buffers and power
 .. table:: The two grades (power and leakage at TT on the workload)
 
    ============================== ================= =================
-   figure                         1.45 GHz (1.1)    1.6 GHz (g16-1)
+   figure                         1.45 GHz (1.1)    1.6 GHz (1.2)
    ============================== ================= =================
    synthesized cells              74,753            74,826
-   cells, final layout            88,778            88,280 (g16-2)
-   cell area                      15,732 um2        15,729 um2
-   SLVT share of cells            3.9%              6.9% (g16-2)
-   hold buffers                   1.90%             1.86% (g16-2)
+   cells, final layout            88,778            88,280
+   cell area                      15,732 um2        15,740 um2
+   SLVT share of cells            3.9%              6.9%
+   hold buffers                   1.90%             1.86%
    total power                    225.0 mW          244.2 mW
    leakage                        2.63 mW           2.66 mW
    static IR drop                 1.13%             1.24%
    ============================== ================= =================
 
-Power and leakage are sign-off's figures at TT on the workload run. The
-grade's figures come from g16-1's sign-off run except where the column
-names g16-2, whose ECO added only hold pads at ports. The release run of
-1.2 gives the final ones. The grade's SLVT share rose from 3.9% to 6.9%,
+Power and leakage are sign-off's figures at TT on the workload run, and
+every figure of the two columns comes from the release runs of 1.1 and 1.2
+(``runs/release_1.2.rst``), the grade's on g16-2's layout. The grade's SLVT share rose from 3.9% to 6.9%,
 under the plan's 10%, and its leakage at TT by 1.1%. The hold buffers stay
 where they were, and none stands within one domain, where the tight
 classes lie.
