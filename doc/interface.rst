@@ -118,34 +118,19 @@ first word of the next codeword and then later releases.
 Latency
 ~~~~~~~
 
-The latency from release to the first TVALID of a codeword is the same for
-every codeword. When the decoder is idle and the output slot is empty, the
-release follows from port events. Let E be the first rising edge of
+The latency from release to the first TVALID of a codeword is 1,986 dec_clk
+cycles for every codeword. When the decoder is idle and the output slot is
+empty, the release follows from port events. Let E be the first rising edge of
 dec_clk after the rx_clk rising edge that samples the 512th beat of the copy
-that completes the pair (or of a lone copy released on arrival). The first
-m_axis_tvalid of that codeword then rises a fixed number of dec_clk cycles
-after E, within an uncertainty of 2 cycles (one cycle of the full-level
-synchronizer and one of the allowed phase).
-
-.. table:: From the completing beat to the first TVALID
-
-   ======================================================= =====================
-   step                                                    dec_clk cycle
-   ======================================================= =====================
-   the front end raises the slot's full level              2 rx_clk cycles after
-                                                           the sampling edge
-   full level at align's synchronizer output (F)           E + 10 or E + 11
-   release (R)                                             F + 8, or F + 9 off
-                                                           the allowed phase
-   first m_axis_tvalid                                     R + 1,986
-   ======================================================= =====================
-
-The release-to-first-word latency is therefore 1,986 dec_clk cycles, and the
-first TVALID comes 2,004 to 2,006 cycles after E. The testbench measured
-exactly that range on both arrival parities. The count from R is: decode
-cycle 0 at R + 40, the decoder's done pulse at R + 1,978, and four more
-cycles through the output slot handshake, the buffer read and the output
-register.
+that completes the pair (or of a lone copy released on arrival). With P the
+dec_clk period and T that link's rx_clk period, the first m_axis_tvalid of
+that codeword rises 1,996 + ⌊2T/P⌋ to 1,998 + ⌊2T/P⌋ dec_clk cycles after E.
+The specification derives this rule in its section "Latency from the port
+events" and gives the range of periods for which it holds. The window's three
+cycles take one cycle of the full-level synchronizer and one of the allowed
+phase. Counted from the release R, decode cycle 0 comes at R + 40, the decoder's done
+pulse at R + 1,978, and four more cycles through the output slot handshake,
+the buffer read and the output register.
 
 Register port
 -------------

@@ -334,13 +334,53 @@ that the link layer allows. It holds for every codeword, because every step
 above has a fixed length.
 
 Release is internal. When the decoder is idle and the output slot is empty,
-the release cycle follows from port events: it lies a fixed number of
-dec_clk cycles after the first dec_clk edge that follows the rx_clk edge that
-samples the completing copy's 512th beat, plus the uncertainty of the
-two-flop synchronizer (one cycle) and of the allowed phase (one cycle). The
-interface document gives the number. A testbench measures latency from that
-port event, which bounds the latency from release from above. Queueing and
-the timeout are never part of it.
+the release cycle follows from port events, and a testbench measures latency
+from them. The count from the port events bounds the latency from release from
+above. Queueing and the timeout are never part of it.
+
+Latency from the port events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let P be the dec_clk period and T the rx_clk period of the link whose copy
+completes the pair (or of a lone copy released on arrival). S is the rx_clk
+edge that samples that copy's 512th beat, and E is the first dec_clk edge
+after S, so E lies less than P after S.
+
+.. table:: From the completing beat to the first TVALID
+
+   ====================================================== ======================
+   step                                                   dec_clk cycle
+   ====================================================== ======================
+   the front end raises the slot's full level             S + 2T
+   the first dec_clk edge after the full level            E + k
+   full level at align's synchronizer output (F)          E + k + 2
+   release (R), after capture, entry and head search      F + 8, or F + 9 off
+                                                          the allowed phase
+   first m_axis_tvalid                                    R + 1,986
+   ====================================================== ======================
+
+Because S lies up to one period before E, k is ⌊2T/P⌋ or ⌊2T/P⌋ + 1, and only
+⌊2T/P⌋ when 2T/P is a whole number. The first TVALID therefore comes
+1,996 + ⌊2T/P⌋ to 1,998 + ⌊2T/P⌋ dec_clk cycles after E, a window of three
+cycles that takes one cycle of the synchronizer and one of the allowed phase.
+
+.. table:: The window at the links' 2,857.14 ps
+
+   ============== ====== ================
+   dec_clk period 2T/P   first TVALID
+                         after E
+   ============== ====== ================
+   689.655 ps     8.29   2,004 to 2,006
+   625 ps         9.14   2,005 to 2,007
+   ============== ====== ================
+
+The rule holds at any dec_clk period at which the design meets timing, with
+pkt_clk at twice the period, because every step of the table counts whole
+cycles of the clock that runs it. It can be measured only on a codeword that
+finds the decoder idle. With both links sending at their full pace, that
+needs a dec_clk period of at most T/4 (714.29 ps with the links at 350 MHz),
+where a link's 512 beats last at least 2,048 dec_clk cycles. The design meets
+timing at the two periods of the table only.
 
 Output back-pressure
 ~~~~~~~~~~~~~~~~~~~~
@@ -675,17 +715,11 @@ cycles per packet, and every reset length. A link now delivers a codeword
 every 2,341 dec_clk cycles, so a decoder fed by the links alone is idle for
 293 cycles of every codeword.
 
-The count from the port events moves by one cycle. The front end raises a
-slot's full level two rx_clk cycles after the edge that samples the
-completing beat, and two rx_clk cycles are 8.29 dec_clk cycles at 1.45 GHz
-but 9.14 at 1.6 GHz. The full level therefore reaches align's synchronizer
-output at E + 11 or E + 12 instead of E + 10 or E + 11, and the first TVALID
-comes 2,005 to 2,007 cycles after E instead of 2,004 to 2,006, still within
-a spread of 2 cycles and far under the limit of 2,150. The 1.45 GHz window
-holds for any dec_clk period from 635 to 714 ps, where two rx_clk cycles
-span more than 8 and at most 9 dec_clk cycles. Revision 1.1's testbench
-checks the 1.45 GHz window, so its latency check fails at 1.6 GHz in the
-runs that measure a codeword at 2,007 cycles.
+The count from the port events follows the rule of the latency section with
+2T/P at 9.14 instead of 8.29. The front end's two rx_clk cycles span one more
+dec_clk edge, so the window starts one cycle later than at 1.45 GHz. It keeps
+its width of three cycles and stays far under the limit of 2,150. The
+testbench derives its window from the periods that it runs at.
 
 Setup budget at 625 ps
 ~~~~~~~~~~~~~~~~~~~~~~

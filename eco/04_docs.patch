@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index f097869..d21bb65 100644
+index 4326f66..31cb3fc 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -161,7 +161,7 @@ is high. cfg_rdata is 0 outside a read's acknowledge.
+@@ -146,7 +146,7 @@ is high. cfg_rdata is 0 outside a read's acknowledge.
     ======= ============= ====== ======= ========== =====================================================
     address name          domain access  reset      description
     ======= ============= ====== ======= ========== =====================================================
@@ -11,7 +11,7 @@ index f097869..d21bb65 100644
     0x004   STATUS        cfg    RO      0          [0] dec, [1] pkt, [2] rxa, [3] rxb in reset
     0x010   TIMEOUT       dec    RW      6,400      [15:0] lone-copy timeout in dec_clk cycles
     0x014   OFFSET        dec    RW      1          [2:0] min-sum offset
-@@ -181,8 +181,17 @@ is high. cfg_rdata is 0 outside a read's acknowledge.
+@@ -166,8 +166,17 @@ is high. cfg_rdata is 0 outside a read's acknowledge.
     ======= ============= ====== ======= ========== =====================================================
  
  Unused bits read 0. Other addresses read 0 and ignore writes, and writes to
@@ -31,7 +31,7 @@ index f097869..d21bb65 100644
  
  An access to a register of another domain crosses to it on a four-phase
  level handshake with the address and data held. The timeout and the offset
-@@ -197,7 +206,9 @@ Where requests meet
+@@ -182,7 +191,9 @@ Where requests meet
     case                                             outcome
     ================================================ ===================================================================
     counter read while it counts                     the read returns the count just before or just after the increment
@@ -42,7 +42,7 @@ index f097869..d21bb65 100644
     timeout written while a copy waits               the new value applies from the cycle it reaches dec. The head
                                                      timer is not restarted, so a value at or below the elapsed wait
                                                      releases the copy at once.
-@@ -237,7 +248,7 @@ Resets at the ports
+@@ -222,7 +233,7 @@ Resets at the ports
                 pkt_rst_n falls (the reset synchronizer). Codewords waiting for output and
                 one that completes during the reset are dropped. No codeword is
                 released during the reset. After it the next codeword starts
@@ -52,7 +52,7 @@ index f097869..d21bb65 100644
                 cfg_rst_n falls (the reset synchronizer). Register values in other
                 domains stay.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 147e570..7a6ffef 100644
+index ef332a4..e86a7f9 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -262,7 +262,7 @@ to its frame number minus 1.
@@ -64,7 +64,7 @@ index 147e570..7a6ffef 100644
  only beyond the specified skew of four codewords.
  
  Table and rules
-@@ -403,6 +403,52 @@ pkt which slot to send next.
+@@ -443,6 +443,52 @@ pkt which slot to send next.
  In the shift mode all five clock pins carry one 100 MHz clock in phase, so
  every crossing is a timed hold path.
  
