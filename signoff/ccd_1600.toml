@@ -21,3 +21,9 @@ sdc = ["constraints/ccd_1600_shift.sdc"]
 name = ["dec_rst_n", "pkt_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.125]
+
+# A codeword one dec_clk cycle late: align reads the full levels through a third synchronizer stage
+[[fault]]
+name = "late_full_level"
+build = "sh tests/faults/late_full_level.sh"
+fails = "bench"

@@ -55,3 +55,9 @@ name = "frames_wraps"
 build = "sh tests/faults/eco_wrap.sh frames"
 command = "bash build/eco11/source/tests/units/run.sh"
 says = "tb_fe: failed"
+
+# A codeword one dec_clk cycle late: align reads the full levels through a third synchronizer stage
+[[fault]]
+name = "late_full_level"
+build = "sh tests/faults/late_full_level.sh"
+fails = "bench"
