@@ -436,7 +436,7 @@ $(addprefix grade-,$(GRADE_TARGETS)): eco-source floorplan
 
 .PHONY: grade-signoff-function grade-check-abstract
 
-# Sign-off's function checks of the grade: its lock and design file (the bench is revision 1.1's, run for the ECO)
+# Sign-off's function checks of the grade: revision 1.1's bench at the grade's clocks
 grade-signoff-function: eco-source
 	signoff run signoff/ccd_1600.toml --only $(SIGNOFF_FUNCTION) --out $(GRADE)/signoff/function
 

@@ -40,7 +40,7 @@ for step in $steps; do
         early)            run_check early make early ;;
         floorplan)        run_check floorplan make check-floorplan ;;
         eco-function)     run_check eco-function make eco-signoff-function SIGNOFF_FUNCTION=lock,design,bench,coverage,mutants ;;
-        grade-function)   run_check grade-function make grade-signoff-function SIGNOFF_FUNCTION=lock,design ;;
+        grade-function)   run_check grade-function make grade-signoff-function SIGNOFF_FUNCTION=lock,design,bench ;;
         *)                run_check "$step" make "$step" ;;
     esac
 done
