@@ -145,6 +145,8 @@ def main():
     parser.add_argument("--goal", type=float, default=0.75)
     parser.add_argument("--added", nargs=2, metavar=("OLD_DEF", "NEW_DEF"),
                         help="list the windows that hold cells of NEW_DEF missing from OLD_DEF")
+    parser.add_argument("--unchecked", action="store_true",
+                        help="map the die's windows and list the ones that no run checked")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef"),
                         help="folder of the LEFs that size the cells")
     parser.add_argument("runs", nargs="+", help="seed=folder of a sign-off run")
@@ -203,6 +205,15 @@ def main():
     verdict = "PASS" if share >= args.goal and not failed else "FAIL"
     print(f"{verdict}  drc windows: {len(covered)} of {total} checked at least once ({share:.1%}, goal {args.goal:.0%})"
           f"{', a run failed' if failed else ''}")
+
+    # Map the windows, top row first, and list the unchecked ones
+    if args.unchecked:
+        print("windows checked (#) and unchecked (.), top row first")
+        for row in reversed(range(rows)):
+            print(f"{row:>4}  " + "".join("#" if (column, row) in covered else "." for column in range(columns)))
+        unchecked = sorted(((column, row) for column in range(columns) for row in range(rows)
+                            if (column, row) not in covered), key=lambda place: (place[1], place[0]))
+        print(f"unchecked windows ({len(unchecked)}): " + " ".join(f"({column},{row})" for column, row in unchecked))
 
     # List the windows over the added cells with the seeds that checked each
     if args.added:
