@@ -278,6 +278,24 @@ The stand-in modem top of the grade's views failed 16 of 504 checks on run
 g16-1 (hold at cfg_rdata[31:16] in shift mode at FF, worst -2.59 ps), which
 the grade's output hold target mended (run record of the 1.6 GHz grade).
 
+Checks added with release 1.3
+-----------------------------
+
+.. table:: Checks added with release 1.3
+
+   ================================ ========================================== ==========================================
+   check                            release 1.3                                failing input
+   ================================ ========================================== ==========================================
+   ``tests/faults/late_full_level`` adds the third synchronizer stage in the   a file that it had already damaged: "the
+                                    copy of each sign-off fault run            full-level synchronizer was not found",
+                                                                               exit 1
+   ``drc_windows.py --unchecked``   maps the grade's windows and lists the     (a listing of the count above, which
+                                    ones that no draw checked                  fails on the same inputs)
+   ================================ ========================================== ==========================================
+
+The testbench's derived window was seen to fail on a late codeword at both
+clocks (the planted fault in the release record of 1.3).
+
 Not run
 -------
 
