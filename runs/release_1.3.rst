@@ -47,6 +47,22 @@ of those checks, and they came out as before (2,048 cycles a codeword, a
 latency figure of 2,006, with 2,007 the largest), so the file did not
 change. The 1.0 and ECO rows were not recorded again.
 
+Repeat run
+----------
+
+The machine was restarted after the release run, and the restart emptied
+its build cache. The same command ran again on 2026-12-25 from a clean
+checkout of ``60f2b8a`` with an empty ``build/``. That commit is release 1.3
+with this record, and it changes only ``README.rst`` and files under
+``runs/``. The run went from 13:31 to 16:26 (175 minutes). A CI check of
+the same commit shared the machine for its first 40 minutes, and DRC draws
+ran on four to fourteen cores throughout. The verdicts were the same:
+SIGNOFF PASS for ``ccd`` (30 checks), ``ccd_eco`` (32) and ``ccd_1600``
+(31), ``record`` 17 of 17 on each, the ECO's faults 6 of 6 and the grade's
+1 of 1. The final DEFs were the same (``b6e52fd9``, ``d80e29e4``,
+``74122fb3``). The log shows no error from make, and no own check
+reported a failure. CI on ``60f2b8a`` gave 19 passed, 0 failed.
+
 .. table:: Own checks and view checks on the three layouts
 
    ============================ ====== ===============================================
@@ -171,66 +187,90 @@ DRC windows of the grade
 
 Sign-off's drc check runs the deck on 71 of the die's 351 windows, a grid of
 27 by 13 windows of 9.944 by 9.388 um. Seed 0 is the draw of the grade's
-sign-off in this run, the same 71 windows and stock markers as in release
-1.2's run. Seeds 1 to 20 ran during and after the release run on a clean
-clone of the repository with copies of the grade's final DEF, GDS, netlist
-and database (MD5 of the DEF ``74122fb3``). Each run has its own folder, and
-you can repeat the count with the second line::
+sign-off in the repeat run, the same 71 windows and stock markers as in
+the release run and in release 1.2's run. Seeds 1 to 20 first ran during
+and after the release run, and the restart emptied their folders. In the
+repeat, seeds 1 to 28 ran during and after the repeat run on a clean clone
+of the repository with copies of the grade's final DEF, GDS, netlist and
+database (MD5 of the DEF ``74122fb3``). Seeds 1 to 20 drew the same windows
+and found the same marker counts as the first time. Each run has its own
+folder, and the second line repeats the count::
 
    signoff run signoff/ccd_1600.toml -j 2 --only drc --seed N --out DIR
-   $PYTHON_EXE scripts/drc_windows.py --die 268.488 122.04 --unchecked 0=DIR0 1=DIR1 ... 20=DIR20
+   $PYTHON_EXE scripts/drc_windows.py --die 268.488 122.04 --unchecked 0=DIR0 1=DIR1 ... 28=DIR28
 
-     seed  windows   new  covered   share  markers    stock  verdict
-        0       71    71       71   20.2%        0    37132  pass
-        1       71    55      126   35.9%        0    36586  pass
-        2       71    35      161   45.9%        0    37470  pass
-        3       71    33      194   55.3%        0    37336  pass
-        4       71    27      221   63.0%        0    37731  pass
-        5       71    15      236   67.2%        0    37671  pass
-        6       71    11      247   70.4%        0    37639  pass
-        7       71     9      256   72.9%        0    37091  pass
-        8       71     6      262   74.6%        0    37465  pass
-        9       71     9      271   77.2%        0    35618  pass
-       10       71     7      278   79.2%        0    36519  pass
-       11       71     4      282   80.3%        0    36888  pass
-       12       71     2      284   80.9%        0    37694  pass
-       13       71     2      286   81.5%        0    37762  pass
-       14       71     0      286   81.5%        0    36655  pass
-       15       71     1      287   81.8%        0    36256  pass
-       16       71     4      291   82.9%        0    36697  pass
-       17       71     3      294   83.8%        0    36672  pass
-       18       71     2      296   84.3%        0    37814  pass
-       19       71     1      297   84.6%        0    37432  pass
-       20       71     2      299   85.2%        0    36046  pass
-   PASS  drc windows: 299 of 351 checked at least once (85.2%, goal 75%)
+    seed  windows   new  covered   share  markers    stock  verdict
+       0       71    71       71   20.2%        0    37132  pass
+       1       71    55      126   35.9%        0    36586  pass
+       2       71    35      161   45.9%        0    37470  pass
+       3       71    33      194   55.3%        0    37336  pass
+       4       71    27      221   63.0%        0    37731  pass
+       5       71    15      236   67.2%        0    37671  pass
+       6       71    11      247   70.4%        0    37639  pass
+       7       71     9      256   72.9%        0    37091  pass
+       8       71     6      262   74.6%        0    37465  pass
+       9       71     9      271   77.2%        0    35618  pass
+      10       71     7      278   79.2%        0    36519  pass
+      11       71     4      282   80.3%        0    36888  pass
+      12       71     2      284   80.9%        0    37694  pass
+      13       71     2      286   81.5%        0    37762  pass
+      14       71     0      286   81.5%        0    36655  pass
+      15       71     1      287   81.8%        0    36256  pass
+      16       71     4      291   82.9%        0    36697  pass
+      17       71     3      294   83.8%        0    36672  pass
+      18       71     2      296   84.3%        0    37814  pass
+      19       71     1      297   84.6%        0    37432  pass
+      20       71     2      299   85.2%        0    36046  pass
+      21       71     3      302   86.0%        0    36709  pass
+      22       71     3      305   86.9%        0    37085  pass
+      23       71     1      306   87.2%        0    36874  pass
+      24       71     1      307   87.5%        0    37121  pass
+      25       71     0      307   87.5%        0    38755  pass
+      26       71     1      308   87.7%        0    37040  pass
+      27       71     1      309   88.0%        0    36593  pass
+      28       71     0      309   88.0%        0    37790  pass
+   PASS  drc windows: 309 of 351 checked at least once (88.0%, goal 75%)
+    12  #.#.....###...###########.#
+    11  ###.###.#################..
+    10  .##.##.###################.
+     9  .##.######.################
+     8  ###.#######################
+     7  .##.##.###################.
+     6  ###.##..##.################
+     5  .##########################
+     4  ###########################
+     3  .##.#######################
+     2  .########################..
+     1  .#########################.
+     0  .#######################...
 
-No run found a marker beyond the classes that stock blocks break too, so no
-fix was needed. The map shows the checked windows (#) and the 52 that no
-draw reached (.), top row first::
+No run found a marker outside the classes that stock blocks also break, so
+no fix was needed. The map shows the checked windows (#) and the 42 that
+no draw reached (.), top row first::
 
-     12  #.#.....###...##########..#
-     11  #.#.###.####.############..
-     10  .##..#..##################.
+     12  #.#.....###...###########.#
+     11  ###.###.#################..
+     10  .##.##.###################.
       9  .##.######.################
-      8  ##..#######################
+      8  ###.#######################
       7  .##.##.###################.
-      6  ###.##..##..###############
+      6  ###.##..##.################
       5  .##########################
-      4  .#########.################
+      4  ###########################
       3  .##.#######################
       2  .########################..
-      1  .#######################.#.
+      1  .#########################.
       0  .#######################...
 
-33 of the unchecked windows overlap an SRAM, which the deck reads as a
-black box with its LEF pins. They lie among the SRAM columns of the die's
-left half and over the output buffer's SRAM at the right edge. The other
-19 lie at or near the die's edges: the lower right corner, the top rows and
-the left and right columns. Seeds above 20 were not run, so these
-52 windows have not been checked on the grade's layout:
+27 of the unchecked windows overlap an SRAM, which the deck reads as a
+black box with its LEF pins. They lie among the SRAM columns in the left
+half of the die and over the output buffer's SRAM at the right edge. The
+other 15 lie at or near the die's edges: the lower right corner, the top
+row and the left and right columns. Seeds above 28 were not run, so these
+42 windows have not been checked on the grade's layout:
 
-- over an SRAM: (0,2) (0,3) (3,3) (0,4) (10,4) (0,5) (3,6) (6,6) (7,6) (10,6) (11,6) (0,7) (3,7) (6,7) (2,8) (3,8) (0,9) (3,9) (10,9) (0,10) (3,10) (4,10) (6,10) (7,10) (26,10) (3,11) (7,11) (26,11) (3,12) (4,12) (6,12) (7,12) (11,12)
-- at the edges: (0,0) (24,0) (25,0) (26,0) (0,1) (24,1) (26,1) (25,2) (26,2) (26,7) (1,11) (12,11) (25,11) (1,12) (5,12) (12,12) (13,12) (24,12) (25,12)
+- over an SRAM: (0,2) (0,3) (3,3) (0,5) (3,6) (6,6) (7,6) (10,6) (0,7) (3,7) (6,7) (3,8) (0,9) (3,9) (10,9) (0,10) (3,10) (6,10) (26,10) (3,11) (7,11) (26,11) (3,12) (4,12) (6,12) (7,12) (11,12)
+- at the edges: (0,0) (24,0) (25,0) (26,0) (0,1) (26,1) (25,2) (26,2) (26,7) (25,11) (1,12) (5,12) (12,12) (13,12) (25,12)
 
 Estimates and what was not run
 ------------------------------

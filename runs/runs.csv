@@ -31,3 +31,4 @@ g16-1,4d949e5,ECO in three passes of the 1.6 GHz grade (final layout),32.4,0,185
 g16-2,59d28ca,ECO in three passes with the output hold target (final layout),32.3,0,185.2,6.1,0,0,15740,88280,g1600.rst
 g16-release,57d8e35,the 1.6 GHz grade in the release run of 1.2 (final layout),32.3,0,185.2,6.1,0,0,15740,88280,release_1.2.rst
 g16-release13,4f14865,the 1.6 GHz grade in the release run of 1.3 (final layout),32.3,0,,6.1,0,0,15740,88280,release_1.3.rst
+g16-release13r,60f2b8a,the 1.6 GHz grade in the repeat of the release run of 1.3 after the machine's restart (final layout),32.3,0,,6.1,0,0,15740,88280,release_1.3.rst
