@@ -83,8 +83,8 @@ if {$side eq "model"} {
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
   read_liberty $model
   read_verilog tests/cases/integration_top.v
-  if {![link_design ccd_top]} {
-    fail_input "ccd_top does not link with $model"
+  if {![link_design ccd_view_top]} {
+    fail_input "ccd_view_top does not link with $model"
   }
   puts "reading $model"
 }

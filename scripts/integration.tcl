@@ -41,7 +41,7 @@ read_lef $abstract
 read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
 read_liberty $model
 read_verilog tests/cases/integration_top.v
-link_design ccd_top
+link_design ccd_view_top
 set block [get_cells -quiet u_ccd]
 if {[llength $block] != 1 || [get_name [get_property $block liberty_cell]] ne "ccd"} {
   fail_input "u_ccd is not linked to the model's cell ccd"

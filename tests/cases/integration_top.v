@@ -1,6 +1,6 @@
-// Modem top stand-in for ccd
+// View-only modem top for ccd: the block alone, linked to its timing model
 
-module ccd_top (
+module ccd_view_top (
     input         dec_clk,
     input         dec_rst_n,
     input         pkt_clk,
