@@ -1,0 +1,25 @@
+# Stand-in modem top with revision 1.1's ECO layout of ccd at 1.45 GHz
+include = ["signoff/ccd_top.limits.toml", "signoff/ccd_top_common.toml"]
+design = "top/design.json"
+
+# The top's layout, and its synthesis with the block as a cell: make top-final
+[files]
+synth = "build/top/synth/ccd_top.v"
+def = "build/top/final/ccd_top.def"
+gds = "build/top/final/ccd_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ccd_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ccd_top_shift.sdc"]
+
+# The block as the ECO's sign-off took it: make eco-final eco-views, then the ECO's whole run
+[[macro]]
+name = "ccd"
+lef = "build/eco11/views/ccd.lef"
+gds = "build/eco11/final/ccd.gds"
+lib = { slow = "build/eco11/views/ccd_ss.lib", typical = "build/eco11/views/ccd_tt.lib", fast = "build/eco11/views/ccd_ff.lib" }
+report = "build/eco11/signoff/full/report.json"
