@@ -502,4 +502,26 @@ check:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/stamps
 
+# Release 1.4: the stand-in modem top, with either grade's layout of the block as a hardened macro
+# The top's bench is revision 1.1's bench with top/bench.patch applied, for both grades.
+include tools/top.mk
+TOP_BENCH := $(BUILD)/top/source/tb/ccd_tb.sv
+
+.PHONY: top-source top-signoff-function top1600-signoff-function
+
+$(BUILD)/top/stamps/bench.sum: $(ECO_SOURCE)/applied FORCE
+	@$(STAMP) $@ $(ECO_SOURCE)/tb/ccd_tb.sv top/bench.patch top/bench.sh
+
+$(TOP_BENCH): $(BUILD)/top/stamps/bench.sum
+	@sh top/bench.sh $(BUILD)/top/source
+
+top-source: eco-source $(TOP_BENCH)
+
+# Sign-off's function checks of both tops
+top-signoff-function: top-source
+	signoff run signoff/ccd_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/top/signoff/function
+
+top1600-signoff-function: top-source
+	signoff run signoff/ccd_top_1600.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/top1600/signoff/function
+
 FORCE:

@@ -23,3 +23,9 @@ lef = "build/eco11/views/ccd.lef"
 gds = "build/eco11/final/ccd.gds"
 lib = { slow = "build/eco11/views/ccd_ss.lib", typical = "build/eco11/views/ccd_tt.lib", fast = "build/eco11/views/ccd_ff.lib" }
 report = "build/eco11/signoff/full/report.json"
+
+# A first word one pkt_clk cycle late: the packet processor passes each word through two slices
+[[fault]]
+name = "top_late_stage"
+build = "sh tests/faults/top_late_stage.sh"
+fails = "bench"

@@ -23,3 +23,9 @@ lef = "build/g1600/views/ccd.lef"
 gds = "build/g1600/final/ccd.gds"
 lib = { slow = "build/g1600/views/ccd_ss.lib", typical = "build/g1600/views/ccd_tt.lib", fast = "build/g1600/views/ccd_ff.lib" }
 report = "build/g1600/signoff/full/report.json"
+
+# A first word one pkt_clk cycle late: the packet processor passes each word through two slices
+[[fault]]
+name = "top_late_stage"
+build = "sh tests/faults/top_late_stage.sh"
+fails = "bench"
