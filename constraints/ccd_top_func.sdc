@@ -21,7 +21,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Scan enable
+# Hold scan enable low, so the chains stay idle
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads

@@ -13,7 +13,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Scan enable
+# Hold scan enable high while the chains shift
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads

@@ -17,6 +17,19 @@ name = "shift"
 sdc = ["constraints/ccd_top_shift.sdc"]
 
 # The block as the ECO's sign-off took it: make eco-final eco-views, then the ECO's whole run
+# AXI4-Stream at the packet processor's slice, against pkt_clk
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+# The dec and pkt resets, which reach the block's pins across the east channel
+[[timing.port]]
+name = ["dec_rst_n", "pkt_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
 [[macro]]
 name = "ccd"
 lef = "build/eco11/views/ccd.lef"

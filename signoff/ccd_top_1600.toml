@@ -17,6 +17,19 @@ name = "shift"
 sdc = ["constraints/ccd_top_1600_shift.sdc"]
 
 # The block as the grade's sign-off took it: make grade-final grade-views, then the grade's whole run
+# AXI4-Stream at the packet processor's slice, against pkt_clk
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# The dec and pkt resets, which reach the block's pins across the east channel
+[[timing.port]]
+name = ["dec_rst_n", "pkt_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.09]
+
 [[macro]]
 name = "ccd"
 lef = "build/g1600/views/ccd.lef"

@@ -11,6 +11,45 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 [power]
 workload = "test=workload,seed=1"
 
+# Port budgets of the stand-in top's own ports; the specification sets none, so these are the top's constraints
+# Link data into the demodulators' stages, against rxa_clk and rxb_clk
+[[timing.port]]
+name = ["rxa_llr*", "rxa_valid", "rxa_sop", "rxa_frame*", "rxb_llr*", "rxb_valid", "rxb_sop", "rxb_frame*"]
+modes = ["func"]
+input_ns = [0.2, 1.29]
+
+# Link resets, which reach the block's pins across the west channel
+[[timing.port]]
+name = ["rxa_rst_n", "rxb_rst_n"]
+modes = ["func"]
+input_ns = [0.2, 1.2]
+
+# Register port reset, across the south channel
+[[timing.port]]
+name = "cfg_rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.8]
+
+# Register port at the register controller's stages, against cfg_clk
+[[timing.port]]
+name = ["cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "cfg_ack", "cfg_rdata*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Scan shift: every port against its clock at 100 MHz, half the period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Drivers and loads beyond the top's ports, every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 # Scan ports in the functional mode: the chains are idle, and a fifth of the chain clock's period is given to the
 # outside, as at the block
 [[timing.port]]
