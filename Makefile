@@ -525,3 +525,7 @@ top1600-signoff-function: top-source
 	signoff run signoff/ccd_top_1600.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/top1600/signoff/function
 
 FORCE:
+
+# Layout of both stand-in modem tops
+include flow/top/top.mk
+include flow/top/checks.mk

@@ -108,8 +108,16 @@ has a port budget against its own clock (table above) and keeps its hold
 check, so the timing models carry setup and hold arcs from each reset pin to
 its clock pin, and your top times them with its clocks and budgets alone.
 The reset's paths into the other domains' synchronizers are crossings inside
-the block, bounded there by the slower clock's period, and your clock groups
-leave them out at the top.
+the block, and the models carry them as setup and hold arcs from the reset
+pin to those domains' clocks: ``rxa_rst_n`` and ``rxb_rst_n`` to ``dec_clk``
+and ``cfg_clk``, ``dec_rst_n`` to ``rxa_clk``, ``rxb_clk`` and ``cfg_clk``,
+``pkt_rst_n`` to ``cfg_clk``, and ``cfg_rst_n`` to ``dec_clk``, ``rxa_clk``
+and ``rxb_clk``. Bound each of them in your top exactly as the block's own
+constraints do, with ``set_max_delay -ignore_clock_latency`` (2,857 ps from
+the link resets to ``dec_clk`` and ``cfg_clk`` and from ``dec_rst_n`` to the
+links, 10 ns to and from ``cfg_clk``) and ``set_false_path -hold`` on the
+same ports and clocks. Clock groups would remove the bound, and without one
+your timer treats a link reset into ``dec_clk`` as a synchronous path.
 
 Scan
 ----
@@ -253,7 +261,8 @@ hold arcs against their own domain's clock like any other input. Second, a
 stand-in for the modem top reads only the abstract and the models, with the
 clocks, budgets, drivers and loads of these notes, and must show every block
 pin constrained and no violation at SS and FF in both modes. Its only
-exceptions are the clock groups below.
+exceptions are the bounds of the reset crossings above, and a check
+(``scripts/check_top_sdc.py``) refuses any other.
 
 .. table:: Stand-in top on the views of release 1.0
 
@@ -278,9 +287,9 @@ When you time your own top, note the following:
   hold the block's 5% derate, so do not derate cell checks on the block.
 - Balance your clock tree against the models' clock tree paths. The port
   budgets above then hold from the clock at your registers.
-- Declare ``rxa_clk``, ``rxb_clk`` and ``cfg_clk`` asynchronous to each other
-  and to ``dec_clk`` and ``pkt_clk`` with ``set_clock_groups``. No other
-  timing exception is needed.
+- Bound the block's reset crossings as the section on resets says, and
+  declare no clock groups. No other timing exception is needed: each
+  interface meets block pins of its own clock only.
 - Hold ``scan_en`` by case analysis in each mode. ``cfg_wdata[31:16]`` has
   no arc, since no register reads it.
 - The scan inputs carry 5 to 20 fF of wire, which the model holds as a lumped

@@ -57,17 +57,23 @@ proc block_clock_arrival {clock} {
   return $late
 }
 
-# Read the top's constraints and refuse timing exceptions
-set stream [open $top_sdc]
-set sdc_text [read $stream]
-close $stream
-set exceptions [regexp -all -line {^\s*(set_false_path|set_multicycle_path|set_max_delay|set_min_delay|set_disable_timing)} $sdc_text]
+# Refuse every timing exception but the bounds of the model's reset crossings
+set sdc_check_failed [catch {exec python3 scripts/check_top_sdc.py --lib $model $top_sdc 2>@1} sdc_check_text]
+set results {}
+lappend results [expr {!$sdc_check_failed}]
+foreach line [split $sdc_check_text "\n"] {
+  if {[regexp {^(FAIL|clocks:|reset crossings:)} $line]} {
+    puts $line
+  }
+}
+set sdc_check_summary "no summary from scripts/check_top_sdc.py"
+regexp -line {^\S+: \d+ passed, \d+ failed$} $sdc_check_text sdc_check_summary
+puts "[expr {$sdc_check_failed ? "FAIL" : "PASS"}]  exceptions: $sdc_check_summary"
+
+# Read the top's constraints
 if {[catch {read_sdc $top_sdc} message]} {
   fail_input "$top_sdc: $message"
 }
-set results {}
-lappend results [expr {$exceptions == 0}]
-puts "[expr {$exceptions ? "FAIL" : "PASS"}]  exceptions: $exceptions in $top_sdc"
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   puts "block clock arrival $clock_name: [block_clock_arrival $clock_name] ps"

@@ -7,7 +7,6 @@ create_clock -name pkt_clk -period 1250 [get_ports pkt_clk]
 create_clock -name rxa_clk -period 2857.14 [get_ports rxa_clk]
 create_clock -name rxb_clk -period 2857.14 [get_ports rxb_clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
-set_clock_groups -asynchronous -group {dec_clk pkt_clk} -group rxa_clk -group rxb_clk -group cfg_clk
 
 set_clock_uncertainty -setup 18.75 [get_clocks dec_clk]
 set_clock_uncertainty -setup 37.5 [get_clocks pkt_clk]
@@ -81,3 +80,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay -clock $clock -max [expr {$outside - $early_derate * $arrival}] [get_ports "scan_out\[$chain\]"]
   set_output_delay -clock $clock -min [expr {0 - $late_derate * $arrival}] [get_ports "scan_out\[$chain\]"]
 }
+
+# Reset crossings inside the block
+# The model carries arcs from each reset pin into the other domains' synchronizers. Bound them as the block's own
+# constraints do, within the slower clock's period from the reset's own clock edge, and free their hold, which the
+# synchronizers do not need; clock groups would drop the bound altogether.
+set_max_delay 2857 -ignore_clock_latency -from [get_ports {rxa_rst_n rxb_rst_n}] -to [get_clocks {dec_clk cfg_clk}]
+set_max_delay 2857 -ignore_clock_latency -from [get_ports dec_rst_n] -to [get_clocks {rxa_clk rxb_clk}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {dec_rst_n pkt_rst_n}] -to [get_clocks cfg_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks {dec_clk rxa_clk rxb_clk}]
+set_false_path -hold -from [get_ports {rxa_rst_n rxb_rst_n}] -to [get_clocks {dec_clk cfg_clk}]
+set_false_path -hold -from [get_ports dec_rst_n] -to [get_clocks {rxa_clk rxb_clk cfg_clk}]
+set_false_path -hold -from [get_ports pkt_rst_n] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_ports cfg_rst_n] -to [get_clocks {dec_clk rxa_clk rxb_clk}]

@@ -1,0 +1,116 @@
+# Own checks of the stand-in modem top: top-* on the 1.45 GHz block, top1600-* on the 1.6 GHz grade
+
+.PHONY: top-flat-timing top-clock-pins top-hold-report top-sdc-check
+.PHONY: top1600-flat-timing top1600-clock-pins top1600-hold-report top1600-sdc-check
+
+TOP_CHECKS := flat-timing clock-pins hold-report sdc-check
+TOP_CHECK_LIMIT := timeout 1800
+# Sign-off runs whose parasitics the checks read: the top's, and the block's own
+# The top's netlist must be of the layout that its run extracted; the checks refuse wires that leave a net out.
+TOP_SIGNOFF_RUN ?= full
+BLOCK_SIGNOFF_RUN ?= full
+TOP_NETLIST_PATH ?= final/ccd_top.v
+# Names that the top's hold repair gives its buffers
+TOP_HOLD_PATTERN ?= ^hold[0-9]+$$
+
+# Each grade's top, block and constraints
+$(TOP_CHECKS:%=top-%): CHECK_TOP := $(BUILD)/top
+$(TOP_CHECKS:%=top-%): CHECK_BLOCK := $(BUILD)/eco11
+$(TOP_CHECKS:%=top-%): CHECK_TOP_SDC := constraints/ccd_top_
+$(TOP_CHECKS:%=top-%): CHECK_BLOCK_SDC := constraints/ccd_
+$(TOP_CHECKS:%=top1600-%): CHECK_TOP := $(BUILD)/top1600
+$(TOP_CHECKS:%=top1600-%): CHECK_BLOCK := $(BUILD)/g1600
+$(TOP_CHECKS:%=top1600-%): CHECK_TOP_SDC := constraints/ccd_top_1600_
+$(TOP_CHECKS:%=top1600-%): CHECK_BLOCK_SDC := constraints/ccd_1600_
+$(TOP_CHECKS:%=top-%) $(TOP_CHECKS:%=top1600-%): PNR_THREADS := 4
+
+# Files each check reads: top folder, block folder, top constraints prefix, block constraints prefix
+top_layout_inputs = $(1)/$(TOP_NETLIST_PATH) $(1)/signoff/$(TOP_SIGNOFF_RUN)/parasitics/SS.spef \
+  $(1)/signoff/$(TOP_SIGNOFF_RUN)/parasitics/FF.spef $(3)func.sdc $(3)shift.sdc $(2)/views/ccd.lef \
+  $(2)/views/ccd_ss.lib $(2)/views/ccd_ff.lib $(2)/views/ccd_shift_ss.lib $(2)/views/ccd_shift_ff.lib
+top_flat_inputs = $(call top_layout_inputs,$(1),$(2),$(3)) $(2)/final/ccd.v \
+  $(2)/signoff/$(BLOCK_SIGNOFF_RUN)/parasitics/SS.spef $(2)/signoff/$(BLOCK_SIGNOFF_RUN)/parasitics/FF.spef \
+  $(4)func.sdc $(4)shift.sdc scripts/top_flat_timing.tcl
+top_clock_inputs = $(call top_layout_inputs,$(1),$(2),$(3)) $(2)/clock/clock_report.txt scripts/top_clock_pins.tcl \
+  tests/cases/top_clock_pins_late_dec.tcl
+top_hold_inputs = $(call top_layout_inputs,$(1),$(2),$(3)) scripts/top_hold_report.tcl
+top_sdc_inputs = $(3)func.sdc $(3)shift.sdc $(2)/views/ccd_ss.lib $(2)/views/ccd_ff.lib $(2)/views/ccd_shift_ss.lib \
+  $(2)/views/ccd_shift_ff.lib scripts/check_top_sdc.py tests/cases/top_sdc_extra_exception.sdc
+
+top-flat-timing: $(call top_flat_inputs,$(BUILD)/top,$(BUILD)/eco11,constraints/ccd_top_,constraints/ccd_)
+top1600-flat-timing: $(call top_flat_inputs,$(BUILD)/top1600,$(BUILD)/g1600,constraints/ccd_top_1600_,constraints/ccd_1600_)
+top-clock-pins: $(call top_clock_inputs,$(BUILD)/top,$(BUILD)/eco11,constraints/ccd_top_)
+top1600-clock-pins: $(call top_clock_inputs,$(BUILD)/top1600,$(BUILD)/g1600,constraints/ccd_top_1600_)
+top-hold-report: $(call top_hold_inputs,$(BUILD)/top,$(BUILD)/eco11,constraints/ccd_top_)
+top1600-hold-report: $(call top_hold_inputs,$(BUILD)/top1600,$(BUILD)/g1600,constraints/ccd_top_1600_)
+top-sdc-check: $(call top_sdc_inputs,$(BUILD)/top,$(BUILD)/eco11,constraints/ccd_top_)
+top1600-sdc-check: $(call top_sdc_inputs,$(BUILD)/top1600,$(BUILD)/g1600,constraints/ccd_top_1600_)
+
+# Session variables of one mode and corner; the shell sets mode, corner and lower
+TOP_SESSION = CORNER=$$corner MODE=$$mode TOP_NETLIST=$(CHECK_TOP)/$(TOP_NETLIST_PATH) \
+  TOP_SPEF=$(CHECK_TOP)/signoff/$(TOP_SIGNOFF_RUN)/parasitics/$$corner.spef TOP_SDC=$(CHECK_TOP_SDC)$$mode.sdc \
+  BLOCK_LEF=$(CHECK_BLOCK)/views/ccd.lef MODEL=$(CHECK_BLOCK)/views/ccd_$$model_mode$$lower.lib
+TOP_SCENES = for corner in SS FF; do for mode in func shift; do \
+  lower=$$(echo $$corner | tr A-Z a-z); model_mode=$$([ $$mode = shift ] && echo shift_);
+
+# Flat timing across the block beside the model's, each mode and corner; the model side goes first
+top-flat-timing top1600-flat-timing:
+	@mkdir -p $(CHECK_TOP)/checks/flat
+	@status=0; $(TOP_SCENES) \
+	  for side in model flat; do \
+	    log=$(CHECK_TOP)/checks/flat/$${mode}_$${corner}_$$side.log; \
+	    $(TOP_SESSION) SIDE=$$side REPORT_DIR=$(CHECK_TOP)/checks/flat BLOCK_NETLIST=$(CHECK_BLOCK)/final/ccd.v \
+	      BLOCK_SPEF=$(CHECK_BLOCK)/signoff/$(BLOCK_SIGNOFF_RUN)/parasitics/$$corner.spef \
+	      BLOCK_SDC=$(CHECK_BLOCK_SDC)$$mode.sdc $(TOP_CHECK_LIMIT) $(PNR) -log $$log scripts/top_flat_timing.tcl \
+	      > /dev/null || status=1; \
+	    grep -E '^(flat timing|FAIL|worst|[0-9]+ passed|Error)' $$log || { echo "FAIL  no result in $$log"; status=1; }; \
+	  done; \
+	done; done; \
+	echo "flagged rows, over 4 ps from the model: grep ^FLAG $(CHECK_TOP)/checks/flat/*_flat.log"; exit $$status
+
+# Clock arrivals at the block's pins and the neighbours' registers, then the check's own failing case
+top-clock-pins top1600-clock-pins:
+	@mkdir -p $(CHECK_TOP)/checks/clock_pins
+	@status=0; $(TOP_SCENES) \
+	  log=$(CHECK_TOP)/checks/clock_pins/$${mode}_$$corner.log; \
+	  $(TOP_SESSION) BLOCK_CLOCK_REPORT=$(CHECK_BLOCK)/clock/clock_report.txt REPORT_DIR=$(CHECK_TOP)/checks/clock_pins \
+	    $(TOP_CHECK_LIMIT) $(PNR) -log $$log scripts/top_clock_pins.tcl > /dev/null || status=1; \
+	  grep -E '^(clock pins|block dec|FAIL|PASS  dec|spread|[0-9]+ passed|Error)' $$log || { echo "FAIL  no result in $$log"; status=1; }; \
+	done; done; \
+	corner=SS; mode=func; lower=ss; model_mode=; log=$(CHECK_TOP)/checks/clock_pins/late_dec_clk.log; \
+	$(TOP_SESSION) BLOCK_CLOCK_REPORT=$(CHECK_BLOCK)/clock/clock_report.txt REPORT_DIR=$(CHECK_TOP)/checks/clock_pins/late_dec_clk \
+	  TEST_HOOK=tests/cases/top_clock_pins_late_dec.tcl $(TOP_CHECK_LIMIT) $(PNR) -log $$log scripts/top_clock_pins.tcl \
+	  > /dev/null; \
+	if [ $$? -eq 1 ] && grep -q '^FAIL  dec/pkt' $$log; then \
+	  echo "PASS  late dec_clk case fails as it should: $$(grep '^FAIL  dec/pkt' $$log)"; \
+	else \
+	  echo "FAIL  late dec_clk case did not fail on dec/pkt, see $$log"; status=1; \
+	fi; exit $$status
+
+# Hold buffers by interface in each mode and corner
+top-hold-report top1600-hold-report:
+	@mkdir -p $(CHECK_TOP)/checks/hold
+	@status=0; $(TOP_SCENES) \
+	  log=$(CHECK_TOP)/checks/hold/$${mode}_$$corner.log; \
+	  $(TOP_SESSION) HOLD_PATTERN='$(TOP_HOLD_PATTERN)' REPORT_DIR=$(CHECK_TOP)/checks/hold \
+	    $(TOP_CHECK_LIMIT) $(PNR) -log $$log scripts/top_hold_report.tcl > /dev/null || status=1; \
+	  grep -E '^(hold report|hold buffers|FAIL|FINDING|PASS  axi|[0-9]+ passed|Error)' $$log || { echo "FAIL  no result in $$log"; status=1; }; \
+	  awk -v scene="$$mode $$corner" '$$NF == "needed" && $$3 > 0 { print "needed in " scene ": " $$2 ", " $$3 " buffers, hold " $$4 " ps, without " $$5 " ps" }' $$log; \
+	done; done; exit $$status
+
+# Timing exceptions of the top's constraints against the model's reset crossings, and one that must fail
+top-sdc-check top1600-sdc-check:
+	@mkdir -p $(CHECK_TOP)/checks/sdc
+	@status=0; for corner in ss ff; do for mode in func shift; do \
+	  model_mode=$$([ $$mode = shift ] && echo shift_); log=$(CHECK_TOP)/checks/sdc/$${mode}_$$corner.log; \
+	  python3 scripts/check_top_sdc.py --lib $(CHECK_BLOCK)/views/ccd_$$model_mode$$corner.lib $(CHECK_TOP_SDC)$$mode.sdc \
+	    > $$log 2>&1 || status=1; \
+	  grep -E '^(sdc check|FAIL|reset crossings|\S+: [0-9]+ passed)' $$log; \
+	done; done; \
+	log=$(CHECK_TOP)/checks/sdc/extra_exception.log; \
+	python3 scripts/check_top_sdc.py --lib $(CHECK_BLOCK)/views/ccd_ss.lib tests/cases/top_sdc_extra_exception.sdc > $$log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q '^FAIL  .*multicycle path' $$log; then \
+	  echo "PASS  the added exception fails as it should: $$(grep '^FAIL' $$log | head -1)"; \
+	else \
+	  echo "FAIL  the added exception was not caught, see $$log"; status=1; \
+	fi; exit $$status
