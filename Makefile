@@ -21,6 +21,7 @@ ECO_ENV := $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS))
 STAMP := scripts/stamp.sh
 
 .PHONY: all synth floorplan place early check-floorplan pictures clean check signoff-function tools-check model signoff FORCE
+.PHONY: signoff-blocks signoff-tops
 .PHONY: cts route eco gds final views check-route equiv route-picture
 .PHONY: check-cells hold-report clock-report scan-sim reset-sim generated check-release-layout path-report
 
@@ -470,7 +471,31 @@ SIGNOFF_FLAGS ?=
 GRADE_OWN_CHECKS := grade-check-floorplan grade-check-route grade-equiv grade-check-cells grade-hold-report \
   grade-clock-report grade-scan-sim grade-reset-sim grade-check-abstract
 
-signoff: final views generated eco-final eco-views grade-final grade-views
+# The blocks first, then the tops, whose levels check reads the blocks' runs
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-blocks || status=1; \
+	$(MAKE) --no-print-directory signoff-tops || status=1; \
+	exit $$status
+
+TOP_OWN_CHECKS := top-sdc-check top-flat-timing top-clock-pins top-hold-report
+TOP1600_OWN_CHECKS := top1600-sdc-check top1600-flat-timing top1600-clock-pins top1600-hold-report
+
+signoff-tops: top-source top-final top1600-final
+	@status=0; \
+	signoff run signoff/ccd_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/top/signoff/full || status=1; \
+	for target in $(TOP_OWN_CHECKS); do \
+	  echo "own check of the 1.45 GHz top: $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; status=1; }; \
+	done; \
+	signoff run signoff/ccd_top_1600.toml $(SIGNOFF_FLAGS) --out $(BUILD)/top1600/signoff/full || status=1; \
+	for target in $(TOP1600_OWN_CHECKS); do \
+	  echo "own check of the 1.6 GHz top: $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-blocks: final views generated eco-final eco-views grade-final grade-views
 	@status=0; \
 	signoff run signoff/ccd.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	for target in $(OWN_CHECKS); do \

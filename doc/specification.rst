@@ -841,3 +841,160 @@ the modem top about 1.75%. The dec_clk and pkt_clk trees keep one insertion
 delay and at most 60 ps of skew between them. The 2:1 crossing keeps over
 120 ps of setup slack with that skew, so the skew between the two trees
 matters for hold only, which the hold repair covers at FF in both modes.
+
+Stand-in modem top
+------------------
+
+The block is delivered to a modem top as a hardened macro. To show that the
+top can take it with no new timing exception, the project builds a stand-in
+top, ``ccd_top``, with the block as ``u_ccd`` (LANES 64) between register
+stages of its neighbours. The top has the block's ports, names and clocks,
+and it is laid out and signed off as a level of its own: ``ccd_top`` with
+revision 1.1's ECO layout at 1.45 GHz and ``ccd_top_1600`` with the 1.6 GHz
+grade's layout. The block's RTL, constraints and layouts do not change.
+
+Neighbours
+~~~~~~~~~~
+
+Each neighbour is a register stage in the block's clock of the interface
+that it faces. A neighbour that holds state resets through its own two-flop
+synchronizer of its domain's reset port. The reset ports also reach the
+block's pins directly, because the block synchronizes them itself.
+
+.. table:: The neighbours of the stand-in top
+
+   ========== ===== ============================= ========= =====================================
+   instance   edge  stands in for                 clock     stages
+   ========== ===== ============================= ========= =====================================
+   u_dem_a    west  link A demodulator's output   rxa_clk   one for valid, sop, frame and LLRs
+   u_dem_b    west  link B demodulator's output   rxb_clk   one for valid, sop, frame and LLRs
+   u_pp       east  packet processor's input      pkt_clk   AXI4-Stream register slice: one
+                                                            forward stage, and a registered
+                                                            TREADY with a skid buffer
+   u_rc       south register controller           cfg_clk   one on the request, one on the
+                                                            response
+   u_tc       south test controller               each      one at each end of every scan
+                                                  chain's   chain; scan_en passes straight
+                                                  clock
+   ========== ===== ============================= ========= =====================================
+
+The scan chains take their clocks as the block's do: chains 0 to 11
+dec_clk, 12 pkt_clk, 13 rxa_clk, 14 rxb_clk and 15 cfg_clk. Each chain is
+two flops longer at the top's ports than at the block's pins.
+
+The slice's registered TREADY falls one pkt_clk cycle after a word is
+taken into the skid register, so the slice never drops a word and passes
+one word every cycle while the sink is ready. Back-pressure at the top's
+port reaches the block one pkt_clk cycle later than at the block's pins.
+The register controller's stages add one cfg_clk cycle to each phase of the
+four-phase handshake as seen from the top's ports, which the handshake
+tolerates by design.
+
+Latency at the top's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The demodulator's stage adds one rx_clk cycle ahead of the front end, and
+the slice's forward stage adds one pkt_clk cycle, exactly two dec_clk
+cycles, behind the block. With E taken at the top's rx ports as in the
+latency section, the front end's full level now rises 3T after S, and the
+first TVALID at the top's port comes 1,998 + ⌊3T/P⌋ to 2,000 + ⌊3T/P⌋
+dec_clk cycles after E.
+
+.. table:: The window at the top's ports, links at 2,857.14 ps
+
+   ============== ====== ================
+   dec_clk period 3T/P   first TVALID
+                         after E
+   ============== ====== ================
+   689.655 ps     12.43  2,010 to 2,012
+   625 ps         13.71  2,011 to 2,013
+   ============== ====== ================
+
+The throughput stays one codeword per 2,048 dec_clk cycles, and the
+testbench on ``ccd_top`` derives and prints this window.
+
+Port budgets at the top's pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's data ports face the neighbours' registers and keep the block's
+outside budgets, except that outputs need no outside hold. The reset ports
+reach the block's pins straight, so each keeps the block's budget less the
+wire across its channel.
+
+.. table:: Outside budgets at the top's ports, maximum and minimum
+
+   ======================== ================= ================= ===========
+   ports                    1.45 GHz          1.6 GHz           against
+   ======================== ================= ================= ===========
+   rx data                  1,290 and 200 ps  1,290 and 200 ps  rx clock
+   rxa_rst_n, rxb_rst_n     1,200 and 200 ps  1,200 and 200 ps  rx clock
+   m_axis_tready            550 and 0 ps      500 and 0 ps      pkt_clk
+   m_axis_* outputs         550 and 0 ps      500 and 0 ps      pkt_clk
+   dec_rst_n, pkt_rst_n     100 and 0 ps      90 and 0 ps       own clock
+   cfg requests, responses  5,000 and 0 ps    5,000 and 0 ps    cfg_clk
+   cfg_rst_n                4,800 and 0 ps    4,800 and 0 ps    cfg_clk
+   scan_in, scan_out        a fifth of the    a fifth of the    chain clock
+                            period and 0      period and 0
+   ======================== ================= ================= ===========
+
+The block's timing model carries arcs from each reset pin to the clocks of
+the other domains that it resets (rxa_rst_n and rxb_rst_n to dec_clk and
+cfg_clk, dec_rst_n to the rx clocks and cfg_clk, pkt_rst_n to cfg_clk, and
+cfg_rst_n to dec_clk and the rx clocks). The top's functional constraints
+bound exactly these, as the block's own constraints do, with
+``set_max_delay -ignore_clock_latency`` (2,857 ps from the link resets and
+from dec_rst_n to the links, 10 ns to and from cfg_clk) and
+``set_false_path -hold``. They are the block's hand-off exceptions. The top
+has no clock groups and no other exception, and no constraint names a pin
+of ``u_ccd``.
+
+Floorplan of the top
+~~~~~~~~~~~~~~~~~~~~
+
+The die is 320.328 by 191.16 um with the block in R0 at its centre, origin
+(25.92, 34.56) um. Channels of 25.92 um on the west and east edges and
+34.56 um on the south and north edges carry the neighbours and their wires,
+because the block's M1 to M7 cannot be crossed. The south channel is the
+wider one, because the register port's and the scan ports' wires meet the
+block's south edge along its whole length. Every channel and the origin are
+multiples of 8.64 um, the least step common to the sites, the rows and the
+M4 to M9 tracks, so the block's pins lie on the top's tracks and its M7
+straps in line with the top's.
+
+Each neighbour stands in a fenced strip 4.32 um deep whose inner edge is
+8.64 um from the block edge that it faces. That is the distance of an output
+register of a neighbouring unit that sits beside the decoder, a register's
+reach away with room between for hold buffers and the wires that climb to
+the block's pins. The top's ports stand on the die edge along their
+neighbour's strip, and each clock and reset port level with the block pin
+that it feeds.
+
+.. table:: Neighbour strips of the top
+
+   ========= ====== ================================ =====================
+   fence     edge   box in the die (um)              faces
+   ========= ====== ================================ =====================
+   u_dem_a   west   12.96-17.28 x 95.58-129.60       rxa pins
+   u_dem_b   west   12.96-17.28 x 51.84-95.31        rxb pins
+   u_pp      east   303.048-307.368 x 75.06-127.44   AXI4-Stream pins
+   u_rc      south  38.88-77.76 x 21.60-25.92        register port pins
+   u_tc      south  138.24-293.76 x 21.60-25.92      scan pins, scan_en
+   ========= ====== ================================ =====================
+
+The top's standard cells take the block's grid on M1 to M7 (rails on M1 and
+M2, straps on M5, M6 and M7, the M7 pairs at the block's 5.696 um pitch and
+in line with its straps). M8 and M9 carry the chip's grid over the whole die,
+1.6 um straps in pairs at 8.64 um, and every M8 strap that crosses the
+block's M7 straps joins them with a via array at each crossing. The M9 straps
+are the top's supply pins. The top's static drop to the block's straps and
+its own cells may take 1.87% (1.76% with the grade), what the block's own
+drop of 1.13% (1.24%) leaves of 3%.
+
+The drop along the block's M7 straps between two of the top's M8 vias is
+counted at neither level. With the block's current spread evenly over its 46
+straps of each net (225 mW at 0.7 V, about 7 mA a strap over 122 um), a strap
+of 0.544 um at 0.40 ohm a square and vias every 8.64 um, the worst point
+midway between two vias drops about q s^2 R / 8 = 0.057 mA/um x (8.64 um)^2 x
+0.74 ohm/um / 8 = 0.4 mV, 0.06% of the supply. The SRAMs draw more locally,
+and a strap segment over an SRAM column at three times the average current
+drops about 0.2%.

@@ -1,5 +1,9 @@
 # Sign-off settings shared by both stand-in modem tops; each top's own file names its block's views and run
 
+# Planned cells of the top's own logic, the block counting as one: the neighbours' 304 registers, the slice's
+# multiplexers and the port buffers, about 800 (the specification's section on the stand-in top)
+cells = 800
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
@@ -82,3 +86,11 @@ scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_rc.u_reset.stage1_q"]
 reason = "asynchronous register port reset, synchronized in the register controller's stage"
+
+# Reset ports into the hardened block, which synchronizes each one into every domain that it reaches; its own
+# sign-off proves those synchronizers, and the top cannot see inside it
+[[crossing]]
+scheme = "other"
+from = ["dec_rst_n", "pkt_rst_n", "rxa_rst_n", "rxb_rst_n", "cfg_rst_n"]
+to = ["u_ccd.dec_rst_n", "u_ccd.pkt_rst_n", "u_ccd.rxa_rst_n", "u_ccd.rxb_rst_n", "u_ccd.cfg_rst_n"]
+reason = "asynchronous reset pins of the block, synchronized inside it, as its own crossings check shows"
