@@ -21,7 +21,7 @@ ECO_ENV := $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS))
 STAMP := scripts/stamp.sh
 
 .PHONY: all synth floorplan place early check-floorplan pictures clean check signoff-function tools-check model signoff FORCE
-.PHONY: signoff-blocks signoff-tops
+.PHONY: signoff-blocks signoff-tops view-files
 .PHONY: cts route eco gds final views check-route equiv route-picture
 .PHONY: check-cells hold-report clock-report scan-sim reset-sim generated check-release-layout path-report
 
@@ -200,6 +200,18 @@ views: $(FINAL_TARGET)
 	  CORNER=$$corner MODE=$$mode VIEW_DIR=$(VIEW_DIR) $(PNR) -log $$log scripts/integration.tcl > /dev/null || status=1; \
 	  grep -E '^(integration|FAIL|worst|[0-9]+ passed|Error)' $$log; \
 	done; done; exit $$status
+
+# The abstract and the functional timing models at SS and FF alone, which a top's flow reads; CI makes these in place
+# of the whole views target
+view-files: $(FINAL_TARGET)
+	@mkdir -p $(VIEW_DIR)
+	@for corner in SS FF; do \
+	  CORNER=$$corner MODE=func DATABASE=$(FINAL)/ccd.odb VIEW_DIR=$(VIEW_DIR) \
+	    $(PNR) -log $(VIEW_DIR)/$${corner}_func.log flow/views.tcl > /dev/null || \
+	    { tail -20 $(VIEW_DIR)/$${corner}_func.log; exit 1; }; \
+	  grep '^view' $(VIEW_DIR)/$${corner}_func.log; \
+	done
+	@rm -rf $(VIEW_DIR)/work
 
 # Routed layout check: macros, supplies, wires, router markers, constraints and slack against signoff/pending
 check-route: $(FINAL_TARGET)
@@ -397,7 +409,7 @@ eco-final: $(ECO)/layout/ccd.gds
 	@echo "eco final: $(ECO)/final/ccd.v, ccd.def, ccd.gds"
 
 # Views and own checks of the ECO layout, with the 1.0 targets run on it: make eco-views, eco-check-route and so on
-eco-views eco-check-route eco-equiv eco-check-cells eco-hold-report eco-clock-report eco-scan-sim eco-reset-sim: eco-synth
+eco-views eco-view-files eco-check-route eco-equiv eco-check-cells eco-hold-report eco-clock-report eco-scan-sim eco-reset-sim: eco-synth
 	@$(MAKE) --no-print-directory $(@:eco-%=%) $(ECO_VARS)
 
 # The ECO's abstract keeps 1.0's outline and pins, so the modem top's floorplan stands (make views and eco-views first)
@@ -427,7 +439,7 @@ GRADE_VARS := BUILD=$(GRADE) RTL="$(ECO_RTL)" SDC_PREFIX=constraints/ccd_1600_ \
   FLOORPLAN_ENV="RELEASE_FLOORPLAN=$(BUILD)/floorplan/ccd.def" FLOORPLAN_INPUTS=$(BUILD)/floorplan/ccd.def \
   DESIGN_JSON=g1600/design.json SIGNOFF_CONFIG=signoff/ccd_1600.toml SIGNOFF_REPORT=$(GRADE)/signoff/full/report.json \
   RESET_RTL="$(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))"
-GRADE_TARGETS := synth floorplan place early check-floorplan cts route eco gds final views check-route equiv \
+GRADE_TARGETS := synth floorplan place early check-floorplan cts route eco gds final views view-files check-route equiv \
   check-cells hold-report clock-report scan-sim reset-sim pictures route-picture path-report
 
 .PHONY: $(addprefix grade-,$(GRADE_TARGETS))
@@ -541,6 +553,22 @@ $(TOP_BENCH): $(BUILD)/top/stamps/bench.sum
 	@sh top/bench.sh $(BUILD)/top/source
 
 top-source: eco-source $(TOP_BENCH)
+
+# CI's checks of both tops: sign-off's layout and timing checks on the routed top, and its early check on the placed one
+.PHONY: top-check-layout top1600-check-layout top-early top1600-early
+TOP_LAYOUT_CHECKS := placement,macros,grid,routing,parasitics,slack,electrical,constrained,sdc,exceptions
+
+top-check-layout: top-final
+	signoff run signoff/ccd_top.toml --only $(TOP_LAYOUT_CHECKS) -j 4 --out $(BUILD)/top/signoff/layout
+
+top1600-check-layout: top1600-final
+	signoff run signoff/ccd_top_1600.toml --only $(TOP_LAYOUT_CHECKS) -j 4 --out $(BUILD)/top1600/signoff/layout
+
+top-early: top-place
+	signoff run signoff/ccd_top.toml --early $(BUILD)/top/place/ccd_top.def --out $(BUILD)/top/signoff/early
+
+top1600-early: top1600-place
+	signoff run signoff/ccd_top_1600.toml --early $(BUILD)/top1600/place/ccd_top.def --out $(BUILD)/top1600/signoff/early
 
 # Sign-off's function checks of both tops
 top-signoff-function: top-source

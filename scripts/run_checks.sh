@@ -5,11 +5,8 @@ cd "$(dirname "$0")/.."
 
 log_dir=build/checks
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failed_names=()
 
-# Run one named check, keep its log
+# Run one named check, keep its log, and count it in the group's tally
 run_check() {
     local name=$1
     shift
@@ -17,20 +14,18 @@ run_check() {
     local start=$SECONDS
     echo "== $name: $*"
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
         echo "-- $name passed in $((SECONDS - start)) s"
+        echo "passed $name" >> "$tally"
     else
-        failed=$((failed + 1))
-        failed_names+=("$name")
         echo "-- $name FAILED in $((SECONDS - start)) s, last lines of $log:"
         tail -n 25 "$log" | sed 's/^/   /'
+        echo "failed $name" >> "$tally"
     fi
 }
 
-steps=${CHECKS:-"model units dec signoff-function synth place early floorplan check-route check-release-layout equiv eco-units eco-function eco-check-route eco-equiv grade-function grade-early grade-check-route grade-equiv"}
-
-for step in $steps; do
-    case $step in
+# Run one step by its name
+run_step() {
+    case $1 in
         model)            run_check model python3 model/test_model.py ;;
         units)            run_check units bash tests/units/run.sh ;;
         dec)              run_check dec bash tests/dec/run.sh ;;
@@ -41,12 +36,49 @@ for step in $steps; do
         floorplan)        run_check floorplan make check-floorplan ;;
         eco-function)     run_check eco-function make eco-signoff-function SIGNOFF_FUNCTION=lock,design,bench,coverage,mutants ;;
         grade-function)   run_check grade-function make grade-signoff-function SIGNOFF_FUNCTION=lock,design,bench ;;
-        *)                run_check "$step" make "$step" ;;
+        top-function)     run_check top-function make top-signoff-function SIGNOFF_FUNCTION=lock,design,bench ;;
+        top-sdc)          run_check top-sdc bash scripts/test_top_sdc.sh ;;
+        *)                run_check "$1" make "$1" ;;
     esac
+}
+
+# Run a group's steps in order, with the group's own output and tally
+run_group() {
+    local group=$1
+    shift
+    tally=$log_dir/tally.$group
+    : > "$tally"
+    for step in "$@"; do
+        run_step "$step"
+    done > "$log_dir/group.$group.out" 2>&1
+}
+
+# Groups
+# The layout groups share the release floorplan and the patched sources, so those are made first, alone. The
+# function group runs beside them, and each layout run keeps its pinned thread count. The top's constraint check
+# reads the views of both grades, so it comes last.
+setup=${CHECKS_SETUP:-"synth place eco-source top-source"}
+function_steps=${CHECKS_FUNCTION:-"model units dec signoff-function eco-units eco-function grade-function top-function"}
+release_steps=${CHECKS_RELEASE:-"early floorplan check-route check-release-layout equiv eco-check-route eco-equiv eco-view-files top-early top-check-layout top-equiv"}
+grade_steps=${CHECKS_GRADE:-"grade-early grade-check-route grade-equiv grade-view-files top1600-early top1600-check-layout top1600-equiv"}
+final_steps=${CHECKS_FINAL:-"top-sdc"}
+
+run_group setup $setup
+cat "$log_dir/group.setup.out"
+run_group function $function_steps &
+run_group release $release_steps &
+run_group grade $grade_steps &
+wait
+run_group final $final_steps
+for group in function release grade final; do
+    echo "## $group"
+    cat "$log_dir/group.$group.out"
 done
 
-if [ ${#failed_names[@]} -gt 0 ]; then
-    echo "failed: ${failed_names[*]}"
+passed=$(cat "$log_dir"/tally.* | grep -c '^passed')
+failed=$(cat "$log_dir"/tally.* | grep -c '^failed')
+if [ "$failed" -gt 0 ]; then
+    echo "failed: $(grep -h '^failed' "$log_dir"/tally.* | cut -d' ' -f2 | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
