@@ -79,3 +79,23 @@ swapped) fails on the unchanged RTL::
 
 The sign-off mutant run was not repeated, since it does not run unit
 benches. The full decoder bench was not run on the stalling ROM.
+
+Mutants on the stand-in top
+---------------------------
+
+Sign-off's mutant check of ``ccd_top`` draws its own 30 mutants over all
+modules of the top, the block's among them, and runs the top's bench on each
+(run ``cov_try1`` of the 1.45 GHz top, ``signoff run signoff/ccd_top.toml
+--only coverage,mutants``). It caught 29 of 30 (96.7%) and all 20 in control
+logic, and coverage was 99.8% of lines and branches.
+
+Mutant 8 survived. It holds ``start`` at 1 in the branch ``else if (start)``
+of ``u_ccd.u_dec.u_seq``'s cycle counter, so ``busy`` rises out of reset and
+the counter stays at 0. No port shows it: the sequencer issues work only
+after a real start, and the decode still takes its 2,048 cycles. The
+sequencer unit bench (``tests/units/tb_seq.sv``, step ``units`` of ``make
+check``) catches it. Applied to a copy of ``ccd_dec_seq.sv`` in a scratch
+folder, the bench failed from the first cycle with ``busy 1`` before any
+start, and the sequencer's own assertion ("start while a decode runs") fired
+at 9.5 ns. Sign-off's mutant runs take the top-level bench only, so the
+mutant still survives there.

@@ -5,25 +5,185 @@ proc fail_input {message} {
   exit 1
 }
 
-# Expect one mode at one corner, the top's layout and the block's model and clock report
-foreach name {CORNER MODE TOP_NETLIST TOP_SPEF TOP_SDC BLOCK_LEF MODEL BLOCK_CLOCK_REPORT REPORT_DIR} {
+# Expect one mode at one corner and the side: the block alone in its own run, or the top against it
+foreach name {CORNER MODE SIDE REPORT_DIR} {
   if {![info exists ::env($name)]} {
     fail_input "$name is not set"
   }
 }
 set corner $::env(CORNER)
 set mode $::env(MODE)
-if {$corner ni {SS FF} || $mode ni {func shift}} {
-  fail_input "CORNER $corner, MODE $mode: expected SS or FF, func or shift"
+set side $::env(SIDE)
+if {$corner ni {SS FF} || $mode ni {func shift} || $side ni {block top}} {
+  fail_input "CORNER $corner, MODE $mode, SIDE $side: expected SS or FF, func or shift, block or top"
 }
-foreach name {TOP_NETLIST TOP_SPEF TOP_SDC BLOCK_LEF MODEL BLOCK_CLOCK_REPORT} {
+set names [expr {$side eq "block" ? {BLOCK_NETLIST BLOCK_SPEF BLOCK_SDC} :
+  {TOP_NETLIST TOP_SPEF TOP_SDC BLOCK_LEF MODEL BLOCK_CLOCK_REPORT BLOCK_PINS}}]
+foreach name $names {
+  if {![info exists ::env($name)]} {
+    fail_input "$name is not set"
+  }
   if {![file isfile $::env($name)]} {
     fail_input "$::env($name) is missing"
   }
 }
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
-puts "clock pins, $mode mode at $corner: $::env(TOP_NETLIST) with $::env(MODEL)"
+set clock_pins {dec_clk pkt_clk rxa_clk rxb_clk cfg_clk}
+
+# Read the kit's cells and the SRAMs
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach vt {RVT LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+
+# Refuse wires that do not fit the netlist: every driver needs its parasitics, or on the block's side every one of
+# the named nets
+# A SPEF from another layout leaves the changed nets unannotated, and the timer would time them without wires. The
+# block's own unannotated drivers, outputs that drive no wire, are its sign-off's and are only counted.
+proc check_annotation {spef required} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} $annotation \
+      -> count drivers partial_count partial_drivers]} {
+    fail_input "no parasitic annotation report"
+  }
+  set missing [expr {$required eq "all" ? [string trim $drivers] :
+    [lmap name [string trim $drivers] { expr {$name in $required ? $name : [continue]} }]}]
+  if {[llength $missing] || $partial_count > 0} {
+    set example [lindex [concat $missing [string trim $partial_drivers]] 0]
+    fail_input "$spef leaves $count drivers without parasitics and $partial_count in part, such as $example;\
+      is it of this netlist?"
+  }
+  return $count
+}
+
+# Time the block alone, as its own sign-off did: its netlist, wires and constraints
+if {$side eq "block"} {
+  puts "block pins, $mode mode at $corner: $::env(BLOCK_NETLIST) with $::env(BLOCK_SPEF) and $::env(BLOCK_SDC)"
+  read_lef $platform/lef/fakeregfile_128x64.lef
+  read_lef $platform/lef/fakeregfile_64x64.lef
+  read_liberty $lib_dir/fakeregfile_128x64.lib
+  read_liberty $lib_dir/fakeregfile_64x64.lib
+  read_verilog $::env(BLOCK_NETLIST)
+  link_design ccd
+  read_spef $::env(BLOCK_SPEF)
+  set unannotated [check_annotation $::env(BLOCK_SPEF) $clock_pins]
+  set ::clock_tree_built 1
+  if {[catch {read_sdc $::env(BLOCK_SDC)} message]} {
+    fail_input "$::env(BLOCK_SDC): $message"
+  }
+  puts "block linked: [llength [get_cells *]] cells, $unannotated unconnected outputs without wires"
+
+  # Return a clock port's arrival on the launch side of a path from one of its registers
+  # The timer keeps the driving cell's delay on the port's wires, so the path report is where the port's own arrival
+  # stands, on the line of the port itself.
+  proc port_arrival {port sinks delay} {
+    foreach sink [lrange $sinks 0 49] {
+      with_output_to_variable text {
+        report_checks -from $sink -path_delay $delay -format full_clock_expanded -digits 3
+      }
+      foreach line [split $text "\n"] {
+        if {[regexp "^\\s*(\[-0-9.\]+)\\s+(\[-0-9.\]+)\\s+\\^\\s+$port \\(in\\)\\s*$" $line -> step time]} {
+          return $time
+        }
+      }
+    }
+    fail_input "no path from the registers of $port shows its arrival"
+  }
+
+  # Measure each clock port's late and early rising arrival, with the registers and SRAM pins behind it
+  set table $report_dir/block_${mode}_$corner.txt
+  set stream [open $table w]
+  set sinks {}
+  set row "%-8s %9s %9s %7s"
+  puts [format $row pin late early sinks]
+  foreach pin $clock_pins {
+    set pins [get_fanout -from [get_ports $pin] -endpoints_only -trace_arcs all]
+    if {![llength $pins]} {
+      fail_input "no register behind $pin"
+    }
+    dict set sinks $pin $pins
+    set late [port_arrival $pin $pins max]
+    set early [port_arrival $pin $pins min]
+    puts $stream [list pin $pin [format %.3f $late] [format %.3f $early]]
+    puts [format $row $pin [format %.2f $late] [format %.2f $early] [llength $pins]]
+  }
+
+  # Find the worst hold of the crossings between each two clock pins, which the shift mode times as one clock
+  if {$mode eq "shift"} {
+    set row "%-8s %-8s %9s  %s"
+    puts [format $row from to hold "worst path"]
+    foreach from $clock_pins {
+      set launch [dict get $sinks $from]
+      foreach to $clock_pins {
+        if {$to eq $from} {
+          continue
+        }
+        set capture {}
+        foreach pin [dict get $sinks $to] {
+          dict set capture [get_full_name $pin] 1
+        }
+        set worst ""
+        foreach end [find_timing_paths -from $launch -to [get_cells -of_objects [dict get $sinks $to]] \
+            -path_delay min -group_path_count 200 -endpoint_path_count 1] {
+          set clock_pin [get_property $end endpoint_clock_pin]
+          if {$clock_pin eq "" || ![dict exists $capture [get_full_name $clock_pin]]} {
+            continue
+          }
+          set slack [get_property $end slack]
+          if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+          }
+        }
+        if {$worst eq ""} {
+          continue
+        }
+        puts $stream [list hold $from $to [format %.3f [lindex $worst 0]]]
+        puts [format $row $from $to [format %.2f [lindex $worst 0]] "[lindex $worst 1] -> [lindex $worst 2]"]
+      }
+    }
+  }
+  close $stream
+  puts "written $table"
+  exit 0
+}
+
+# Read the block's own run
+set block_late {}
+set block_early {}
+set block_hold {}
+set stream [open $::env(BLOCK_PINS)]
+foreach line [split [string trim [read $stream]] "\n"] {
+  if {[lindex $line 0] eq "pin" && [llength $line] == 4 && [string is double -strict [lindex $line 2]] \
+      && [string is double -strict [lindex $line 3]]} {
+    dict set block_late [lindex $line 1] [lindex $line 2]
+    dict set block_early [lindex $line 1] [lindex $line 3]
+  } elseif {[lindex $line 0] eq "hold" && [llength $line] == 4 && [string is double -strict [lindex $line 3]]} {
+    dict set block_hold [lrange $line 1 2] [lindex $line 3]
+  } else {
+    close $stream
+    fail_input "$::env(BLOCK_PINS): unparsed line '$line'"
+  }
+}
+close $stream
+foreach pin $clock_pins {
+  if {![dict exists $block_late $pin]} {
+    fail_input "$::env(BLOCK_PINS) has no arrival of $pin"
+  }
+}
+if {$mode eq "shift" && ![dict size $block_hold]} {
+  fail_input "$::env(BLOCK_PINS) has no crossing between the clock pins"
+}
+puts "clock pins, $mode mode at $corner: $::env(TOP_NETLIST) with $::env(MODEL), against $::env(BLOCK_PINS)"
 
 # Take the block's own dec/pkt skew at this mode and corner from its clock report
 # The block keeps dec_clk and pkt_clk registers within 60 ps of each other (specification, clock trees); the top
@@ -41,23 +201,11 @@ if {$block_skew eq ""} {
   fail_input "$::env(BLOCK_CLOCK_REPORT) gives no dec_clk+pkt_clk skew at ${mode}_[string tolower $corner]"
 }
 set budget [expr {$skew_limit - $block_skew}]
-puts [format "block dec/pkt skew %.1f ps at %s %s, so the top's pins may differ by %.1f ps" $block_skew $mode $corner $budget]
+puts [format "block dec/pkt skew %.1f ps at %s %s, so the top may move dec_clk's pin against pkt_clk's by %.1f ps" \
+  $block_skew $mode $corner $budget]
 
-# Read the kit's cells, the block's abstract and model, and the top
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform/lib/NLDM
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
+# Read the block's abstract and model, and the top
 read_lef $::env(BLOCK_LEF)
-foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
 read_liberty $::env(MODEL)
 read_verilog $::env(TOP_NETLIST)
 link_design ccd_top
@@ -66,17 +214,7 @@ if {[llength $macro] != 1 || [get_name [get_property $macro liberty_cell]] ne "c
   fail_input "u_ccd is not linked to the model's cell ccd"
 }
 read_spef $::env(TOP_SPEF)
-with_output_to_variable annotation {report_parasitic_annotation}
-
-# Refuse wires that do not fit the netlist: every driver of the top needs its parasitics
-# A SPEF from another layout leaves the changed nets unannotated, and the timer would time them without wires.
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] \
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  fail_input "no parasitic annotation report"
-}
-if {$unannotated > 0 || $partial > 0} {
-  fail_input "$::env(TOP_SPEF) leaves $unannotated drivers without parasitics and $partial in part; is it of this netlist?"
-}
+check_annotation $::env(TOP_SPEF) all
 
 # Let a test case change the layout before it is timed
 if {[info exists ::env(TEST_HOOK)]} {
@@ -153,24 +291,24 @@ proc table_value {table slew} {
   return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
-# Measure each clock pin's arrival and the model's tree behind it
-# Arrivals are late rising ones with the constraints' derates, as the block's clock report gives its own; the
-# model's nominal tree paths take the same 5% late derate that the constraints set on cells and wires.
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Measure each clock pin's arrival, its offset from the five pins' mean beside the block's own, and the model's tree
+# Arrivals are late rising ones with the constraints' derates, as in the block's own run; the model's nominal tree
+# paths take the same 5% late derate that the constraints set on cells and wires.
 set late_derate 1.05
-set clock_pins {dec_clk pkt_clk rxa_clk rxb_clk cfg_clk}
 set arrivals {}
 set results {}
-set row "%-6s %-8s %9s %9s %7s %10s %10s"
-puts [format $row result pin late early slew "tree min" "tree max"]
 foreach pin $clock_pins {
   set object [get_pins u_ccd/$pin]
   set late [get_property $object arrival_max_rise]
   set early [get_property $object arrival_min_rise]
   set slew [get_property $object slew_max_rise]
   if {![string is double -strict $late] || [llength [get_property $object clocks]] == 0} {
-    lappend results 0
-    puts [format $row FAIL $pin none - - - -]
-    continue
+    puts "FAIL  $pin has no clock at the block's pin"
+    exit 1
   }
   if {[catch {
     set tree_min [expr {$late_derate * [table_value [tree_table $pin min_clock_tree_path] $slew]}]
@@ -178,28 +316,77 @@ foreach pin $clock_pins {
   } message]} {
     fail_input "$::env(MODEL): $message"
   }
-  dict set arrivals $pin [list $late $early $tree_min $tree_max]
-  lappend results 1
-  puts [format $row PASS $pin [format %.1f $late] [format %.1f $early] [format %.1f $slew] [format %.1f $tree_min] \
-    [format %.1f $tree_max]]
+  dict set arrivals $pin [list $late $early $tree_min $tree_max $slew]
 }
-if {[dict size $arrivals] != [llength $clock_pins]} {
-  puts "FAIL  a block clock pin has no clock"
-  exit 1
+set top_mean [mean [lmap pin $clock_pins { lindex [dict get $arrivals $pin] 0 }]]
+set block_mean [mean [dict values $block_late]]
+set deviations {}
+set row "%-6s %-8s %8s %8s %8s %8s %8s %9s %6s %9s %9s"
+puts [format $row result pin top early offset block early offset deviation slew "tree min" "tree max"]
+foreach pin $clock_pins {
+  lassign [dict get $arrivals $pin] late early tree_min tree_max slew
+  set offset [expr {$late - $top_mean}]
+  set own [expr {[dict get $block_late $pin] - $block_mean}]
+  dict set deviations $pin [expr {$offset - $own}]
+  puts [format $row PASS $pin [format %.2f $late] [format %.2f $early] [format %+.2f $offset] \
+    [format %.2f [dict get $block_late $pin]] [format %.2f [dict get $block_early $pin]] [format %+.2f $own] \
+    [format %+.2f [dict get $deviations $pin]] [format %.1f $slew] [format %.1f $tree_min] [format %.1f $tree_max]]
 }
 
-# Check dec_clk against pkt_clk
-set difference [expr {[lindex [dict get $arrivals dec_clk] 0] - [lindex [dict get $arrivals pkt_clk] 0]}]
-set met [expr {abs($difference) <= $budget}]
-lappend results $met
-puts [format "%s  dec/pkt: dec_clk pin %+.1f ps from pkt_clk pin, within %.1f ps allowed (60 - %.1f)" \
-  [expr {$met ? "PASS" : "FAIL"}] $difference $budget $block_skew]
+# Check dec_clk against pkt_clk in the functional mode, where the two are related clocks
+set difference [expr {[dict get $deviations dec_clk] - [dict get $deviations pkt_clk]}]
+if {$mode eq "func"} {
+  set met [expr {abs($difference) <= $budget}]
+  lappend results $met
+  puts [format "%s  dec/pkt: dec_clk pin %+.2f ps against pkt_clk pin from their offsets in the block's own run,\
+    within %.1f ps allowed (60 - %.1f)" [expr {$met ? "PASS" : "FAIL"}] $difference $budget $block_skew]
+}
 
-# Give the spread of the five pins, which the shift mode times as one clock
+# Check every two pins in the shift mode, where one clock reaches all five and every crossing keeps its hold check
+# A crossing's hold moves from the block's own run by its launch pin's early arrival less its capture pin's late one,
+# each against the block's own. That takes the pair's deviation, and also the spread between early and late arrivals
+# that the top's branches add ahead of the pins, which no common path takes back since each clock comes from a port
+# of its own: 8.5 ps at SS and 4.5 ps at FF. No fixed bound on a pair's drift serves both grades, since the 1.45 GHz
+# block keeps only 4.3 ps from rxa_clk into dec_clk at FF, less than that spread, so the top must place dec_clk's pin
+# early there. Each crossing must therefore keep its hold so moved; flat timing of the same layouts came within 0.1 ps
+# of it. The pair's drift is printed beside it.
+if {$mode eq "shift"} {
+  set spread [expr {[mean [lmap pin $clock_pins { expr {[lindex [dict get $arrivals $pin] 0] - [dict get $block_late $pin]} }]] \
+    - [mean [lmap pin $clock_pins { expr {[lindex [dict get $arrivals $pin] 1] - [dict get $block_early $pin]} }]]}]
+  set least [tcl::mathfunc::min {*}[dict values $block_hold]]
+  puts [format "shift pairs: every crossing's hold, moved by its pins, at least 0 (least crossing hold in the block's\
+    own run %.2f ps, spread between early and late arrivals at the top %.2f ps)" $least $spread]
+  foreach from $clock_pins {
+    foreach to $clock_pins {
+      if {[lsearch $clock_pins $to] <= [lsearch $clock_pins $from]} {
+        continue
+      }
+      set drift [expr {[dict get $deviations $to] - [dict get $deviations $from]}]
+      set met 1
+      set note ""
+      foreach {launch capture} [list $from $to $to $from] {
+        if {[dict exists $block_hold [list $launch $capture]]} {
+          set hold [dict get $block_hold [list $launch $capture]]
+          set moved [expr {$hold + [lindex [dict get $arrivals $launch] 1] - [dict get $block_early $launch] \
+            - [lindex [dict get $arrivals $capture] 0] + [dict get $block_late $capture]}]
+          append note [format ", %s into %s: hold %.2f, at the top %.2f" $launch $capture $hold $moved]
+          if {$moved < 0} {
+            set met 0
+          }
+        }
+      }
+      lappend results $met
+      puts [format "%s  shift pair %s/%s: %+.2f ps%s" [expr {$met ? "PASS" : "FAIL"}] $from $to $drift $note]
+    }
+  }
+}
+
+# Give the spread of the five pins
 set lates [lmap pin $clock_pins { lindex [dict get $arrivals $pin] 0 }]
-set spread [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates]}]
-puts [format "spread of the five pins: %.1f ps, %.1f to %.1f ps" $spread [tcl::mathfunc::min {*}$lates] \
-  [tcl::mathfunc::max {*}$lates]]
+set spread_pins [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates]}]
+puts [format "spread of the five pins: %.1f ps, %.1f to %.1f ps; in the block's own run %.1f ps" $spread_pins \
+  [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] \
+  [expr {[tcl::mathfunc::max {*}[dict values $block_late]] - [tcl::mathfunc::min {*}[dict values $block_late]]}]]
 
 # List the interfaces: name, block clock pin, direction, pins
 set interfaces {
@@ -277,14 +464,16 @@ foreach {interface pin direction patterns} $interfaces {
     [format %.1f $latest] [format %.1f $from] [format %.1f $to] $worst_register]
 }
 
-# Hand the arrivals to the summary
+# Hand the arrivals to the summary: the top's late and early arrival, the block's, and the deviation
 set table $report_dir/clock_pins_${mode}_$corner.txt
 set stream [open $table w]
-dict for {pin values} $arrivals {
-  puts $stream [list $pin {*}[lmap value $values { format %.2f $value }]]
+foreach pin $clock_pins {
+  lassign [dict get $arrivals $pin] late early
+  puts $stream [list $pin {*}[lmap value [list $late $early [dict get $block_late $pin] [dict get $block_early $pin] \
+    [dict get $deviations $pin]] { format %.2f $value }]]
 }
 puts $stream [list dec_pkt [format %.2f $difference] [format %.2f $budget]]
-puts $stream [list spread [format %.2f $spread]]
+puts $stream [list spread [format %.2f $spread_pins]]
 close $stream
 
 set failed [llength [lsearch -all $results 0]]

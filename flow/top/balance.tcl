@@ -176,6 +176,172 @@ proc fit_branch {root_name clock} {
   return $errors
 }
 
+# Return the name of the cell that drives an input of an instance
+proc input_driver {inst_name input} {
+  set net [[[[ord::get_db_block] findInst $inst_name] findITerm $input] getNet]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [[$term getInst] getName]
+    }
+  }
+  error "nothing drives $inst_name/$input"
+}
+
+# Return a block clock pin's driver, and the strong buffer that feeds that driver
+proc pin_driver {clock} {
+  input_driver u_ccd $clock
+}
+
+proc pin_feed {clock} {
+  input_driver [pin_driver $clock] A
+}
+
+# Hold the pin drivers and their feeds where the legalizer left them
+proc fix_pin_branches {} {
+  set block [ord::get_db_block]
+  foreach clock $::block_clocks {
+    foreach name [list [pin_driver $clock] [pin_feed $clock]] {
+      [$block findInst $name] setPlacementStatus FIRM
+    }
+  }
+}
+
+# Return {SS FF} of a clock's arrival at a pin driver's output
+proc driver_arrival {clock driver} {
+  refresh_wires
+  set pin [get_pins $driver/Y]
+  list [clock_arrival $pin $clock func_slow] [clock_arrival $pin $clock func_fast]
+}
+
+proc feed_miss {arrival target} {
+  worse [lmap value $arrival aim $target { expr {$value - $aim} }]
+}
+
+# Return the cell of a branch's options that comes nearest a target, and its miss
+proc nearest_option {options target} {
+  set best ""
+  dict for {cell arrival} $options {
+    set miss [feed_miss $arrival $target]
+    if {$best eq "" || $miss < $least} {
+      set best $cell
+      set least $miss
+    }
+  }
+  list $best $least
+}
+
+# Return a branch's target, moved by the grade's aim for that clock's pin, {SS FF} in ps ahead of the others
+proc aimed {clock target} {
+  if {![dict exists $::pin_aims $clock]} {
+    return $target
+  }
+  lmap value $target offset [dict get $::pin_aims $clock] { expr {$value + $offset} }
+}
+
+# Fit the feeds of the five pin branches so that each driver's edge leaves at the same time, at SS and FF together,
+# and return each clock's {SS FF} arrival at its driver's output without the pin
+# The block pins are taken off their drivers while the feeds are fitted, so that the fit sees the branches alone and
+# leaves the differences between the pins to the loads behind them. Each branch is timed with every feed cell; the
+# common target is then the earliest point, among those times and a 0.1 ps grid around the best of them, that leaves
+# the largest miss of any branch within 0.2 ps of the least, since every picosecond ahead of the pins is derated
+# apart between early and late. A feed whose cell changed is left to the next legalization.
+proc fit_pin_feeds {} {
+  set block [ord::get_db_block]
+  set macro [$block findInst u_ccd]
+  set branches {}
+  foreach clock $::block_clocks {
+    set term [$macro findITerm $clock]
+    dict set branches $clock [list [pin_driver $clock] [get_cells [pin_feed $clock]] [$term getNet]]
+    $term disconnect
+  }
+
+  # Time every branch with every feed cell
+  set options {}
+  dict for {clock branch} $branches {
+    lassign $branch driver feed
+    unset_dont_touch $feed
+    set kept($clock) [get_property $feed ref_name]
+    foreach cell $::feed_cells {
+      replace_cell $feed $cell
+      dict set options $clock $cell [driver_arrival $clock $driver]
+    }
+  }
+
+  # Find the target that the branches meet best
+  set candidates {}
+  dict for {clock cells} $options {
+    lappend candidates {*}[dict values $cells]
+  }
+  set best_target ""
+  foreach round {coarse fine} {
+    set scores {}
+    foreach target $candidates {
+      lappend scores [list [tcl::mathfunc::max {*}[lmap clock [dict keys $options] {
+        lindex [nearest_option [dict get $options $clock] [aimed $clock $target]] 1
+      }]] {*}$target]
+    }
+    set least [lindex [lsort -real -index 0 $scores] 0 0]
+    foreach score $scores {
+      lassign $score worst slow fast
+      if {$worst <= $least + 0.2 && ($best_target eq "" || $slow + $fast < [tcl::mathop::+ {*}$best_target])} {
+        set best_target [list $slow $fast]
+      }
+    }
+    lassign $best_target slow fast
+    set candidates {}
+    for {set step -10} {$step <= 10} {incr step} {
+      for {set other -10} {$other <= 10} {incr other} {
+        lappend candidates [list [expr {$slow + $step * 0.1}] [expr {$fast + $other * 0.1}]]
+      }
+    }
+  }
+
+  # Give each feed its nearest cell and put the pins back
+  set arrivals {}
+  dict for {clock branch} $branches {
+    lassign $branch driver feed net
+    set cell [lindex [nearest_option [dict get $options $clock] [aimed $clock $best_target]] 0]
+    replace_cell $feed $cell
+    set_dont_touch $feed
+    if {$cell ne $kept($clock)} {
+      [$block findInst [get_full_name $feed]] setPlacementStatus PLACED
+    }
+    dict set arrivals $clock [dict get $options $clock $cell]
+    [$macro findITerm $clock] connect $net
+  }
+  refresh_wires
+  return $arrivals
+}
+
+# Print each pin branch: its feed, its driver's output without the pin against the mean of all five, and the pin's
+# arrival
+proc report_pin_branches {arrivals {label "Pin branch"}} {
+  set means [lmap corner {0 1} {
+    expr {[tcl::mathop::+ {*}[lmap arrival [dict values $arrivals] { lindex $arrival $corner }]] / [dict size $arrivals]}
+  }]
+  dict for {clock arrival} $arrivals {
+    set pin [get_pins u_ccd/$clock]
+    puts [format "%s of %s: feed %s, driver output %.1f ps at SS (%+.2f from the mean), %.1f ps at FF (%+.2f),\
+      pin %.1f and %.1f ps" $label $clock [get_property [get_cells [pin_feed $clock]] ref_name] \
+      [lindex $arrival 0] [expr {[lindex $arrival 0] - [lindex $means 0]}] \
+      [lindex $arrival 1] [expr {[lindex $arrival 1] - [lindex $means 1]}] \
+      [clock_arrival $pin $clock func_slow] [clock_arrival $pin $clock func_fast]]
+  }
+}
+
+# Read the top's own settings, the pins' aims among them
+set pin_aims {}
+source $::env(TOP_SETTINGS)
+
+# Strong buffers that a pin driver's feed may take, each of which keeps the driver's input edge sharp
+set block_clocks {dec_clk pkt_clk rxa_clk rxb_clk cfg_clk}
+set feed_cells {}
+foreach flavour {SL L R} {
+  foreach size {8 10 12 12f 16f 24} {
+    lappend feed_cells BUFx${size}_ASAP7_75t_$flavour
+  }
+}
+
 # LVT delay buffers, as the tree's own buffers are, so that every branch slows alike from FF to SS
 set pad_cell BUFx4_ASAP7_75t_L
 set trim_cells {}

@@ -31,16 +31,18 @@ top_layout_inputs = $(1)/$(TOP_NETLIST_PATH) $(1)/signoff/$(TOP_SIGNOFF_RUN)/par
 top_flat_inputs = $(call top_layout_inputs,$(1),$(2),$(3)) $(2)/final/ccd.v \
   $(2)/signoff/$(BLOCK_SIGNOFF_RUN)/parasitics/SS.spef $(2)/signoff/$(BLOCK_SIGNOFF_RUN)/parasitics/FF.spef \
   $(4)func.sdc $(4)shift.sdc scripts/top_flat_timing.tcl
-top_clock_inputs = $(call top_layout_inputs,$(1),$(2),$(3)) $(2)/clock/clock_report.txt scripts/top_clock_pins.tcl \
-  tests/cases/top_clock_pins_late_dec.tcl
+top_clock_inputs = $(call top_layout_inputs,$(1),$(2),$(3)) $(2)/clock/clock_report.txt $(2)/final/ccd.v \
+  $(2)/signoff/$(BLOCK_SIGNOFF_RUN)/parasitics/SS.spef $(2)/signoff/$(BLOCK_SIGNOFF_RUN)/parasitics/FF.spef \
+  $(4)func.sdc $(4)shift.sdc scripts/top_clock_pins.tcl tests/cases/top_clock_pins_late_dec.tcl \
+  tests/cases/top_clock_pins_late_rxb.tcl
 top_hold_inputs = $(call top_layout_inputs,$(1),$(2),$(3)) scripts/top_hold_report.tcl
 top_sdc_inputs = $(3)func.sdc $(3)shift.sdc $(2)/views/ccd_ss.lib $(2)/views/ccd_ff.lib $(2)/views/ccd_shift_ss.lib \
   $(2)/views/ccd_shift_ff.lib scripts/check_top_sdc.py tests/cases/top_sdc_extra_exception.sdc
 
 top-flat-timing: $(call top_flat_inputs,$(BUILD)/top,$(BUILD)/eco11,constraints/ccd_top_,constraints/ccd_)
 top1600-flat-timing: $(call top_flat_inputs,$(BUILD)/top1600,$(BUILD)/g1600,constraints/ccd_top_1600_,constraints/ccd_1600_)
-top-clock-pins: $(call top_clock_inputs,$(BUILD)/top,$(BUILD)/eco11,constraints/ccd_top_)
-top1600-clock-pins: $(call top_clock_inputs,$(BUILD)/top1600,$(BUILD)/g1600,constraints/ccd_top_1600_)
+top-clock-pins: $(call top_clock_inputs,$(BUILD)/top,$(BUILD)/eco11,constraints/ccd_top_,constraints/ccd_)
+top1600-clock-pins: $(call top_clock_inputs,$(BUILD)/top1600,$(BUILD)/g1600,constraints/ccd_top_1600_,constraints/ccd_1600_)
 top-hold-report: $(call top_hold_inputs,$(BUILD)/top,$(BUILD)/eco11,constraints/ccd_top_)
 top1600-hold-report: $(call top_hold_inputs,$(BUILD)/top1600,$(BUILD)/g1600,constraints/ccd_top_1600_)
 top-sdc-check: $(call top_sdc_inputs,$(BUILD)/top,$(BUILD)/eco11,constraints/ccd_top_)
@@ -68,24 +70,37 @@ top-flat-timing top1600-flat-timing:
 	done; done; \
 	echo "flagged rows, over 4 ps from the model: grep ^FLAG $(CHECK_TOP)/checks/flat/*_flat.log"; exit $$status
 
-# Clock arrivals at the block's pins and the neighbours' registers, then the check's own failing case
+# Clock arrivals at the block's pins, in its own run and at the top, and at the neighbours' registers; then the
+# check's own failing cases, a late dec_clk pin in the functional mode and a late rxb_clk pin in the shift mode
+TOP_PINS_DIR = $(CHECK_TOP)/checks/clock_pins
+TOP_PINS_SESSION = $(TOP_SESSION) SIDE=top BLOCK_PINS=$(TOP_PINS_DIR)/block_$${mode}_$$corner.txt \
+  BLOCK_CLOCK_REPORT=$(CHECK_BLOCK)/clock/clock_report.txt
+
 top-clock-pins top1600-clock-pins:
-	@mkdir -p $(CHECK_TOP)/checks/clock_pins
+	@mkdir -p $(TOP_PINS_DIR)
 	@status=0; $(TOP_SCENES) \
-	  log=$(CHECK_TOP)/checks/clock_pins/$${mode}_$$corner.log; \
-	  $(TOP_SESSION) BLOCK_CLOCK_REPORT=$(CHECK_BLOCK)/clock/clock_report.txt REPORT_DIR=$(CHECK_TOP)/checks/clock_pins \
+	  log=$(TOP_PINS_DIR)/block_$${mode}_$$corner.log; rm -f $(TOP_PINS_DIR)/block_$${mode}_$$corner.txt; \
+	  CORNER=$$corner MODE=$$mode SIDE=block REPORT_DIR=$(TOP_PINS_DIR) BLOCK_NETLIST=$(CHECK_BLOCK)/final/ccd.v \
+	    BLOCK_SPEF=$(CHECK_BLOCK)/signoff/$(BLOCK_SIGNOFF_RUN)/parasitics/$$corner.spef BLOCK_SDC=$(CHECK_BLOCK_SDC)$$mode.sdc \
 	    $(TOP_CHECK_LIMIT) $(PNR) -log $$log scripts/top_clock_pins.tcl > /dev/null || status=1; \
-	  grep -E '^(clock pins|block dec|FAIL|PASS  dec|spread|[0-9]+ passed|Error)' $$log || { echo "FAIL  no result in $$log"; status=1; }; \
+	  grep -E '^(block pins|FAIL|Error)' $$log || { echo "FAIL  no result in $$log"; status=1; }; \
+	  log=$(TOP_PINS_DIR)/$${mode}_$$corner.log; \
+	  $(TOP_PINS_SESSION) REPORT_DIR=$(TOP_PINS_DIR) $(TOP_CHECK_LIMIT) $(PNR) -log $$log scripts/top_clock_pins.tcl \
+	    > /dev/null || status=1; \
+	  grep -E '^(clock pins|block dec|FAIL|PASS  dec|shift pairs|spread|[0-9]+ passed|Error)' $$log || \
+	    { echo "FAIL  no result in $$log"; status=1; }; \
 	done; done; \
-	corner=SS; mode=func; lower=ss; model_mode=; log=$(CHECK_TOP)/checks/clock_pins/late_dec_clk.log; \
-	$(TOP_SESSION) BLOCK_CLOCK_REPORT=$(CHECK_BLOCK)/clock/clock_report.txt REPORT_DIR=$(CHECK_TOP)/checks/clock_pins/late_dec_clk \
-	  TEST_HOOK=tests/cases/top_clock_pins_late_dec.tcl $(TOP_CHECK_LIMIT) $(PNR) -log $$log scripts/top_clock_pins.tcl \
-	  > /dev/null; \
-	if [ $$? -eq 1 ] && grep -q '^FAIL  dec/pkt' $$log; then \
-	  echo "PASS  late dec_clk case fails as it should: $$(grep '^FAIL  dec/pkt' $$log)"; \
-	else \
-	  echo "FAIL  late dec_clk case did not fail on dec/pkt, see $$log"; status=1; \
-	fi; exit $$status
+	for case in late_dec:func:dec/pkt late_rxb:shift:shift.pair; do \
+	  name=$${case%%:*}; mode=$$(echo $$case | cut -d: -f2); expected=$${case##*:}; \
+	  corner=SS; lower=ss; model_mode=$$([ $$mode = shift ] && echo shift_); log=$(TOP_PINS_DIR)/$$name.log; \
+	  $(TOP_PINS_SESSION) REPORT_DIR=$(TOP_PINS_DIR)/$$name TEST_HOOK=tests/cases/top_clock_pins_$$name.tcl \
+	    $(TOP_CHECK_LIMIT) $(PNR) -log $$log scripts/top_clock_pins.tcl > /dev/null; \
+	  if [ $$? -eq 1 ] && grep -q "^FAIL  $$expected" $$log; then \
+	    echo "PASS  case $$name fails as it should: $$(grep "^FAIL  $$expected" $$log | head -1)"; \
+	  else \
+	    echo "FAIL  case $$name did not fail on $$expected, see $$log"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # Hold buffers by interface in each mode and corner
 top-hold-report top1600-hold-report:

@@ -16,30 +16,41 @@ set dbu [$block getDbUnitsPerMicron]
 set macro [$block findInst u_ccd]
 set clocks {dec_clk pkt_clk rxa_clk rxb_clk cfg_clk}
 
-# Return a point {x y} in um a distance off the block edge that holds one of its pins, level with the pin
-proc beside_block_pin {name distance} {
-  global macro dbu
+# Return the lower left corner {x y} in um of a cell that stands at a block clock pin, just past the row cut, with its
+# output under a pin on the south edge
+proc at_block_pin {name master} {
+  global macro dbu halo
   set box [[$macro findITerm $name] getBBox]
   set edge [$macro getBBox]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   if {[$box xMin] == [$edge xMin]} {
-    return [list [expr {$x - $distance}] $y]
+    return [list [expr {[$edge xMin] / double($dbu) - $halo - $width}] [expr {$y - $height / 2}]]
   } elseif {[$box xMax] == [$edge xMax]} {
-    return [list [expr {$x + $distance}] $y]
+    return [list [expr {[$edge xMax] / double($dbu) + $halo}] [expr {$y - $height / 2}]]
   }
-  list $x [expr {$y - $distance}]
+  set output [[$master findMTerm Y] getBBox]
+  list [expr {$x - ([$output xMin] + [$output xMax]) / 2.0 / $dbu}] [expr {[$edge yMin] / double($dbu) - $halo - $height}]
 }
 
-# Drive each block clock pin from its port through one buffer beside the pin
-# The tree builder roots each tree at the middle of its sinks, which put dec_clk's and pkt_clk's roots near the scan
-# registers in the south channel and pkt_clk's block pin 24 ps after dec_clk's at SS. The pins' branches are therefore
-# laid by hand, alike for every clock: the port, on the die edge level with the pin, feeds one buffer 3.24 um off the
-# block edge, which drives the pin alone.
-set pin_cell BUFx12f_ASAP7_75t_L
+# Drive each block clock pin by the cell that the block's constraints assume, right at the pin
+# The block was signed off with each clock port driven by BUFx4_ASAP7_75t_R and no wire (set_driving_cell), so in its
+# own run each pin arrives by the load behind it, dec_clk's 6 to 8 ps after the others at SS, and its crossings in the
+# shift mode were timed with those offsets. Each pin therefore gets that cell in the first free sites past the 2.16 um
+# row cut, where the legalizer leaves it 2.3 to 2.7 um of wire. A strong buffer beside the port feeds it, so that its
+# input edge is sharp and alike at all five pins, and the feeds are fitted so that the five drivers switch together.
+# With one BUFx12f beside the pin for every clock instead, the pins came within 7 ps of each other whatever their
+# loads, and the 1.6 GHz grade's shift hold from dec_clk into rxb_clk failed inside the block by 2.9 ps.
+set halo 2.16
+set pin_cell BUFx4_ASAP7_75t_R
+set feed_cell BUFx12f_ASAP7_75t_SL
 foreach clock $clocks {
-  insert_buffer -load_pins [get_pins u_ccd/$clock] -buffer_cell $pin_cell -location [beside_block_pin $clock 3.24] \
-    -buffer_name ${clock}_block -net_name ${clock}_block
+  set driver [insert_buffer -load_pins [get_pins u_ccd/$clock] -buffer_cell $pin_cell \
+    -location [at_block_pin $clock [[ord::get_db] findMaster $pin_cell]] -buffer_name ${clock}_block -net_name ${clock}_block]
+  insert_buffer -load_pins [get_pins [get_full_name $driver]/A] -buffer_cell $feed_cell -location [beside_port $clock] \
+    -buffer_name ${clock}_block_feed -net_name ${clock}_block_feed
 }
 
 # Root each clock's register tree in a buffer beside its port, one tree for each neighbour that the clock reaches
@@ -64,8 +75,20 @@ foreach clock $clocks {
   }
 }
 detailed_placement
+
+# Report the wire that each pin driver leaves its pin
+foreach clock $clocks {
+  set inst [$block findInst [pin_driver $clock]]
+  set output [[$inst findITerm Y] getBBox]
+  set pin [[$macro findITerm $clock] getBBox]
+  set distance [expr {(abs([$output xCenter] - [$pin xCenter]) + abs([$output yCenter] - [$pin yCenter])) / double($dbu)}]
+  puts [format "Pin driver of %s: %s at (%.3f, %.3f) um, output %.3f um from the pin" $clock [$inst getName] \
+    {*}[lmap value [$inst getLocation] { expr {$value / double($dbu)} }] $distance]
+}
+
+# Hold the pin branches and the tree roots where they stand
 foreach inst [$block getInsts] {
-  if {[regexp {^(dec|pkt|rxa|rxb|cfg)_clk_(block|u_[a-z_]+_tree)[0-9]*$} [$inst getName]]} {
+  if {[regexp {^(dec|pkt|rxa|rxb|cfg)_clk_(block|block_feed|u_[a-z_]+_tree)[0-9]*$} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
@@ -76,21 +99,22 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_skew 40
 report_cts -out_file $out/cts.rpt
-foreach inst [$block getInsts] {
-  if {[regexp {^(dec|pkt|rxa|rxb|cfg)_clk_block[0-9]*$} [$inst getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
-  }
+foreach clock $clocks {
+  set_dont_touch [get_cells [list [pin_driver $clock] [pin_feed $clock]]]
 }
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+
+# Fit the pin feeds on the placement's wires, so that the trees aim at the pins' arrivals
+set wire_source placement
+report_pin_branches [fit_pin_feeds] "Pin branch before the trees' delays"
 
 # Delay each register tree at its root until its registers come at the block's internal registers
 # The target is the block pin's arrival plus the insertion delay that the block's timing model gives behind that pin,
 # midway between its shortest and longest clock tree path. Each delay buffer stands beside the port and drives only
 # the next one, so the edges stay sharp. LVT delay buffers are added until the registers reach the target at SS, and
 # then fitted to SS and FF together: with one kind of buffer the long branches came up to 14 ps off at FF.
-set wire_source placement
 dict for {clock roots} [tree_roots] {
   foreach root_name $roots {
     pad_branch $root_name $clock
@@ -108,6 +132,11 @@ dict for {clock roots} [tree_roots] {
 }
 detailed_placement
 puts "Root delay buffers: $pad_count"
+
+# Fit the pin feeds again, now that the trees' delay buffers load the same ports
+report_pin_branches [fit_pin_feeds]
+detailed_placement
+fix_pin_branches
 
 # Time the propagated clocks
 estimate_parasitics -placement

@@ -50,9 +50,10 @@ report_clock_trees
 
 # Balance, repair and reroute on the extracted wires, in rounds
 # The trees were balanced on estimates of the placement, which read the long branches to the test controller up to
-# 45 ps slower at SS than their routes, extracted. Each round refits the delay buffers of every branch more than 4 ps
-# off its targets, adding buffers to one more than 15 ps early at SS and taking them off one as late, pads the hold
-# misses, routes the changes and extracts again; the second round answers the wires of the first one's changes.
+# 45 ps slower at SS than their routes, extracted. Each round refits the feeds of the block pins' branches, then the
+# delay buffers of every branch more than 4 ps off its targets, adding buffers to one more than 15 ps early at SS and
+# taking them off one as late, pads the hold misses, routes the changes and extracts again; the second round answers
+# the wires of the first one's changes.
 set repair_cells {}
 for {set round 1} {$round <= 2} {incr round} {
   remove_fillers
@@ -70,6 +71,9 @@ for {set round 1} {$round <= 2} {incr round} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
   }
   global_route -start_incremental
+
+  # Refit the pin feeds on the extracted wires, before the trees that count from the pins
+  report_pin_branches [fit_pin_feeds] "ECO round $round, pin branch"
 
   # Refit the delay buffers of each branch
   dict for {clock roots} [tree_roots] {
@@ -117,6 +121,7 @@ for {set round 1} {$round <= 2} {incr round} {
   foreach name $locked {
     [$block findInst $name] setPlacementStatus PLACED
   }
+  fix_pin_branches
 
   # Take the wires off each net whose cells changed, moved or went
   set touched {}

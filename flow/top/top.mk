@@ -11,7 +11,7 @@ TOP_TIMING_FLOW := flow/top/corners.tcl flow/top/clock_report.tcl flow/top/balan
   flow/timing_report.tcl flow/wires.tcl tools/tools.mk
 
 # The stages of one top: $(1) target prefix, $(2) build folder, $(3) the block's build folder, $(4) constraints
-# prefix, $(5) picture
+# prefix, $(5) picture, $(6) the top's settings
 define TOP_LAYOUT
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-picture
@@ -61,7 +61,7 @@ $(2)/place/ccd_top.odb: $(2)/stamps/place.sum
 
 # Clock trees against the block's insertion delay, repaired in both modes at both corners
 $(2)/stamps/cts.sum: $(2)/place/ccd_top.odb FORCE
-	@$$(STAMP) $$@ $(2)/place/ccd_top.def $(4)func.sdc $(4)shift.sdc flow/top/cts.tcl $$(TOP_TIMING_FLOW) \
+	@$$(STAMP) $$@ $(2)/place/ccd_top.def $(4)func.sdc $(4)shift.sdc flow/top/cts.tcl $$(TOP_TIMING_FLOW) $(6) \
 	  $(3)/views/ccd.lef $(3)/views/ccd_ss.lib $(3)/views/ccd_ff.lib
 
 $(1)-cts: $(2)/cts/ccd_top.odb
@@ -69,7 +69,7 @@ $(1)-cts: $(2)/cts/ccd_top.odb
 $(2)/cts/ccd_top.odb: $(2)/stamps/cts.sum
 	@mkdir -p $(2)/cts
 	@echo "clock trees: $(2)/cts"
-	@BLOCK_VIEWS=$(3)/views STAGE_DIR=$(2)/cts PLACE_DB=$(2)/place/ccd_top.odb SDC=$(4)func.sdc SHIFT_SDC=$(4)shift.sdc \
+	@TOP_SETTINGS=$(6) BLOCK_VIEWS=$(3)/views STAGE_DIR=$(2)/cts PLACE_DB=$(2)/place/ccd_top.odb SDC=$(4)func.sdc SHIFT_SDC=$(4)shift.sdc \
 	  $$(PNR) -log $(2)/cts/log.txt flow/top/cts.tcl > /dev/null || \
 	  { rm -f $$@; tail -20 $(2)/cts/log.txt; exit 1; }
 	@grep -E '^(Root |Scene |Tree )' $(2)/cts/log.txt | tail -20
@@ -91,7 +91,7 @@ $(2)/route/ccd_top.odb: $(2)/stamps/route.sum
 
 # The trees balanced again and hold repaired on the extracted wires
 $(2)/stamps/eco.sum: $(2)/route/ccd_top.odb FORCE
-	@$$(STAMP) $$@ $(2)/route/ccd_top.def $(4)func.sdc $(4)shift.sdc flow/top/eco.tcl $$(TOP_TIMING_FLOW) \
+	@$$(STAMP) $$@ $(2)/route/ccd_top.def $(4)func.sdc $(4)shift.sdc flow/top/eco.tcl $$(TOP_TIMING_FLOW) $(6) \
 	  $(3)/views/ccd.lef $(3)/views/ccd_ss.lib $(3)/views/ccd_ff.lib
 
 $(1)-eco: $(2)/eco/ccd_top.odb
@@ -99,7 +99,7 @@ $(1)-eco: $(2)/eco/ccd_top.odb
 $(2)/eco/ccd_top.odb: $(2)/stamps/eco.sum
 	@mkdir -p $(2)/eco
 	@echo "eco: $(2)/eco"
-	@BLOCK_VIEWS=$(3)/views BLOCK_REPORT=$(3)/signoff/full/report.json STAGE_DIR=$(2)/eco \
+	@TOP_SETTINGS=$(6) BLOCK_VIEWS=$(3)/views BLOCK_REPORT=$(3)/signoff/full/report.json STAGE_DIR=$(2)/eco \
 	  ROUTE_DB=$(2)/route/ccd_top.odb ROUTE_DRC=$(2)/route/drc.rpt SDC=$(4)func.sdc SHIFT_SDC=$(4)shift.sdc $$(PNR) -log $(2)/eco/log.txt flow/top/eco.tcl > /dev/null || \
 	  { rm -f $$@; tail -20 $(2)/eco/log.txt; exit 1; }
 	@grep -E '^(ECO|Router|Hold|Scene |Tree |Percentage drop|Drop)' $(2)/eco/log.txt | tail -28
@@ -132,8 +132,8 @@ $(5): $(2)/final/ccd_top.gds flow/top/picture.tcl
 
 endef
 
-$(eval $(call TOP_LAYOUT,top,$(TOP_ROOT)/top,$(TOP_ROOT)/eco11,constraints/ccd_top_,runs/top.png))
-$(eval $(call TOP_LAYOUT,top1600,$(TOP_ROOT)/top1600,$(TOP_ROOT)/g1600,constraints/ccd_top_1600_,runs/top1600.png))
+$(eval $(call TOP_LAYOUT,top,$(TOP_ROOT)/top,$(TOP_ROOT)/eco11,constraints/ccd_top_,runs/top.png,flow/top/settings_top.tcl))
+$(eval $(call TOP_LAYOUT,top1600,$(TOP_ROOT)/top1600,$(TOP_ROOT)/g1600,constraints/ccd_top_1600_,runs/top1600.png,flow/top/settings_top1600.tcl))
 
 # Equivalence of each top's RTL, synthesized and layout netlists, the block compared at its pins
 # A copy of a layout's netlist is checked with TOP_EQUIV_NETLIST and TOP_EQUIV_DIR set, both below the top's folder.
