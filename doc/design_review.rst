@@ -219,3 +219,47 @@ only, not the grade's routed runs, which the last column cites.
          1.87%, but the integration notes gave the
          1.45 GHz figures only
    ===== ========================================= ======== ============================================= =======================================
+
+The plan's section on the stand-in modem top and the two top levels' limits
+were read for faults before the limits were locked. Finding T6 came from
+the project's own flat timing of the first top layouts.
+
+.. table:: Findings on the stand-in modem top
+
+   ===== ========================================= ======== ============================================= ==================================
+   id    failing case                              severity fix                                           covered by
+   ===== ========================================= ======== ============================================= ==================================
+   T1    with an IR limit of 3% at the top, a top  serious  the top's limit is what the block leaves of   sign-off's ir check of each top
+         grid that drops 2.5% to the block's M7             3%: 1.87% for ccd_top, 1.76% for              (whole runs of both tops), and the
+         straps passes, and the block's own 1.13%           ccd_top_1600                                  release record, which gives both
+         (1.24%) makes 3.63% (3.74%)                                                                      drops and their sum per rail
+   T2    the timing model carries arcs from each   serious  the top's functional constraints bound        sign-off's constrained, sdc and
+         reset pin to the other domains' clocks,            exactly those crossings as the block's do     exceptions checks of both tops, and
+         so a top with no exception times them as           (set_max_delay -ignore_clock_latency with     scripts/check_top_sdc.py, which
+         synchronous, and clock groups remove the           set_false_path -hold); the integration notes  refuses any other exception and
+         bound                                              no longer advise clock groups                 fails on one added (24 cases in
+                                                                                                          scripts/test_top_sdc.sh, in CI)
+   T3    dec_clk reaching its block pin 20 ps      serious  an own report of each block clock pin's       scripts/top_clock_pins.tcl at SS
+         after pkt_clk breaks the block's 2:1               arrival per corner and mode against the       and FF in both modes, seen to fail
+         paths, and a spread of the five pins in            block's own run, and flat timing of top and   on a late dec_clk and a late
+         shift breaks its crossings, but the model          block that fails on any violation, inside     rxb_clk; scripts/top_flat_timing.tcl
+         has no internal path and sign-off's skew           the block too                                 at SS and FF in both modes
+         leaves out macro pins
+   T4    one test controller stage on cfg_clk      serious  u_tc has one stage for each chain's ends in   sign-off's timing of both tops in
+         feeding a dec_clk scan chain is a                  that chain's clock                            both modes, with no exception on a
+         crossing that needs an exception                                                                 scan path
+   T5    balancing to a mean arrival that the      serious  each interface is checked at SS and FF        scripts/top_hold_report.tcl (hold
+         model does not carry, and the 100 ps               against both tree paths; only a functional-   buffers by interface, mode and
+         output hold read into shift, would book            mode hold buffer on m_axis_* is a finding     corner) and the clock pin report's
+         shift-mode hold buffers against the                against the block                             neighbour registers against the
+         block                                                                                            model's tree paths
+   T6    the first top layouts drove the five      serious  each block clock pin is driven by the cell    flat timing of both tops in shift
+         block clock pins with equal strong                 that the block's constraints assume           at SS and FF, and the clock pin
+         buffers, so rxb_clk reached its pin 7 ps           (BUFx4), so the pins keep the block's         report's test of every crossing
+         after dec_clk where the block's own run            relative arrivals; the 1.45 GHz top aims      moved by its pins
+         had it 5.5 ps before, and the grade's              dec_clk's pin 3 ps early at FF, since the
+         shift hold from dec_clk into rxb_clk was           early and late spread of the top's branches
+         -2.87 ps in flat timing; the 1.45 GHz              (4.5 ps at FF) exceeds that block's 4.3 ps
+         block's 4.3 ps from rxa_clk into dec_clk           from rxa_clk into dec_clk
+         at FF then fell 0.03 ps short
+   ===== ========================================= ======== ============================================= ==================================

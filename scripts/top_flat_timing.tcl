@@ -334,6 +334,36 @@ dict for {key worst} $values {
   puts [format $row {*}$row_values]$note
 }
 
+# Give the packet processor's capture hold and the block's output pads on it
+# The grade's ECO padded its outputs for a top tree at the block's latest arrival; the slack less the pads' delay is
+# what the capture would keep without them.
+if {$side eq "flat"} {
+  with_output_to_variable text {report_checks -path_delay min -through [get_pins u_ccd/m_axis_*] \
+    -to [all_registers -data_pins] -group_path_count 100 -endpoint_path_count 1 -digits 3}
+  set least ""
+  foreach chunk [lrange [split [string map {"Startpoint:" "\x01"} $text] "\x01"] 1 end] {
+    if {![regexp {(-?[0-9.]+)\s+slack} $chunk -> slack]} {
+      continue
+    }
+    set pads 0.0
+    foreach line [split $chunk "\n"] {
+      if {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+[v^]\s+u_ccd/hold_pad} $line -> delay]} {
+        set pads [expr {$pads + $delay}]
+      }
+    }
+    if {$least eq "" || $slack - $pads < [lindex $least 1]} {
+      set least [list $slack [expr {$slack - $pads}] $pads]
+    }
+  }
+  if {$least eq ""} {
+    puts "FAIL  axi capture hold: no path from u_ccd/m_axis_* to a register"
+    lappend results 0
+  } else {
+    puts [format "axi capture hold: least %.2f ps without the block's output pads (%.2f ps with them, pads %.2f ps)" \
+      [lindex $least 1] [lindex $least 0] [lindex $least 2]]
+  }
+}
+
 foreach {check delay} {setup max hold min} {
   puts [format "worst %s slack %.2f ps ($side)" $check [lindex [dict get $values [list all $check]] 0]]
 }

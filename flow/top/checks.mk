@@ -65,7 +65,7 @@ top-flat-timing top1600-flat-timing:
 	      BLOCK_SPEF=$(CHECK_BLOCK)/signoff/$(BLOCK_SIGNOFF_RUN)/parasitics/$$corner.spef \
 	      BLOCK_SDC=$(CHECK_BLOCK_SDC)$$mode.sdc $(TOP_CHECK_LIMIT) $(PNR) -log $$log scripts/top_flat_timing.tcl \
 	      > /dev/null || status=1; \
-	    grep -E '^(flat timing|FAIL|worst|[0-9]+ passed|Error)' $$log || { echo "FAIL  no result in $$log"; status=1; }; \
+	    grep -E '^(flat timing|FAIL|axi capture|worst|[0-9]+ passed|Error)' $$log || { echo "FAIL  no result in $$log"; status=1; }; \
 	  done; \
 	done; done; \
 	echo "flagged rows, over 4 ps from the model: grep ^FLAG $(CHECK_TOP)/checks/flat/*_flat.log"; exit $$status
