@@ -490,8 +490,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-tops || status=1; \
 	exit $$status
 
-TOP_OWN_CHECKS := top-sdc-check top-flat-timing top-clock-pins top-hold-report
-TOP1600_OWN_CHECKS := top1600-sdc-check top1600-flat-timing top1600-clock-pins top1600-hold-report
+TOP_OWN_CHECKS := top-sdc-check top-flat-timing top-clock-pins top-hold-report top-drc-markers
+TOP1600_OWN_CHECKS := top1600-sdc-check top1600-flat-timing top1600-clock-pins top1600-hold-report \
+  top1600-drc-markers
 
 signoff-tops: top-source top-final top1600-final
 	@status=0; \

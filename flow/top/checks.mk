@@ -1,6 +1,6 @@
 # Own checks of the stand-in modem top: top-* on the 1.45 GHz block, top1600-* on the 1.6 GHz grade
 
-.PHONY: top-flat-timing top-clock-pins top-hold-report top-sdc-check
+.PHONY: top-flat-timing top-clock-pins top-hold-report top-sdc-check top-drc-markers top1600-drc-markers
 .PHONY: top1600-flat-timing top1600-clock-pins top1600-hold-report top1600-sdc-check
 
 TOP_CHECKS := flat-timing clock-pins hold-report sdc-check
@@ -129,3 +129,17 @@ top-sdc-check top1600-sdc-check:
 	else \
 	  echo "FAIL  the added exception was not caught, see $$log"; status=1; \
 	fi; exit $$status
+
+# The top's DRC markers of M4.W.3, each over one of the block's SRAMs, which sign-off takes as black boxes only in the
+# block's own run; a marker elsewhere fails, and so does the planted one of tests/cases
+top-drc-markers: $(BUILD)/top/signoff/$(TOP_SIGNOFF_RUN)/drc/violations.txt $(BUILD)/eco11/final/ccd.def
+top1600-drc-markers: $(BUILD)/top1600/signoff/$(TOP_SIGNOFF_RUN)/drc/violations.txt $(BUILD)/g1600/final/ccd.def
+
+top-drc-markers top1600-drc-markers:
+	@python3 scripts/check_sram_markers.py --block-def $(word 2,$^) --origin 25.92 34.56 $<
+	@if python3 scripts/check_sram_markers.py --block-def $(word 2,$^) --origin 25.92 34.56 \
+	    tests/cases/top_drc_marker_outside.txt > /dev/null; then \
+	  echo "FAIL  the planted marker outside the SRAMs passed"; exit 1; \
+	else \
+	  echo "PASS  the planted marker outside the SRAMs fails as it should"; \
+	fi
