@@ -201,11 +201,11 @@ views: $(FINAL_TARGET)
 	  grep -E '^(integration|FAIL|worst|[0-9]+ passed|Error)' $$log; \
 	done; done; exit $$status
 
-# The abstract and the functional timing models at SS and FF alone, which a top's flow reads; CI makes these in place
+# The abstract and the functional timing models alone, which a top's flow and sign-off read; CI makes these in place
 # of the whole views target
 view-files: $(FINAL_TARGET)
 	@mkdir -p $(VIEW_DIR)
-	@for corner in SS FF; do \
+	@for corner in SS TT FF; do \
 	  CORNER=$$corner MODE=func DATABASE=$(FINAL)/ccd.odb VIEW_DIR=$(VIEW_DIR) \
 	    $(PNR) -log $(VIEW_DIR)/$${corner}_func.log flow/views.tcl > /dev/null || \
 	    { tail -20 $(VIEW_DIR)/$${corner}_func.log; exit 1; }; \

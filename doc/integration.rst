@@ -298,4 +298,12 @@ When you time your own top, note the following:
 - In the shift mode, drive all five clock pins from one clock in phase. The
   paths between domains inside the block are not in the models, so the skew
   between your five clock pins must stay within the block's shift-mode hold
-  slack.
+  slack. The block was signed off with each clock pin driven by a
+  ``BUFx4_ASAP7_75t_R`` and no wire, so each pin's arrival depends on the load
+  behind it (``dec_clk`` about 5 ps after the others at SS, 3 ps at FF).
+  Drive each pin by that cell beside the pin to keep those offsets. The
+  early and late spread of your branches ahead of the pins counts against the
+  crossings too, since no common path takes it back: at the stand-in top it
+  was 8.5 ps at SS and 4.5 ps at FF, more than the 1.45 GHz block's 4.3 ps
+  from ``rxa_clk`` into ``dec_clk`` at FF, so that top sets ``dec_clk``'s pin
+  a few picoseconds early at FF. Time your top flat in shift to confirm it.
