@@ -307,3 +307,18 @@ When you time your own top, note the following:
   was 8.5 ps at SS and 4.5 ps at FF, more than the 1.45 GHz block's 4.3 ps
   from ``rxa_clk`` into ``dec_clk`` at FF, so that top sets ``dec_clk``'s pin
   a few picoseconds early at FF. Time your top flat in shift to confirm it.
+
+The stand-in top
+----------------
+
+The project's own stand-in top (specification, section "Stand-in modem
+top") puts the block between register stages of its neighbours, lays it out
+as a hardened macro and signs it off at both grades (``runs/release_1.4.rst``).
+Its constraints carry only the reset bounds above as exceptions, its clock
+trees balance the neighbours' registers against the models' tree paths, and
+each block clock pin is driven by a ``BUFx4_ASAP7_75t_R`` beside the pin.
+Timed flat with the block's netlist, it met every path at SS and FF in both
+modes, and the interfaces agreed with the models within the differences
+that the record explains. The neighbours needed no hold buffer on their
+paths into the block, and the packet processor's capture kept over 28 ps of
+hold at FF on either grade without the block's output pads.

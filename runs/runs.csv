@@ -32,3 +32,5 @@ g16-2,59d28ca,ECO in three passes with the output hold target (final layout),32.
 g16-release,57d8e35,the 1.6 GHz grade in the release run of 1.2 (final layout),32.3,0,185.2,6.1,0,0,15740,88280,release_1.2.rst
 g16-release13,4f14865,the 1.6 GHz grade in the release run of 1.3 (final layout),32.3,0,,6.1,0,0,15740,88280,release_1.3.rst
 g16-release13r,60f2b8a,the 1.6 GHz grade in the repeat of the release run of 1.3 after the machine's restart (final layout),32.3,0,,6.1,0,0,15740,88280,release_1.3.rst
+top-rec,4cdead2,the stand-in top at 1.45 GHz around the ECO layout (final layout; setup and hold from sign-off's model timing; drc counts the SRAM markers of the tool item),113.9,0,,7.4,0,1607,210,1826,release_1.4.rst
+top1600-rec,4cdead2,the stand-in top around the 1.6 GHz grade's layout (final layout; setup and hold from sign-off's model timing; drc counts the SRAM markers of the tool item),171.6,0,,11.6,0,1621,214,1853,release_1.4.rst
