@@ -998,3 +998,26 @@ midway between two vias drops about q s^2 R / 8 = 0.057 mA/um x (8.64 um)^2 x
 0.74 ohm/um / 8 = 0.4 mV, 0.06% of the supply. The SRAMs draw more locally,
 and a strap segment over an SRAM column at three times the average current
 drops about 0.2%.
+
+Clock trees of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each top clock port roots one tree. Its branch to the block's clock pin
+ends in a ``BUFx4_ASAP7_75t_R`` beside the pin, the cell that the block's
+constraints take as the driver of every input, so each pin keeps the
+arrival that the load behind it gave in the block's own sign-off (dec_clk
+about 5 ps after the others at SS). The five branches are fitted so that
+their drivers switch together at SS and FF. The neighbours' registers of
+each clock get trees of their own, delayed to the pin's arrival plus the
+middle of the timing model's earliest and latest clock tree paths behind
+that pin, which the block's interface registers share.
+
+In the functional mode dec_clk and pkt_clk must reach their pins within
+what the block's 60 ps skew budget leaves after its own figure, counted
+from their offsets in the block's own run (9.2 ps at SS at 1.45 GHz). In
+the shift mode one clock drives all five ports, and each crossing between
+two of the block's domains keeps its hold only if the pins' offsets and
+the top's early and late spread ahead of them (about 8.5 ps at SS and
+4.5 ps at FF) stay within the hold that the block's own run gave it. The
+1.45 GHz block keeps 4.3 ps from rxa_clk into dec_clk at FF, less than that
+spread, so the 1.45 GHz top aims dec_clk's pin 3 ps early at FF.
