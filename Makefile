@@ -201,15 +201,15 @@ views: $(FINAL_TARGET)
 	  grep -E '^(integration|FAIL|worst|[0-9]+ passed|Error)' $$log; \
 	done; done; exit $$status
 
-# The abstract and the functional timing models alone, which a top's flow and sign-off read; CI makes these in place
-# of the whole views target
+# The abstract, the functional timing models and the shift model at SS alone, which a top's flow, sign-off and the
+# top constraint check read; CI makes these in place of the whole views target
 view-files: $(FINAL_TARGET)
 	@mkdir -p $(VIEW_DIR)
-	@for corner in SS TT FF; do \
-	  CORNER=$$corner MODE=func DATABASE=$(FINAL)/ccd.odb VIEW_DIR=$(VIEW_DIR) \
-	    $(PNR) -log $(VIEW_DIR)/$${corner}_func.log flow/views.tcl > /dev/null || \
-	    { tail -20 $(VIEW_DIR)/$${corner}_func.log; exit 1; }; \
-	  grep '^view' $(VIEW_DIR)/$${corner}_func.log; \
+	@for view in SS_func TT_func FF_func SS_shift; do \
+	  CORNER=$${view%_*} MODE=$${view#*_} DATABASE=$(FINAL)/ccd.odb VIEW_DIR=$(VIEW_DIR) \
+	    $(PNR) -log $(VIEW_DIR)/$$view.log flow/views.tcl > /dev/null || \
+	    { tail -20 $(VIEW_DIR)/$$view.log; exit 1; }; \
+	  grep '^view' $(VIEW_DIR)/$$view.log; \
 	done
 	@rm -rf $(VIEW_DIR)/work
 
