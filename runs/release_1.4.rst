@@ -63,6 +63,20 @@ build/eco11/views/$VIEW_ss.lib"), so sign-off times the shift mode with the
 block's functional model. That passes, and the flat timing below, which
 takes the block's netlist, stands in for the shift model.
 
+The blocks' release run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-blocks SIGNOFF_FLAGS="--release -j 8"`` ran from a clean
+checkout of ``51c2bc8`` with an empty ``build/``, from 21:31 to 00:05 (153
+minutes), beside the tops' work on the same machine. It rebuilt release
+1.0's layout, the ECO and the grade with their views, and gave SIGNOFF PASS
+for ``ccd`` (29 checks), ``ccd_eco`` (31, faults 6 of 6) and ``ccd_1600``
+(31, faults 1 of 1), with ``record`` 17 of 17 on each and no own check
+failed. The final DEFs are release 1.3's (``b6e52fd9``, ``d80e29e4``,
+``74122fb3``), and ``make check-release-layout`` passed. The lock check had
+nothing to compare for ``ccd`` and ``ccd_eco`` and passed for ``ccd_1600``:
+the checkout had no lock folder beside it until the grade's run.
+
 Flat timing
 -----------
 
@@ -221,11 +235,38 @@ M8 vias, 8.64 um apart, is counted at neither level; the specification
 estimates it at about 0.06% with the block's current spread evenly and 0.2%
 over an SRAM column.
 
+DRC windows of the ECO layout
+-----------------------------
+
+The draws of release 1.1 (seeds 0 to 20, 305 of 351 windows) were lost with
+the build cache in the machine's restart, so the count had to be rebuilt
+from seed 1. Seeds 1 to 17 ran again in the background on a clean clone with
+copies of the ECO's final DEF (MD5 ``d80e29e4``), GDS, netlist and database,
+each with its own output folder::
+
+   signoff run signoff/ccd_eco.toml -j 2 --only drc --seed N --out DIR
+   $PYTHON_EXE scripts/drc_windows.py --die 268.488 122.04 --unchecked 0=DIR0 1=DIR1 ... 17=DIR17
+
+They gave the same windows and marker counts as release 1.1's table, seed
+for seed, and 300 of 351 windows (85.5%) after seed 17, with no marker
+outside the stock classes. The CPU went to the release runs and CI before
+seed 18, so no draw went beyond release 1.1's 305 windows in this release.
+The 51 windows that seeds 0 to 17 leave unchecked are (column, row from the
+bottom):
+
+   (0,0) (25,0) (26,0) (26,1) (0,2) (25,2) (26,2) (0,3) (3,3) (25,3) (0,4)
+   (10,4) (0,5) (10,5) (3,6) (6,6) (7,6) (10,6) (11,6) (0,7) (3,7) (6,7)
+   (10,7) (3,8) (4,8) (0,9) (3,9) (0,10) (3,10) (4,10) (6,10) (26,10) (1,11)
+   (3,11) (5,11) (7,11) (10,11) (12,11) (25,11) (26,11) (0,12) (1,12) (3,12)
+   (4,12) (5,12) (6,12) (7,12) (11,12) (12,12) (13,12) (25,12)
+
 Open
 ----
 
 - The tops' drc item is open as a tool item, with the marker check standing
   in.
+- DRC draws beyond release 1.1's 305 windows on the ECO layout were not run;
+  seeds 1 to 17 were rebuilt after the restart.
 - This record's top runs are from the working tree, not from a clean
   checkout; the blocks' release run is recorded below.
 - The flat timing leaves 1.6 ps (1.45 GHz) and 2.1 ps (grade) of hold in the
