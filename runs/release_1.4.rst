@@ -77,6 +77,21 @@ failed. The final DEFs are release 1.3's (``b6e52fd9``, ``d80e29e4``,
 nothing to compare for ``ccd`` and ``ccd_eco`` and passed for ``ccd_1600``:
 the checkout had no lock folder beside it until the grade's run.
 
+The tops' part of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same checkout, fast-forwarded to ``8178b38`` (which changes no input
+of the blocks' stages), ``make signoff-tops SIGNOFF_FLAGS="--release -j 8"``
+started at 00:13. It rebuilt both tops from the blocks' builds to the same
+final DEFs as the working tree's (MD5 ``5afb630a`` and ``f774bea0``). The
+run of ``ccd_top`` under the release bars passed 24 checks (among them lock,
+design, bench, coverage, gatesim, slack, clocks, sdc, crossings, power and
+the layout checks) and then stopped at 00:28 in drc, with a traceback, when
+the machine's disk filled with the build folders of this and other runs.
+The disk was cleared, and the tops' part was not run again in this session,
+so the tops' verdicts under the release bars from a clean checkout are
+still to come.
+
 Flat timing
 -----------
 
@@ -267,8 +282,9 @@ Open
   in.
 - DRC draws beyond release 1.1's 305 windows on the ECO layout were not run;
   seeds 1 to 17 were rebuilt after the restart.
-- This record's top runs are from the working tree, not from a clean
-  checkout; the blocks' release run is recorded below.
+- The tops' whole runs in this record are from the working tree. Their run
+  from the clean checkout stopped in drc when the disk filled, after 24
+  checks had passed, and has to be run again.
 - The flat timing leaves 1.6 ps (1.45 GHz) and 2.1 ps (grade) of hold in the
   shift mode inside the block, since its crossings were signed off with 4.3
   and 10.6 ps. A top with longer clock branches ahead of the block's pins
