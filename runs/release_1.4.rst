@@ -88,9 +88,13 @@ run of ``ccd_top`` under the release bars passed 24 checks (among them lock,
 design, bench, coverage, gatesim, slack, clocks, sdc, crossings, power and
 the layout checks) and then stopped at 00:28 in drc, with a traceback, when
 the machine's disk filled with the build folders of this and other runs.
-The disk was cleared, and the tops' part was not run again in this session,
-so the tops' verdicts under the release bars from a clean checkout are
-still to come.
+After the disk was cleared, ``signoff run signoff/ccd_top.toml --release -j
+4`` ran again in that checkout (00:31 to 01:03, beside CI). It gave SIGNOFF
+FAIL with 30 checks passed, ``record`` 17 of 17 and the planted fault
+caught. The one failure is drc, the SRAM markers of the tool item (1,607,
+every one over an SRAM by ``scripts/check_sram_markers.py``): the release
+bars leave no item open, a tool item included. The grade's top and the
+tops' own checks were not run again from the clean checkout in this session.
 
 Flat timing
 -----------
@@ -282,9 +286,9 @@ Open
   in.
 - DRC draws beyond release 1.1's 305 windows on the ECO layout were not run;
   seeds 1 to 17 were rebuilt after the restart.
-- The tops' whole runs in this record are from the working tree. Their run
-  from the clean checkout stopped in drc when the disk filled, after 24
-  checks had passed, and has to be run again.
+- Under the release bars from the clean checkout, ``ccd_top`` fails only
+  drc, the tool item, which the release bars do not leave open. The grade's
+  top and the tops' own checks still have to run from the clean checkout.
 - The flat timing leaves 1.6 ps (1.45 GHz) and 2.1 ps (grade) of hold in the
   shift mode inside the block, since its crossings were signed off with 4.3
   and 10.6 ps. A top with longer clock branches ahead of the block's pins
