@@ -1054,6 +1054,26 @@ in or after the reset, and the data could change under cfg's sample (a
 counter at 0xFFFF read back as 0). A request that arrives while dec is in
 reset is acknowledged, and a write applied, after the reset.
 
+Three outcomes around this rule stand in revision 1.2, and the interface
+notes' collision table gives them:
+
+- A write that dec took just before its reset can be acknowledged on the
+  held acknowledge and then returned to its reset value by the reset.
+  Revision 1.1 usually took it again after the reset. Software writes
+  TIMEOUT and OFFSET again after a dec reset.
+- cfg_rst_n reaches dec's side through a dec_clk synchronizer, some
+  nanoseconds after the pin, and cfg's own side only after cfg's
+  synchronizer. In between, dec can clear its acknowledge and reload the
+  read data, so cfg_ack and cfg_rdata are undefined from cfg_rst_n's fall
+  at the pin until cfg's side is in reset.
+- A link counter read (RXA_* and RXB_*) keeps E8's hazard: rxa_rst_n,
+  rxb_rst_n or dec_rst_n clears the front end's acknowledge while cfg's
+  request is high, so the read data can change under cfg's sample. The
+  fix would follow dec's (clear the link's acknowledge only with
+  cfg_rst_n), but revision 1.2 changes dec's read alone, and no test drives
+  a link counter read across a reset. It is open (the design review's
+  findings on revision 1.2, R1).
+
 Clock-pin windows
 ~~~~~~~~~~~~~~~~~
 
