@@ -55,3 +55,38 @@ name = "e8_old_take_unit"
 build = "sh tests/faults/e8_old_take.sh"
 command = "bash build/r12/source/tests/units/run.sh"
 says = "tb_regs: failed"
+
+# Revision 1.1's planted faults, carried into revision 1.2's sources: each counter kind turned back into wrapping, and
+# a codeword one dec_clk cycle late
+[[fault]]
+name = "gap_wraps"
+build = "sh tests/faults/eco_wrap.sh gap build/r12/source/rtl"
+fails = "bench"
+
+[[fault]]
+name = "short_wraps"
+build = "sh tests/faults/eco_wrap.sh short build/r12/source/rtl"
+fails = "bench"
+
+[[fault]]
+name = "duplicate_wraps"
+build = "sh tests/faults/eco_wrap.sh duplicate build/r12/source/rtl"
+command = "bash build/r12/source/tests/units/run.sh"
+says = "tb_regs_dec: failed"
+
+[[fault]]
+name = "released_wraps"
+build = "sh tests/faults/eco_wrap.sh released build/r12/source/rtl"
+command = "bash build/r12/source/tests/units/run.sh"
+says = "tb_regs_dec: failed"
+
+[[fault]]
+name = "frames_wraps"
+build = "sh tests/faults/eco_wrap.sh frames build/r12/source/rtl"
+command = "bash build/r12/source/tests/units/run.sh"
+says = "tb_fe: failed"
+
+[[fault]]
+name = "late_full_level"
+build = "sh tests/faults/late_full_level.sh build/r12/source/rtl"
+fails = "bench"

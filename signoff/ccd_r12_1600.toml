@@ -55,3 +55,9 @@ name = "e8_old_take_unit"
 build = "sh tests/faults/e8_old_take.sh"
 command = "bash build/r12/source/tests/units/run.sh"
 says = "tb_regs: failed"
+
+# The grade's planted fault of revision 1.1, carried into revision 1.2's sources: a codeword one dec_clk cycle late
+[[fault]]
+name = "late_full_level"
+build = "sh tests/faults/late_full_level.sh build/r12/source/rtl"
+fails = "bench"

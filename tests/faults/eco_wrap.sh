@@ -1,8 +1,9 @@
 #!/bin/sh
 # deliberate test bug: one counter of revision 1.1 wraps again
-# Usage: sh tests/faults/eco_wrap.sh COUNTER, in a copy of the project whose patched sources are built
+# Usage: sh tests/faults/eco_wrap.sh COUNTER [RTL], in a copy of the project whose patched sources are built; RTL is
+# the folder of the patched sources, revision 1.1's by default
 set -eu
-source=build/eco11/source/rtl
+source=${2:-build/eco11/source/rtl}
 
 case $1 in
   gap)        file=ccd_regs_dec.sv; from='gap_q <= gap_sum\[15:0\] | {16{gap_sum\[16\]}};'; to='gap_q <= gap_sum[15:0];' ;;
