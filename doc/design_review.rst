@@ -287,16 +287,19 @@ nothing does yet.
          hazard as E8: rxa_rst_n, rxb_rst_n or              the link's acknowledge only with cfg_rst_n    counter read across a link or dec
          dec_rst_n clears the front end's                   and hold it through the link's resets, with   reset, and sign-off does not judge
          acknowledge while cfg's request is high,           a unit-bench monitor on the link's read data  data stability on a qualified
-         so a counter at 0xFFFF can read as 0               and a planted fault                           crossing
-         under cfg's sample
-   R2    cfg_rst_n alone or with dec_rst_n during  minor    state in the specification that the read      open; the unit bench's monitor
-         an acknowledged read: dec clears its               data may change once cfg_rst_n is asserted    would flag it, but no test drives
-         acknowledge some 2 ns after the pin and            at the pin                                    cfg_rst_n in the window
-         reloads the data, while cfg's side is
-         reset only 20 to 30 ns after it
-   R3    a write taken just before a dec reset is  minor    document the outcome or hold the              open; no test writes across a dec
-         now answered on the held acknowledge and           acknowledge for reads alone                   reset
-         undone by the reset; 1.1 usually took it
+         so a counter at 0xFFFF can read as 0               and a planted fault; 1.2's specification and  crossing
+         under cfg's sample                                 interface notes state the hazard and tell
+                                                            software to discard such a read
+   R2    cfg_rst_n alone or with dec_rst_n during  minor    state in the specification that the read      stated in the specification's
+         an acknowledged read: dec clears its               data may change once cfg_rst_n is asserted    section "Revision 1.2" and in 1.2's
+         acknowledge some 2 ns after the pin and            at the pin                                    interface notes (cfg_ack and
+         reloads the data, while cfg's side is                                                            cfg_rdata undefined from the pin's
+         reset only 20 to 30 ns after it                                                                  fall until cfg's side is in reset);
+                                                                                                          no test drives cfg_rst_n in the
+                                                                                                          window
+   R3    a write taken just before a dec reset is  minor    document the outcome or hold the              documented there (write TIMEOUT and
+         now answered on the held acknowledge and           acknowledge for reads alone                   OFFSET again after a dec reset); no
+         undone by the reset; 1.1 usually took it                                                         test writes across a dec reset
          again after the reset
    R4    the ECO repairs and times the shift mode  minor    load both modes in the ECO and guard the      sign-off's functional setup of
          only; two of its buffers sit on the                functional setup of the paths that the        ccd_r12 (+9.1 ps at SS) and the
@@ -320,12 +323,13 @@ nothing does yet.
          own extraction, 10 ps off sign-off's
    R9    shift setup between pins is not widened   minor    reword, or add 20 ps of setup uncertainty     the what-if's setup with each pin
          by the window                                                                                    moved; shift setup keeps over 4 ns
-   R10   the interface document of revision 1.2    minor    a documents patch of revision 1.2             open
-         still gives ID 0x0CCD0101 and the old
-         collision behaviour
-   R11   no test drives a dec reset shorter than   minor    add those cases, and carry revision 1.1's     open
-         cfg's synchronizer, cfg_rst_n in the               planted faults into revision 1.2's levels
-         window, a write in flight or a link
-         read under reset; 1.1's planted faults
-         are not carried
+   R10   the interface document of revision 1.2    minor    a documents patch of revision 1.2             eco12/03_docs.patch: ID 0x0CCD0102
+         still gives ID 0x0CCD0101 and the old                                                            and the collision rows of dec,
+         collision behaviour                                                                              link and cfg resets during an
+                                                                                                          access
+   R11   no test drives a dec reset shorter than   minor    add those cases, and carry revision 1.1's     the planted faults are carried:
+         cfg's synchronizer, cfg_rst_n in the               planted faults into revision 1.2's levels     ccd_eco's six into ccd_r12 and
+         window, a write in flight or a link                                                              ccd_1600's one into ccd_r12_1600,
+         read under reset; 1.1's planted faults                                                           each caught (release 1.5's run
+         are not carried                                                                                  record); the test cases are open
    ===== ========================================= ======== ============================================= ==================================
