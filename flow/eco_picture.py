@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 # Picture of the ECO layout with its added cells marked
+# Revision 1.1's added cells carry the prefix eco_, and its counters' registers are drawn too. With --base, the added
+# cells are those that the base layout's DEF lacks (revision 1.2's ECO on a revision 1.1 layout).
 
 import argparse
 import glob
@@ -8,6 +10,7 @@ import re
 import sys
 
 SCALE = 5.0
+FILL = ("FILLER", "TAPCELL", "DECAP")
 COUNTERS = re.compile(r"^u_(regs_dec\.(released|single|duplicate|gap|decode_fail)_q|fe[ab]\.(frames|short|long|overflow)_count_q)")
 
 
@@ -40,12 +43,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--svg", required=True)
+    parser.add_argument("--base", help="DEF of the layout that the ECO started from")
     args = parser.parse_args()
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")) + \
         glob.glob(os.path.join(platform, "fakeregfile_*.lef"))
     sizes = read_sizes(lefs)
     die, cells = read_def(args.def_file)
+    base = None
+    if args.base:
+        # fill is removed and placed again around the changes, so it is left out of the comparison
+        base = {name for name, master, _, _ in read_def(args.base)[1] if not master.startswith(FILL)}
+        gone = base - {name for name, master, _, _ in cells if not master.startswith(FILL)}
+        if gone:
+            sys.exit(f"FAIL  {len(gone)} cells of the base are missing from the ECO layout, such as {sorted(gone)[0]}")
     width = (die[2] - die[0]) * SCALE
     height = (die[3] - die[1]) * SCALE
 
@@ -59,8 +70,9 @@ def main():
             missing.add(master)
             continue
         w, h = sizes[master]
-        kind = "macro" if master.startswith("fakeregfile") else "added" if name.startswith("eco_") else \
-            "register" if COUNTERS.match(name) else "cell"
+        added = name not in base if base is not None else name.startswith("eco_")
+        kind = "macro" if master.startswith("fakeregfile") else "added" if added else \
+            "register" if base is None and COUNTERS.match(name) else "cell"
         layers[kind].append((x, y, w, h))
     if missing:
         sys.exit(f"FAIL  input: no size for {', '.join(sorted(missing))}")
@@ -79,6 +91,11 @@ def main():
     lines.append("</svg>")
     open(args.svg, "w").write("\n".join(lines) + "\n")
     print(f"picture: {args.svg}, {len(layers['added'])} added cells, {len(layers['register'])} counter registers")
+    if base is not None:
+        if not layers["added"]:
+            print("FAIL  the ECO layout has no cell that its base lacks")
+            return 1
+        return 0
     if len(layers["register"]) != 208:
         print(f"FAIL  found {len(layers['register'])} counter registers, not 208")
         return 1

@@ -165,6 +165,15 @@ r12-eco-classes: r12-final r12g-final
 	@python3 scripts/eco_classes.py --base $(ECO)/final/ccd.v --final $(R12)/final/ccd.v
 	@python3 scripts/eco_classes.py --base $(GRADE)/final/ccd.v --final $(R12G)/final/ccd.v
 
+# Pictures of both ECO layouts with the cells that each added to its revision 1.1 layout
+.PHONY: r12-picture
+r12-picture: r12-final r12g-final
+	@mkdir -p $(R12)/pictures runs
+	@python3 flow/eco_picture.py --def $(R12)/final/ccd.def --base $(ECO)/final/ccd.def --svg $(R12)/pictures/eco.svg
+	@convert $(R12)/pictures/eco.svg -colors 8 runs/eco_1.2.png && echo "picture: runs/eco_1.2.png"
+	@python3 flow/eco_picture.py --def $(R12G)/final/ccd.def --base $(GRADE)/final/ccd.def --svg $(R12)/pictures/eco_1600.svg
+	@convert $(R12)/pictures/eco_1600.svg -colors 8 runs/eco_1.2_1600.png && echo "picture: runs/eco_1.2_1600.png"
+
 # The abstracts keep 1.0's outline and pins, so the modem top's floorplan stands
 .PHONY: r12-check-abstract r12g-check-abstract
 r12-check-abstract: r12-view-files eco-view-files
