@@ -1070,8 +1070,10 @@ notes' collision table gives them:
   rxb_rst_n or dec_rst_n clears the front end's acknowledge while cfg's
   request is high, so the read data can change under cfg's sample. The
   fix would follow dec's (clear the link's acknowledge only with
-  cfg_rst_n), but revision 1.2 changes dec's read alone, and no test drives
-  a link counter read across a reset. It is open (the design review's
+  cfg_rst_n), but revision 1.2 changes dec's read alone. The unit bench of
+  register accesses across resets reads RXA_FRAMES at 0xFFFF with
+  rxa_rst_n at each rx_clk edge of the window, and its data check fails
+  there, so it runs as a listed miss. It is open (the design review's
   findings on revision 1.2, R1).
 
 Clock-pin windows
