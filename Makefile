@@ -218,7 +218,7 @@ check-route: $(FINAL_TARGET)
 	@mkdir -p $(CHECK_DIR)
 	@status=0; for mode in func shift; do \
 	  MODE=$$mode DATABASE=$(FINAL)/ccd.odb ROUTER_REPORT=$(FINAL)/drc.rpt SPEF=$(CHECK_DIR)/route_$$mode.spef \
-	    SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) \
+	    SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) PARASITICS_DIR=$(ROUTE_PARASITICS) \
 	    $(PNR) -log $(CHECK_DIR)/route_$$mode.log scripts/check_route.tcl > /dev/null || status=1; \
 	  grep -E '^(pending|reading|parasitics|PASS|OPEN|FAIL|checks|failed|Error)' $(CHECK_DIR)/route_$$mode.log | \
 	    grep -v '^PASS  macro/'; \

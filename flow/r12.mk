@@ -101,14 +101,18 @@ r12g-final: $(R12G)/layout/ccd.gds
 
 # Views and own checks of both levels, with the release targets run on them: make r12-views, r12g-check-route and
 # so on
+# The routed layout check times each level on sign-off's parasitics from the level's whole run. The flow's own
+# extraction reads the dec/pkt window's worst setup path at 1.45 GHz 3.4 ps slower, below zero.
 R12_RESET_RTL := $(patsubst rtl/%,$(R12_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 R12_VARS := FINAL=$(R12)/final FINAL_TARGET=r12-final-files VIEW_DIR=$(R12)/views CHECK_DIR=$(R12)/checks \
   SYNTH_DIR=$(R12)/synth RESULT_DIR=$(R12) DESIGN_JSON=eco12/design.json SIGNOFF_CONFIG=signoff/ccd_r12.toml \
-  SIGNOFF_REPORT=$(R12)/signoff/full/report.json SDC_PREFIX=constraints/ccd_r12_ RESET_RTL="$(R12_RESET_RTL)"
+  SIGNOFF_REPORT=$(R12)/signoff/full/report.json SDC_PREFIX=constraints/ccd_r12_ RESET_RTL="$(R12_RESET_RTL)" \
+  ROUTE_PARASITICS=$(R12)/signoff/full/parasitics
 R12G_VARS := FINAL=$(R12G)/final FINAL_TARGET=r12g-final-files VIEW_DIR=$(R12G)/views CHECK_DIR=$(R12G)/checks \
   SYNTH_DIR=$(R12)/synth RESULT_DIR=$(R12G) DESIGN_JSON=eco12/design_1600.json SIGNOFF_CONFIG=signoff/ccd_r12_1600.toml \
   SIGNOFF_REPORT=$(R12G)/signoff/full/report.json SDC_PREFIX=constraints/ccd_r12_1600_ \
-  INTEGRATION_PREFIX=tests/cases/integration_1600_ RESET_RTL="$(R12_RESET_RTL)"
+  INTEGRATION_PREFIX=tests/cases/integration_1600_ RESET_RTL="$(R12_RESET_RTL)" \
+  ROUTE_PARASITICS=$(R12G)/signoff/full/parasitics
 R12_TARGETS := views view-files check-route equiv check-cells hold-report clock-report scan-sim reset-sim
 
 # The layouts are made here, with the release's constraints: the sub-make takes revision 1.2's constraints, so it

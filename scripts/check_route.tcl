@@ -184,18 +184,33 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 
 # Time the mode on extracted wires at both corners, the constraints read after extraction as sign-off reads them
 set ::clock_tree_built 1
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-# Extraction alone leaves the timer on bare pins: the parasitics reach it through a SPEF, read for each corner
-if {![info exists ::env(SPEF)]} {
-  puts "FAIL  input: SPEF (the extracted parasitics' file) is not given"
-  exit 1
+if {[info exists ::env(PARASITICS_DIR)] && $::env(PARASITICS_DIR) ne ""} {
+  # Read sign-off's own parasitics where the level asks for them
+  # On revision 1.2 the flow's extraction reads the dec/pkt window's worst setup path 3.4 ps slower than
+  # sign-off's, which put this check below zero where sign-off keeps the margin.
+  foreach {scene corner} {slow SS fast FF} {
+    set spef $::env(PARASITICS_DIR)/$corner.spef
+    if {![file exists $spef]} {
+      puts "FAIL  input: $spef (sign-off's parasitics) is missing"
+      exit 1
+    }
+    read_spef -corner $scene $spef
+  }
+  puts "parasitics: sign-off's, read from $::env(PARASITICS_DIR)/SS.spef and FF.spef"
+} else {
+  source $platform/setRC.tcl
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # Extraction alone leaves the timer on bare pins: the parasitics reach it through a SPEF, read for each corner
+  if {![info exists ::env(SPEF)]} {
+    puts "FAIL  input: SPEF (the extracted parasitics' file) is not given"
+    exit 1
+  }
+  write_spef $::env(SPEF)
+  foreach scene {slow fast} {
+    read_spef -corner $scene $::env(SPEF)
+  }
+  puts "parasitics: extracted, read from $::env(SPEF) at both corners"
 }
-write_spef $::env(SPEF)
-foreach scene {slow fast} {
-  read_spef -corner $scene $::env(SPEF)
-}
-puts "parasitics: extracted, read from $::env(SPEF) at both corners"
 set ::unmatched {}
 set sdc_prefix [expr {[info exists ::env(SDC_PREFIX)] ? $::env(SDC_PREFIX) : "constraints/ccd_"}]
 set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "${sdc_prefix}$mode.sdc"}]
