@@ -318,7 +318,29 @@ When you time your own top, note the following:
   each other at the pins, in either direction, counting the early and late
   spread of your branches as in the shift mode, and within what the 60 ps
   skew figure leaves after the block's own skew. The tighter of the two
-  binds.
+  binds, as the table below gives it.
+
+.. table:: The dec/pkt pin offset that each rule allows, revision 1.2
+
+   ======== ====== ====================== ====================== =================================
+   grade    corner dec and pkt sinks, ps  60 ps figure allows,   binds
+                   (spread)               pkt_clk's pin, ps
+   ======== ====== ====================== ====================== =================================
+   1.45 GHz SS     266.2 to 316.9 (50.8)  26.8 late, 9.3 early   the skew figure with pkt_clk
+                                                                 early (9.3 ps), the window late
+   1.45 GHz TT     189.3 to 236.0 (46.7)  30.3 late, 13.3 early  the 10 ps window
+   1.45 GHz FF     145.5 to 191.3 (45.8)  31.3 late, 14.2 early  the 10 ps window
+   1.6 GHz  SS     277.4 to 321.9 (44.5)  26.2 late, 19.2 early  the 10 ps window
+   1.6 GHz  TT     198.8 to 241.7 (42.9)  18.4 late, 18.3 early  the 10 ps window
+   1.6 GHz  FF     153.9 to 199.5 (45.6)  14.6 late, 15.5 early  the 10 ps window
+   ======== ====== ====================== ====================== =================================
+
+The sinks are the registers and SRAM clock pins of both clocks, with each
+pin driven as in the block's own run (the clock report of each grade's final
+layout). The skew figure's allowance is the offset of ``pkt_clk``'s pin
+against ``dec_clk``'s at which the spread of both sets of sinks together
+reaches 60 ps.
+
 - Revision 1.1 was signed off with its pins in phase, and kept only 4.3 ps
   (1.45 GHz) and 10.6 ps (1.6 GHz) of shift hold between domains at FF. A top
   of revision 1.1 must keep its pins within those figures, which the views

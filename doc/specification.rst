@@ -1103,7 +1103,9 @@ room for a top whose branches split further from the pins. The functional
 constraints put 10 ps more uncertainty, for setup and hold, on each
 direction between dec_clk and pkt_clk. A top must also keep dec_clk and
 pkt_clk within the 60 ps skew figure counted with the block's own skew; the
-tighter of the two binds.
+tighter of the two binds. The 60 ps figure binds only on the 1.45 GHz grade
+at SS with pkt_clk's pin early, where it allows 9.3 ps; everywhere else the
+10 ps window binds (integration notes, section "Checking an integration").
 
 Each grade's ECO adds the handshake's logic and hold buffers in free sites
 near the endpoints that the windows shortened, with no cell of revision 1.1
