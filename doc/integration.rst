@@ -360,3 +360,12 @@ modes, and the interfaces agreed with the models within the differences
 that the record explains. The neighbours needed no hold buffer on their
 paths into the block, and the packet processor's capture kept over 28 ps of
 hold at FF on either grade without the block's output pads.
+
+With revision 1.2 the stand-in tops feed their five pin drivers so that the
+drivers' outputs leave together, with no pin aimed ahead of the others. At
+1.45 GHz the pins then keep both windows. The 1.6 GHz top brings dec_clk's
+pin 3.41 ps later against pkt_clk's than the block's own run has them at
+SS, so a path between them loses 11.21 ps to the pins and the early and late
+spread of the branches, 1.21 ps more than the 10 ps window allows
+(``runs/release_1.5.rst``). Fit your pin branches on the pins' arrivals
+against the block's own-run offsets, not on the drivers' outputs.
