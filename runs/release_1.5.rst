@@ -1,5 +1,5 @@
-Release 1.5: revision 1.2 of both grades (in progress)
-======================================================
+Release 1.5: revision 1.2 of both grades
+========================================
 
 Revision 1.2 is an ECO on each grade's revision 1.1 layout (specification,
 section "Revision 1.2"). It holds dec's acknowledge of a register access
@@ -8,8 +8,15 @@ under cfg's sample (finding E8), and it holds two clock-pin windows inside
 the block: 20 ps between any two clock pins in scan shift, and 10 ps between
 dec_clk and pkt_clk in the functional mode. ID reads 0x0CCD0102. Its levels
 are ``ccd_r12`` (1.45 GHz, ``signoff/ccd_r12.toml``) and ``ccd_r12_1600``
-(the grade, ``signoff/ccd_r12_1600.toml``). The release is not complete:
-the section "Open" at the end lists what still has to run.
+(the grade, ``signoff/ccd_r12_1600.toml``).
+
+.. image:: eco_1.2.png
+   :width: 600
+
+The picture shows revision 1.2's layout at 1.45 GHz with the 150 cells that
+its ECO added in red (``make r12-picture``, which also draws the grade's
+122 into ``eco_1.2_1600.png``). Most sit at the front ends' slot frame
+registers and synchronizers on the west side, between the SRAM columns.
 
 Read data under a dec reset
 ---------------------------
@@ -36,7 +43,9 @@ allows no more.
                                                                      37 returns 0x00000000")
    revision 1.2 with the planted  fails the same way                 tb_regs: failed
    fault e8_old_take
-   revision 1.2                   passes (19 of 19 bench items)      8 passed, 0 failed
+   revision 1.2                   passes (19 of 19 bench items)      passes (unit runner 8 passed,
+                                                                     0 failed; 9 and 1 listed miss
+                                                                     with the bench below)
    ============================== ================================== ==============================
 
 The revision 1.1 rows ran on a copy of revision 1.1's sources with
@@ -50,6 +59,49 @@ sweep now runs ahead of the reset_dec run, unchanged. The
 stand-in top's bench, which takes revision 1.2's bench, needed 100 us more
 before its watchdog in the reset_dec run, since the top's register stages
 lengthen each read. It passes 19 of 19 items.
+
+The unit bench of register accesses across resets (``tb_regs_resets``,
+``eco12/04_units.patch``) drives the cases that the review found untested
+(its findings R1 and R11). It reads GAP at 0xFFFF and TIMEOUT at 0xE6FF with
+dec_rst_n low for 1, 2, 5, 12, 29, 58 or 87 dec_clk cycles at each dec_clk
+edge from the request to cfg's answer, asserts cfg_rst_n at each edge from
+dec's acknowledge to cfg's answer, and writes TIMEOUT across dec resets of 1,
+29 and 87 cycles, each at six cfg_clk phases. It checks that every access
+completes with the value before the reset or the reset value, that dec's
+read data holds from its acknowledge to cfg's sample, and that cfg_ack is low
+from the fourth cfg_clk edge of a cfg reset. A fourth case reads RXA_FRAMES
+at 0xFFFF with rxa_rst_n at each rx_clk edge from the front end's
+acknowledge to cfg's sample. Revision 1.2 does not fix that read (R1), so
+the unit runner keeps it as a listed miss, which fails the run if it passes
+or fails another way.
+
+.. table:: The unit bench of register accesses across resets
+
+   ========================== ================================= =================================
+   sources                    dec read, cfg reset, TIMEOUT      RXA_FRAMES read across rxa_rst_n
+                              write cases                       (listed miss)
+   ========================== ================================= =================================
+   revision 1.1               FAIL, 3,304 checks: dec's read    FAIL, listed, as on revision 1.2
+                              data changes under cfg's sample
+                              (0xFFFF to 0x0000, 0xE6FF to
+                              0x1900) at offsets 30 to 69; the
+                              cfg reset and write cases pass
+   revision 1.2               PASS                              FAIL, 27 checks (0xFFFF to 0x0000
+                                                                at offsets 0 to 4), listed
+   ========================== ================================= =================================
+
+On revision 1.2's sources the unit runner ends ``9 passed, 0 failed, 1
+listed misses``. A copy of the runner whose listed entry ran the passing
+cases failed with "passed although listed as a miss", and one with an
+unknown case name failed "without the listed check". Not driven: cfg_rst_n
+longer than 50 ns, link B and the other link counters, and dec_rst_n in a
+link counter read.
+
+Revision 1.1's planted faults are carried into revision 1.2's levels:
+ccd_eco's five counters turned back into wrapping and the full level read
+one cycle late into ``ccd_r12``, and ccd_1600's late full level into
+``ccd_r12_1600``. Sign-off's faults check caught 8 of 8 and 3 of 3 on the
+working tree with the unit bench above, and in the release run below.
 
 Clock-pin windows
 -----------------
@@ -74,40 +126,63 @@ With its pins in phase the new constraints also miss 5 port paths there by
 up to 6.9 ps (rxa_rst_n and the links' valid and sop), because each shift
 port budget now counts from its own pin's tree rather than from all five.
 
-On revision 1.2's layouts, on the ECO stage's own extraction, every shift
-case passed at SS and FF on both grades (worst hold with a pin moved +4.2 ps
-at 1.45 GHz and +3.2 ps on the grade, at FF). The functional cases passed
-on the grade. At 1.45 GHz the case with pkt_clk 10 ps late read -1.2 ps of
-setup at SS on the path from u_out.done_q[1] into
-u_align.event_frame_q[0][14], which sign-off's own timing of the window
-gave +9.1 ps. The stage's extraction reads that path about 10 ps worse than
-sign-off's parasitics, so the what-if now reads sign-off's parasitics (``make
-r12-whatif`` after the level's whole run), and CI times only the shift cases
-on the stage's extraction. On sign-off's parasitics of ``ccd_r12`` every case
-passed:
+On revision 1.2's layouts every case passes at SS and FF on both grades.
+``make r12-whatif`` and ``make r12g-whatif`` read each level's sign-off
+parasitics once its whole run has written them. The release run below ran
+them. The table gives the worst slack of the paths between clock pins with
+the capture pin moved, which are the paths that the windows protect. The
+worst hold over every path of the level is +14.83 and +6.32 ps at 1.45 GHz
+(SS and FF) and +10.99 and +6.11 ps on the grade, where no pin's move
+changes it.
 
-.. table:: What-if windows of ccd_r12 on sign-off's parasitics, worst slack in ps
+.. table:: Worst slack across the windows, release run, sign-off's parasitics, ps
 
-   ====== ================================ ========= =========
-   corner case                             setup     hold
-   ====== ================================ ========= =========
-   SS     functional, pins in phase        +12.18    +14.83
-   SS     functional, pkt_clk 10 ps late   +2.18     +14.83
-   SS     functional, pkt_clk 10 ps early  +13.80    +14.83
-   FF     functional, any of the three     +312.95   +6.32
-   SS     shift, any pin 20 ps late        +4,177.68 +14.83
-   FF     shift, dec_clk 20 ps late        +4,435.74 +4.57
-   FF     shift, pkt_clk 20 ps late        +4,435.74 +5.65
-   FF     shift, rxa, rxb or cfg 20 ps     +4,435.74 +6.32
-          late
-   ====== ================================ ========= =========
+   ================================= ===================== ===================== ===================== =====================
+   paths, with the pin moved         1.45 GHz, SS          1.45 GHz, FF          1.6 GHz, SS           1.6 GHz, FF
+   ================================= ===================== ===================== ===================== =====================
+   shift, into dec_clk, 20 ps late   hold +66.72           hold +4.57            hold +58.25           hold +6.53
+   shift, into pkt_clk, 20 ps late   hold +50.31           hold +5.65            hold +63.04           hold +4.47
+   shift, into rxa_clk, 20 ps late   hold +31.76           hold +8.52            hold +31.27           hold +13.27
+   shift, into rxb_clk, 20 ps late   hold +38.49           hold +11.19           hold +23.89           hold +10.71
+   shift, into cfg_clk, 20 ps late   hold +30.53           hold +15.17           hold +10.58           hold +8.64
+   shift, any pin 20 ps late, setup  +4,177.68             +4,435.74             +4,144.17             +4,439.80
+   func, pkt_clk into dec_clk,       setup +2.18,          setup +318.99,        setup +47.20,         setup +295.92,
+   pkt 10 ps late                    hold +96.72           hold +40.45           hold +88.25           hold +46.17
+   func, dec_clk into pkt_clk,       setup +170.81,        setup +403.29,        setup +197.76,        setup +374.24,
+   pkt 10 ps late                    hold +60.31           hold +15.65           hold +73.04           hold +14.47
+   func, pkt_clk into dec_clk,       setup +22.18,         setup +338.99,        setup +67.20,         setup +315.92,
+   pkt 10 ps early                   hold +76.72           hold +20.45           hold +68.25           hold +26.17
+   func, dec_clk into pkt_clk,       setup +150.81,        setup +383.29,        setup +177.76,        setup +354.24,
+   pkt 10 ps early                   hold +80.31           hold +35.65           hold +93.04           hold +34.47
+   ================================= ===================== ===================== ===================== =====================
 
-The worst shift hold with dec_clk late, +4.57 ps, is sign-off's worst hold
-of the level, since its constraints hold the same window. The functional
-case with pkt_clk late reads 7 ps less than sign-off's +9.1 ps on the same
-parasitics; the report's timing session and sign-off's differ there, as
-they do by about 1 ps on port paths (README, open items). The grade's
-what-if on sign-off's parasitics waits for its whole run.
+The worst shift hold with dec_clk late at 1.45 GHz, +4.57 ps at FF, is
+sign-off's worst hold of the level, since its constraints hold the same
+window. The functional case with pkt_clk late reads +2.18 ps where sign-off
+gives +9.11 ps on the same parasitics and constraints. The what-if runs in
+the router's timer, which reads the arc of one ``OA332x1_ASAP7_75t_R`` cell
+on that path (``_125787_``) 6.4 ps slower than sign-off's timer, with every
+other arc within 0.4 ps (``tools/README.rst`` has both reports). The flow's
+own extraction reads the same path another 3.4 ps slower (-1.2 ps), so the
+what-if and the routed layout check of revision 1.2 read sign-off's
+parasitics, and CI times only the shift cases on the layout's extraction.
+
+The hold report classes the chains that need their buffers, by mode and
+corner. The classes that revision 1.2 adds keep these worst hold slacks in
+the shift mode, on the report's own extraction with the windows in the constraints:
+
+.. table:: Worst hold of the new classes in shift, ps (hold report, release run)
+
+   ========================== ======== ======== ======== ======== ======== ========
+   class                      1.45 GHz 1.45 GHz 1.45 GHz 1.6 GHz  1.6 GHz  1.6 GHz
+                              SS       TT       FF       SS       TT       FF
+   ========================== ======== ======== ======== ======== ======== ========
+   synchronizer inputs        +35.0    +20.8    +11.4    +23.5    +16.0    +13.4
+   slot frame registers       +94.4    +43.5    +12.5    +97.1    +48.6    +12.5
+   register handshake data    +111.8   +48.0    +11.4    +115.3   +50.2    +12.6
+   dec/pkt 2:1 (the grade's   none     none     none     +69.6    +31.1    +13.4
+   five buffers)
+   ========================== ======== ======== ======== ======== ======== ========
 
 The ECO
 -------
@@ -151,9 +226,11 @@ frame registers and 20 at register handshake data. In shift at FF their
 chains would miss hold without them, and keep 11.4, 12.5 and 11.4 ps with
 them by the report's own timing. In the functional mode, where these
 crossings are asynchronous, no chain of theirs is needed, and the slot frame
-and register data paths keep over 70 ps at FF. No revision 1.1 cell moved, none was resized or
-removed, and the clock trees are unchanged (sign-off's frozen check of both
-levels). The stage with the base's own dont-touch marks kept gave the same
+and register data paths keep over 70 ps at FF. The grade's report counts
+3,910 hold buffers, 302.2 um2 or 1.92% of its cell area. SLVT cells are
+3.9% and 6.8% of the cells (``make r12-check-cells``), against at most 32%.
+No revision 1.1 cell moved, none was resized or removed, and the clock
+trees are unchanged (sign-off's frozen check of both levels). The stage with the base's own dont-touch marks kept gave the same
 DEF and netlist as the run that cleared them.
 
 .. table:: Sign-off's timing of the ECO layouts (``--only slack,frozen,goals``)
@@ -180,8 +257,148 @@ sign-off's equiv check and in the project's own (``make r12-equiv``). The
 views of both levels passed their checks (14 of 14, and 504 of 504 on the
 stand-in top built from the views alone).
 
-Runs
-----
+The release run from a clean checkout
+-------------------------------------
+
+``make signoff SIGNOFF_FLAGS="--release -j 10"`` ran from a clean checkout of
+``4569ee1`` with an empty ``build/`` and a full copy of the lock beside it,
+from 07:51 to 10:51 (179 minutes). It rebuilt release 1.0's layout, the 1.1
+ECO and the 1.1 grade, revision 1.2's ECO on each, their views, and both
+tops, then ran each level's whole sign-off and its own checks.
+
+.. table:: Verdicts of the release run
+
+   ================ ========================== ===============================================
+   level            verdict                    notes
+   ================ ========================== ===============================================
+   ``ccd_r12``      SIGNOFF PASS, 32 checks    release bars, lock 32 of 32 files, record 17 of
+                                               17, faults 8 of 8 (both E8 faults and the six
+                                               of revision 1.1), frozen 5 of 5, goals 7 of 7
+   ``ccd_r12_1600`` SIGNOFF PASS, 32 checks    release bars, lock, record 17 of 17, faults 3
+                                               of 3, frozen 5 of 5, goals 7 of 7
+   ``ccd_top``      SIGNOFF OPEN, 30 passed    only drc open, on its tool row (1,571 M4.W.3
+                                               markers, all within SRAM supply pin shapes);
+                                               levels reads ``ccd_r12``'s PASS
+   ``ccd_top_1600`` SIGNOFF OPEN, 30 passed    only drc open, on its tool row (1,621
+                                               markers, all within SRAM supply pin shapes)
+   ================ ========================== ===============================================
+
+Lines of the make call's log::
+
+   PASS  faults       8 of 8 items passed, 554 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ccd_r12: 32 passed; not applicable: antenna, levels
+   own check failed: r12-check-route
+   PASS  faults       3 of 3 items passed, 334 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ccd_r12_1600: 32 passed; not applicable: antenna, levels
+   SIGNOFF OPEN ccd_top (not signed off): 30 passed; open: drc; not applicable: frozen, antenna, rebuilt
+   PASS  ccd_top: SIGNOFF OPEN, 30 passed, only drc open on the tool rows rule/M4.W.3
+   SIGNOFF OPEN ccd_top_1600 (not signed off): 30 passed; open: drc; not applicable: frozen, antenna, rebuilt
+   PASS  ccd_top_1600: SIGNOFF OPEN, 30 passed, only drc open on the tool rows rule/M4.W.3
+   own check failed: top1600-flat-timing
+   own check failed: top1600-clock-pins
+
+The final DEFs of revision 1.2 equal the working tree's (MD5 ``b2d984d7`` at
+1.45 GHz and ``acbd4707`` on the grade), and those of releases 1.0, 1.1 and
+1.3 keep their checksums (``b6e52fd9``, ``d80e29e4`` and ``74122fb3``; ``make
+check-release-layout`` and ``make check-base-layouts`` passed). The tops ran
+without the release bars, as ``make signoff`` runs them while their drc tool
+rows stand, and ``scripts/check_top_verdict.py`` passed on both.
+
+The make call ended with status 1, from three own checks:
+
+- ``r12-check-route`` read setup -1.2 ps at SS in the functional mode on
+  the flow's own extraction, on the dec/pkt window's path from
+  ``u_out.done_q[1]`` into ``u_align.event_frame_q[0][14]``, which sign-off
+  gave +9.1 ps in the same run (section "Clock-pin windows" above gives the
+  two causes). The check of revision 1.2's levels now reads each level's
+  sign-off parasitics (``a4efb1d``). Rerun in the same checkout after a fast
+  forward to ``3c49ce3``, ``make r12-check-route r12g-check-route`` passed:
+  setup +2.2 and +22.0 ps in the functional mode at SS, hold +4.6 and +4.5 ps
+  in shift at FF.
+- ``top1600-clock-pins``: the 1.6 GHz top brings ``dec_clk``'s pin 3.41 ps
+  later against ``pkt_clk``'s than the block's own run has them at SS, and
+  with the early and late spread of its branches ahead of the pins a path
+  between the two loses 11.21 ps of hold or setup, against the 10 ps
+  window. At FF it loses 7.15 ps and passes. Every shift pair keeps within
+  the 20 ps window.
+- ``top1600-flat-timing``: in shift at FF, with ``dec_clk``'s pin 20 ps
+  later than the top brings it, the block's hold from ``u_fea.full_q[0]``
+  into ``u_align.u_full_sync.stage1_q[0]`` is -0.02 ps. The 20 ps comes on
+  top of the top's own pin offsets, which here put ``dec_clk`` later than
+  ``rxa_clk``, so the check asks the block for more than the window. The
+  block alone keeps +6.53 ps there with ``dec_clk`` 20 ps late (what-if).
+
+Both failures of the 1.6 GHz top have one cause. The top fits the feeds of
+its five pin branches so that the drivers' outputs leave together (within
+1 ps), and leaves the differences between the pins to the loads behind
+them. At SS the driver of ``dec_clk``'s pin leaves 1 ps ahead of
+``pkt_clk``'s, but the stretch from driver to pin then takes about 4 ps
+longer for ``dec_clk`` than for ``pkt_clk``, against the block's own run, in
+which each pin is driven by a ``BUFx4_ASAP7_75t_R`` with no wire. The
+1.45 GHz top keeps ``dec_clk`` within 0.46 ps of ``pkt_clk`` against their
+own-run offsets and passes both checks
+(hold loss 8.63 ps against 10, and +0.56 ps in flat shift timing at FF with
+``dec_clk`` 20 ps late). The fix is in the top: fit the pin branches on the
+pins' arrivals against the block's own-run offsets, which is what the clock
+pin check measures, rather than on the drivers' outputs. Its layout and
+sign-off did not fit in this session. The block itself keeps both windows,
+by sign-off and by the what-if on each grade.
+
+.. table:: The tops' own checks in the release run
+
+   ========================== ============================== ==============================
+   check                      ``ccd_top``                    ``ccd_top_1600``
+   ========================== ============================== ==============================
+   constraint check           passed                         passed
+   flat timing, func SS       setup +4.7, hold +14.8 (flat)  setup +22.0, hold +11.0
+   flat timing, func FF       setup +313.0, hold +6.3        setup +278.7, hold +6.1
+   flat timing, shift, each   hold +0.56 (dec_clk late, FF)  FAIL: hold -0.02 (dec_clk
+   pin 20 ps late             to +14.83                      late, FF); +2.40 with pkt_clk
+                                                             late; others +6.11 or more
+   clock pins, dec/pkt        8.63 ps lost at SS, 4.56 at FF FAIL: 11.21 ps lost at SS;
+   window (10 ps)                                            7.15 at FF
+   clock pins, shift window   every pair within 20 ps        every pair within 20 ps
+   hold report                passed (617 buffers)           passed (609 buffers)
+   SRAM marker check          1,571 markers on 25 supply     1,621 markers on 25 supply
+                              pins, 0 elsewhere              pins, 0 elsewhere
+   ========================== ============================== ==============================
+
+Flat functional setup at SS on ``ccd_top`` reads +4.7 ps in the router's
+timer, on the same path that sign-off gives +9.1 ps inside the block.
+
+.. table:: Sign-off figures of the release run
+
+   ======================= ==================== ==================== ==================== ====================
+   figure                  ``ccd_r12``          ``ccd_r12_1600``     ``ccd_top``          ``ccd_top_1600``
+   ======================= ==================== ==================== ==================== ====================
+   setup, SS               +9.1 ps              +28.1 ps             +212.8 ps (model)    +176.6 ps (model)
+   hold, every corner      +4.6 ps (shift, FF)  +5.1 ps (shift, FF)  +9.7 ps (model)      +10.4 ps (model)
+   first word from E       2,005 to 2,006       2,006                2,010 to 2,012       2,012 to 2,013
+   codeword                2,048 cycles         2,048                2,048                2,048
+   coverage                99.9%, 99.8%         99.9%, 99.8%         passed               passed
+   mutants, control        100%, 95%            100%, 95%            passed               passed
+   static drop, VDD        1.13% (7.9 mV)       1.24% (8.7 mV)       1.43%                1.55%
+   power, workload at TT   225.0 mW             244.2 mW             225.6 mW             244.8 mW
+   leakage at TT           2.63 mW              2.66 mW              -                    -
+   cells added, nets       150, 267             122, 223             none                 none
+   rerouted
+   cells as placed         88,928 (SLVT 3.9%)   88,402 (SLVT 6.8%)   1,854 and the block  1,856 and the block
+   hold buffers            1.97% of cell area   1.92%                617 at its ports     609 at its ports
+   DRC markers judged      0                    0                    1,571 (tool row)     1,621 (tool row)
+   ======================= ==================== ==================== ==================== ====================
+
+Every other own check of both levels passed in the release run: the unit
+benches, equivalence, cells, hold and clock reports, scan and reset
+simulations, the what-if windows and the base's failing what-if, the
+abstracts and the ECO's cells by class. The checkout predates the unit bench
+of register accesses across resets (``7d78af9``). After the fast forward,
+``make r12-units`` ended ``9 passed, 0 failed, 1 listed misses`` there, and
+``make r12-picture`` drew 150 and 122 added cells.
+
+Earlier runs from the working tree
+----------------------------------
 
 The whole sign-off run of ``ccd_r12`` (``signoff run signoff/ccd_r12.toml
 --record -j 3``, from the working tree at ``cc9f475``, 03:50 to 05:25) gave
@@ -223,13 +440,6 @@ passed: bench 19 of 19, coverage 99.9% and 99.8%, mutants 100% (control
 static drop 1.24%, 244.2 mW at TT with 2.66 mW of leakage, and no DRC
 marker in its 71 windows. Its cells are 88,402, SLVT 6.8%.
 
-DRC over the added cells: the sign-off draws and the further draws (seeds
-1 and up, two threads each, in ``/var/cache`` folders deleted once counted
-into ``runs/drc_r12_places.txt`` and ``runs/drc_r12g_places.txt``) found no
-marker. The windows that hold an added cell and stay unchecked are listed by
-``scripts/drc_windows.py --added`` with those records: 22 of 40 at 1.45 GHz
-and 17 of 37 on the grade when this record was written.
-
 The stand-in top ``ccd_top`` on revision 1.2 (1.45 GHz), laid out with
 every block clock pin aimed at the same target, ran whole from the working
 tree (``signoff run signoff/ccd_top.toml --record -j 4``, 05:58 to 06:55,
@@ -240,20 +450,53 @@ setup +212.8 ps and hold +9.7 ps on the model, static drop 1.43%, 225.6 mW.
 Its 1,571 M4.W.3 markers all lie within the SRAMs' supply pin shapes (25
 pins, 325 shapes; ``scripts/check_sram_markers.py`` on revision 1.2's DEF).
 The run recorded the top's rows of ``runs/signoff.csv`` again, now for
-revision 1.2. Its own checks (flat timing with each pin moved, clock pins
-against the windows, hold report) were not run in this session.
+revision 1.2. Its own checks ran in the release run above.
+
+DRC windows
+-----------
+
+Sign-off's drc draws 71 of the 351 windows of 10 um in each run. Further
+draws ran in the background (``signoff run ... --only drc --seed N``, two
+threads each, each in its own folder under ``/var/cache``, deleted once
+``scripts/drc_windows.py --places`` had written its windows into
+``runs/drc_r12_places.txt`` or ``runs/drc_r12g_places.txt``). No draw found
+a marker outside the rules that stock blocks break too.
+
+.. table:: DRC windows after 14 draws of each level (the sign-off run's and seeds 1 to 13)
+
+   ============================ ======================== ========================
+   item                         ``ccd_r12``              ``ccd_r12_1600``
+   ============================ ======================== ========================
+   windows checked              290 of 351 (82.6%)       286 of 351 (81.5%)
+   windows holding added cells  38 of 40 checked         36 of 37 checked
+   unchecked, with added cells  (0,1) with 7 cells and   (3,5) with 17 cells
+                                (0,2) with 1
+   markers judged               0                        0
+   ============================ ======================== ========================
+
+``scripts/drc_windows.py --added`` with the places records lists them. The
+window (i,j) spans x from 9.944 i um and y from 9.388 j um. So 8 of the 150
+cells added at 1.45 GHz and 17 of the 122 on the grade lie in windows that
+no draw has checked. The draws stopped at seed 13 when this record was
+written, and the folders of the draws in progress were deleted uncounted.
 
 Open
 ----
 
-- ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout has not
-  run, and both levels' whole runs above ran from the working tree without
-  the release bars.
-- The tops' own checks on revision 1.2 (flat timing with each block pin
-  moved, the clock pin windows, the hold report) and ``ccd_top_1600``'s
-  whole run on revision 1.2 have not run.
-- DRC windows with added cells stay unchecked (above).
-- The review's finding R1: the link counter read keeps E8's hazard. R2, R3,
-  R8, R10 and R11 are open (review table).
-- The what-if session reads the functional pkt_clk-to-dec_clk path 7 ps
-  below sign-off on the same parasitics; the cause was not looked into.
+- The 1.6 GHz stand-in top fails two of its own checks (above): its
+  ``dec_clk`` pin arrives 3.41 ps late against ``pkt_clk``'s at SS, which
+  with its branches' early and late spread takes 11.21 ps of the 10 ps
+  functional window, and flat shift timing at FF with ``dec_clk`` 20 ps late
+  reads -0.02 ps inside the block. The block keeps both windows. The top's
+  pin branches need fitting on the pins' arrivals.
+- The review's finding R1 (serious): the link counter read keeps E8's
+  hazard. It is stated for software and shown by the unit bench's listed
+  miss, and needs a decision on a further revision. R8 and the untested
+  cases of R11 are open (review table).
+- The tops' drc stays a ``tool:`` row, so both tops are SIGNOFF OPEN.
+- The release run's checkout was ``4569ee1``. The later commits add the
+  unit bench of register accesses across resets, read sign-off's parasitics
+  in revision 1.2's routed layout check, and change documents and records;
+  their checks ran in the same checkout after a fast forward (above), and
+  sign-off's faults check ran on the working tree with them (8 of 8, 3 of
+  3). The whole runs were not repeated on them.

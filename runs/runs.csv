@@ -44,3 +44,7 @@ r12g-1,cc9f475,revision 1.2's ECO on the 1.6 GHz grade with an 8 ps hold margin 
 rel14c-top,f1b56ff,the stand-in top around the ECO layout in the release run of 1.4 from a clean checkout (sign-off's model timing; drc counts the SRAM markers of the tool item; the repeat after the ECO's report was back),113.9,0,,7.4,0,1607,210,,release_1.4.rst
 r12g-full,e79c880,revision 1.2's ECO on the 1.6 GHz grade (final layout; sign-off's whole run),28.1,0,,5.1,0,0,15750,88402,release_1.5.rst
 top-r12,e79c880,the stand-in top around revision 1.2 at 1.45 GHz (final layout; setup and hold from sign-off's model timing; drc counts the SRAM markers of the tool item),212.8,0,,9.7,0,1571,212,,release_1.5.rst
+rel15-r12,4569ee1,revision 1.2 at 1.45 GHz in the release run of 1.5 from a clean checkout (sign-off's figures; the routed layout check failed on the flow's extraction and passed on sign-off's parasitics),9.1,0,,4.6,0,0,15744,88928,release_1.5.rst
+rel15-r12g,4569ee1,revision 1.2 of the 1.6 GHz grade in the release run of 1.5 from a clean checkout (sign-off's figures),28.1,0,,5.1,0,0,15750,88402,release_1.5.rst
+rel15-top,4569ee1,the stand-in top around revision 1.2 at 1.45 GHz in the release run of 1.5 (sign-off's model timing; drc counts the SRAM markers of the tool item; every own check passed),212.8,0,,9.7,0,1571,212,1854,release_1.5.rst
+rel15-top1600,4569ee1,the stand-in top around revision 1.2 of the 1.6 GHz grade in the release run of 1.5 (sign-off's model timing; drc counts the SRAM markers of the tool item; its clock pin check and flat timing failed),176.6,0,,10.4,0,1621,214,1856,release_1.5.rst
