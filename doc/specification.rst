@@ -1016,8 +1016,9 @@ Each top clock port roots one tree. Its branch to the block's clock pin
 ends in a ``BUFx4_ASAP7_75t_R`` beside the pin, the cell that the block's
 constraints take as the driver of every input, so each pin keeps the
 arrival that the load behind it gave in the block's own sign-off (dec_clk
-about 5 ps after the others at SS). The five branches are fitted so that
-their drivers switch together at SS and FF. The neighbours' registers of
+about 5 ps after the others at SS). The five branches are fitted on the
+pins' own arrivals, late and early, against those of the block's own run at
+SS and FF, dec_clk and pkt_clk first. The neighbours' registers of
 each clock get trees of their own, delayed to the pin's arrival plus the
 middle of the timing model's earliest and latest clock tree paths behind
 that pin, which the block's interface registers share.
@@ -1028,10 +1029,10 @@ the block's dec/pkt window (10 ps either way) and within what the block's
 the block's own run. In the shift mode one clock drives all five ports, and
 no crossing between two of the block's domains may lose more than the 20 ps
 shift window to the pins' offsets and the top's early and late spread ahead
-of them (about 8.5 ps at SS and 4.5 ps at FF). With revision 1.2 every pin
-is aimed at the common target; revision 1.1's 1.45 GHz top had to aim
-dec_clk's pin 3 ps early at FF, because that block kept only 4.3 ps from
-rxa_clk into dec_clk.
+of them (about 8.5 ps at SS and 4.5 ps at FF). With revision 1.2 no pin is
+aimed ahead of the others; revision 1.1's 1.45 GHz top had to aim dec_clk's
+pin 3 ps early at FF, because that block kept only 4.3 ps from rxa_clk into
+dec_clk.
 
 Revision 1.2
 ------------

@@ -206,135 +206,182 @@ proc fix_pin_branches {} {
   }
 }
 
-# Return {SS FF} of a clock's arrival at a pin driver's output
-proc driver_arrival {clock driver} {
+# Return {late early} of a clock's rising arrival at a pin at a scene
+proc pin_times {pin clock scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no rising arrival of $clock at [get_full_name $pin] in scene $scene"
+  }
+  list $late $early
+}
+
+# Return a block clock pin's {late early} at SS and FF, each less the pin's arrival in the block's own run
+# The block's own run drives each clock port with the constraints' driving cell and no wire; its arrivals come from the
+# block's netlist, hand-off wires and constraints (scripts/top_clock_pins.tcl, block side), a file a corner.
+proc pin_deviation {clock} {
   refresh_wires
-  set pin [get_pins $driver/Y]
-  list [clock_arrival $pin $clock func_slow] [clock_arrival $pin $clock func_fast]
+  set pin [get_pins u_ccd/$clock]
+  set result {}
+  foreach corner {slow fast} {
+    lassign [pin_times $pin $clock func_$corner] late early
+    lassign [dict get $::block_pins $corner $clock] own_late own_early
+    lappend result [list [expr {$late - $own_late}] [expr {$early - $own_early}]]
+  }
+  return $result
 }
 
-proc feed_miss {arrival target} {
-  worse [lmap value $arrival aim $target { expr {$value - $aim} }]
-}
-
-# Return the cell of a branch's options that comes nearest a target, and its miss
-proc nearest_option {options target} {
-  set best ""
-  dict for {cell arrival} $options {
-    set miss [feed_miss $arrival $target]
-    if {$best eq "" || $miss < $least} {
-      set best $cell
-      set least $miss
+# Return the largest hold a path between two pins loses against the block's own run, at SS and FF, either way
+# A path's hold loses its capture pin's late deviation less its launch pin's early one; its setup loses the other
+# direction's hold figure, so the larger of the two directions covers setup too.
+proc pair_loss {first second} {
+  set worst ""
+  foreach a $first b $second {
+    lassign $a a_late a_early
+    lassign $b b_late b_early
+    foreach loss [list [expr {$a_late - $b_early}] [expr {$b_late - $a_early}]] {
+      if {$worst eq "" || $loss > $worst} {
+        set worst $loss
+      }
     }
   }
-  list $best $least
+  return $worst
 }
 
-# Return a branch's target, moved by the grade's aim for that clock's pin, {SS FF} in ps ahead of the others
-proc aimed {clock target} {
-  if {![dict exists $::pin_aims $clock]} {
-    return $target
-  }
-  lmap value $target offset [dict get $::pin_aims $clock] { expr {$value + $offset} }
+# Return a pin's mean deviation {SS FF}, midway between late and early
+proc mid_deviation {deviation} {
+  lmap corner $deviation { expr {([lindex $corner 0] + [lindex $corner 1]) / 2} }
 }
 
-# Fit the feeds of the five pin branches so that each driver's edge leaves at the same time, at SS and FF together,
-# and return each clock's {SS FF} arrival at its driver's output without the pin
-# The block pins are taken off their drivers while the feeds are fitted, so that the fit sees the branches alone and
-# leaves the differences between the pins to the loads behind them. Each branch is timed with every feed cell; the
-# common target is then the earliest point, among those times and a 0.1 ps grid around the best of them, that leaves
-# the largest miss of any branch within 0.2 ps of the least, since every picosecond ahead of the pins is derated
-# apart between early and late. A feed whose cell changed is left to the next legalization.
-proc fit_pin_feeds {} {
+# Fit the feeds of the five pin branches to the block's own pin arrivals, at SS and FF together, and return each
+# clock's {late early} deviations at SS and FF
+# Every crossing between two pins loses hold and setup by how far their arrivals stand from the block's own run, the
+# early/late spread that the top adds ahead of each pin included, so the feeds are fitted on the pins themselves. Each
+# branch is timed with every feed cell. dec_clk and pkt_clk, whose synchronous crossing has the 10 ps functional
+# window, take the pair of cells that loses least between them, the earlier pair among those within 0.1 ps of it. Each
+# other pin then takes the cell whose mean deviation comes nearest the mean of those two at both corners, since its
+# crossings have the 20 ps shift window. A feed whose cell changed is left to the next legalization. With sizes set
+# to "kept", each feed keeps its size and may change only its threshold flavour, which has the same outline and pins,
+# so that it stays in place and the extracted wires still hold: a last round fits so, since a feed that changed its
+# size moved and was routed anew after its fit, and one such pin on the 1.45 GHz top came 2.5 ps off its fit.
+proc fit_pin_feeds {{sizes any}} {
   set block [ord::get_db_block]
-  set macro [$block findInst u_ccd]
-  set branches {}
-  foreach clock $::block_clocks {
-    set term [$macro findITerm $clock]
-    dict set branches $clock [list [pin_driver $clock] [get_cells [pin_feed $clock]] [$term getNet]]
-    $term disconnect
-  }
-
-  # Time every branch with every feed cell
+  set feeds {}
   set options {}
-  dict for {clock branch} $branches {
-    lassign $branch driver feed
+  foreach clock $::block_clocks {
+    set feed [get_cells [pin_feed $clock]]
+    dict set feeds $clock $feed
     unset_dont_touch $feed
     set kept($clock) [get_property $feed ref_name]
+    set size [regsub {_ASAP7_75t_[A-Z]+$} $kept($clock) ""]
     foreach cell $::feed_cells {
+      if {$sizes eq "kept" && [regsub {_ASAP7_75t_[A-Z]+$} $cell ""] ne $size} {
+        continue
+      }
       replace_cell $feed $cell
-      dict set options $clock $cell [driver_arrival $clock $driver]
+      dict set options $clock $cell [pin_deviation $clock]
     }
   }
 
-  # Find the target that the branches meet best
-  set candidates {}
-  dict for {clock cells} $options {
-    lappend candidates {*}[dict values $cells]
+  # The pair for the dec/pkt crossing
+  set best ""
+  set pairs {}
+  dict for {dec_cell dec} [dict get $options dec_clk] {
+    dict for {pkt_cell pkt} [dict get $options pkt_clk] {
+      set earliness [tcl::mathop::+ {*}[mid_deviation $dec] {*}[mid_deviation $pkt]]
+      lappend pairs [list [pair_loss $dec $pkt] $earliness $dec_cell $pkt_cell]
+    }
   }
-  set best_target ""
-  foreach round {coarse fine} {
-    set scores {}
-    foreach target $candidates {
-      lappend scores [list [tcl::mathfunc::max {*}[lmap clock [dict keys $options] {
-        lindex [nearest_option [dict get $options $clock] [aimed $clock $target]] 1
-      }]] {*}$target]
+  set least [lindex [lsort -real -index 0 $pairs] 0 0]
+  foreach pair $pairs {
+    if {[lindex $pair 0] <= $least + 0.1 && ($best eq "" || [lindex $pair 1] < [lindex $best 1])} {
+      set best $pair
     }
-    set least [lindex [lsort -real -index 0 $scores] 0 0]
-    foreach score $scores {
-      lassign $score worst slow fast
-      if {$worst <= $least + 0.2 && ($best_target eq "" || $slow + $fast < [tcl::mathop::+ {*}$best_target])} {
-        set best_target [list $slow $fast]
+  }
+  set chosen [dict create dec_clk [lindex $best 2] pkt_clk [lindex $best 3]]
+
+  # The other pins against the pair's mean
+  set target [lmap dec [mid_deviation [dict get $options dec_clk [lindex $best 2]]] \
+    pkt [mid_deviation [dict get $options pkt_clk [lindex $best 3]]] { expr {($dec + $pkt) / 2} }]
+  foreach clock $::block_clocks {
+    if {[dict exists $chosen $clock]} {
+      continue
+    }
+    set nearest ""
+    dict for {cell deviation} [dict get $options $clock] {
+      set miss [tcl::mathfunc::max {*}[lmap value [mid_deviation $deviation] aim $target { expr {abs($value - $aim)} }]]
+      if {$nearest eq "" || $miss < $least_miss} {
+        set nearest $cell
+        set least_miss $miss
       }
     }
-    lassign $best_target slow fast
-    set candidates {}
-    for {set step -10} {$step <= 10} {incr step} {
-      for {set other -10} {$other <= 10} {incr other} {
-        lappend candidates [list [expr {$slow + $step * 0.1}] [expr {$fast + $other * 0.1}]]
-      }
-    }
+    dict set chosen $clock $nearest
   }
 
-  # Give each feed its nearest cell and put the pins back
-  set arrivals {}
-  dict for {clock branch} $branches {
-    lassign $branch driver feed net
-    set cell [lindex [nearest_option [dict get $options $clock] [aimed $clock $best_target]] 0]
+  # Give each feed its cell
+  set deviations {}
+  foreach clock $::block_clocks {
+    set feed [dict get $feeds $clock]
+    set cell [dict get $chosen $clock]
     replace_cell $feed $cell
     set_dont_touch $feed
     if {$cell ne $kept($clock)} {
       [$block findInst [get_full_name $feed]] setPlacementStatus PLACED
     }
-    dict set arrivals $clock [dict get $options $clock $cell]
-    [$macro findITerm $clock] connect $net
+    dict set deviations $clock [dict get $options $clock $cell]
   }
   refresh_wires
-  return $arrivals
+  return $deviations
 }
 
-# Print each pin branch: its feed, its driver's output without the pin against the mean of all five, and the pin's
-# arrival
-proc report_pin_branches {arrivals {label "Pin branch"}} {
-  set means [lmap corner {0 1} {
-    expr {[tcl::mathop::+ {*}[lmap arrival [dict values $arrivals] { lindex $arrival $corner }]] / [dict size $arrivals]}
-  }]
-  dict for {clock arrival} $arrivals {
-    set pin [get_pins u_ccd/$clock]
-    puts [format "%s of %s: feed %s, driver output %.1f ps at SS (%+.2f from the mean), %.1f ps at FF (%+.2f),\
-      pin %.1f and %.1f ps" $label $clock [get_property [get_cells [pin_feed $clock]] ref_name] \
-      [lindex $arrival 0] [expr {[lindex $arrival 0] - [lindex $means 0]}] \
-      [lindex $arrival 1] [expr {[lindex $arrival 1] - [lindex $means 1]}] \
-      [clock_arrival $pin $clock func_slow] [clock_arrival $pin $clock func_fast]]
+# Print each pin branch: its feed, and its pin's late and early deviations from the block's own run at SS and FF;
+# then the dec/pkt loss against the 10 ps functional window and the worst loss between any two pins
+proc report_pin_branches {deviations {label "Pin branch"}} {
+  dict for {clock deviation} $deviations {
+    lassign $deviation slow fast
+    puts [format "%s of %s: feed %s, pin late %+.2f early %+.2f ps at SS, late %+.2f early %+.2f ps at FF,\
+      against the block's own run" $label $clock [get_property [get_cells [pin_feed $clock]] ref_name] {*}$slow {*}$fast]
+  }
+  set worst ""
+  foreach first $::block_clocks {
+    foreach second $::block_clocks {
+      if {$first ne $second} {
+        set loss [pair_loss [dict get $deviations $first] [dict get $deviations $second]]
+        if {$worst eq "" || $loss > [lindex $worst 0]} {
+          set worst [list $loss $first $second]
+        }
+      }
+    }
+  }
+  puts [format "%s losses: dec_clk/pkt_clk %.2f ps of the 10 ps functional window; worst pair %s/%s %.2f ps of the\
+    20 ps shift window" $label [pair_loss [dict get $deviations dec_clk] [dict get $deviations pkt_clk]] \
+    [lindex $worst 1] [lindex $worst 2] [lindex $worst 0]]
+}
+
+# Read the block's own pin arrivals in the functional mode at SS and FF
+# Each file holds lines 'pin NAME LATE EARLY' in ps; anything else, or a pin left out, stops the stage.
+set block_clocks {dec_clk pkt_clk rxa_clk rxb_clk cfg_clk}
+set block_pins {}
+foreach {corner name} {slow SS fast FF} {
+  set file $::env(BLOCK_PINS_DIR)/block_func_$name.txt
+  set stream [open $file]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    if {[llength $line] != 4 || [lindex $line 0] ne "pin" || ![string is double -strict [lindex $line 2]] ||
+        ![string is double -strict [lindex $line 3]]} {
+      error "$file: unparsed line '$line'"
+    }
+    dict set block_pins $corner [lindex $line 1] [lrange $line 2 3]
+  }
+  close $stream
+  foreach clock $block_clocks {
+    if {![dict exists $block_pins $corner $clock]} {
+      error "$file has no arrival of $clock"
+    }
   }
 }
 
-# Read the top's own settings, the pins' aims among them
-set pin_aims {}
-source $::env(TOP_SETTINGS)
-
 # Strong buffers that a pin driver's feed may take, each of which keeps the driver's input edge sharp
-set block_clocks {dec_clk pkt_clk rxa_clk rxb_clk cfg_clk}
 set feed_cells {}
 foreach flavour {SL L R} {
   foreach size {8 10 12 12f 16f 24} {

@@ -40,7 +40,8 @@ proc at_block_pin {name master} {
 # own run each pin arrives by the load behind it, dec_clk's 6 to 8 ps after the others at SS, and its crossings in the
 # shift mode were timed with those offsets. Each pin therefore gets that cell in the first free sites past the 2.16 um
 # row cut, where the legalizer leaves it 2.3 to 2.7 um of wire. A strong buffer beside the port feeds it, so that its
-# input edge is sharp and alike at all five pins, and the feeds are fitted so that the five drivers switch together.
+# input edge is sharp and alike at all five pins, and the feeds are fitted so that each pin arrives as in the block's
+# own run (flow/top/balance.tcl, fit_pin_feeds).
 # With one BUFx12f beside the pin for every clock instead, the pins came within 7 ps of each other whatever their
 # loads, and the 1.6 GHz grade's shift hold from dec_clk into rxb_clk failed inside the block by 2.9 ps.
 set halo 2.16

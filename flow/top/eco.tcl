@@ -53,9 +53,11 @@ report_clock_trees
 # 45 ps slower at SS than their routes, extracted. Each round refits the feeds of the block pins' branches, then the
 # delay buffers of every branch more than 4 ps off its targets, adding buffers to one more than 15 ps early at SS and
 # taking them off one as late, pads the hold misses, routes the changes and extracts again; the second round answers
-# the wires of the first one's changes.
+# the wires of the first one's changes. The third refits the feeds on their flavours alone, which moves no feed, so
+# that the pins arrive as that fit found them.
 set repair_cells {}
-for {set round 1} {$round <= 2} {incr round} {
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
   remove_fillers
 
   # Note each cell's master, place and nets
@@ -73,7 +75,7 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
 
   # Refit the pin feeds on the extracted wires, before the trees that count from the pins
-  report_pin_branches [fit_pin_feeds] "ECO round $round, pin branch"
+  report_pin_branches [fit_pin_feeds [expr {$round == $rounds ? "kept" : "any"}]] "ECO round $round, pin branch"
 
   # Refit the delay buffers of each branch
   dict for {clock roots} [tree_roots] {
@@ -103,6 +105,7 @@ for {set round 1} {$round <= 2} {incr round} {
   if {$setup < 15} {
     repair_timing -setup -setup_margin 15
   }
+  hold_shared_port_nets
   repair_timing -hold -hold_margin 4 -hold_missed_only
 
   # Legalize the new and resized cells around the others, which stay locked
@@ -174,7 +177,7 @@ for {set round 1} {$round <= 2} {incr round} {
   global_connect
 
   # Save the last round's layout and final netlist before extraction, which drops the router's patches
-  if {$round == 2} {
+  if {$round == $rounds} {
     write_db $out/ccd_top.odb
     write_def $out/ccd_top.def
     write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $out/ccd_top.v

@@ -93,3 +93,41 @@ proc report_hold_buffers {added file} {
     }
   }
 }
+
+# Keep hold padding off the input ports' nets whose port buffer drives a block pin beside other loads, and return
+# their names
+# Each reset port's buffer drives the block's pin and a neighbour's synchronizer. Padded on the port's net, the
+# synchronizer's hold miss delays the block's pin too: on the 1.6 GHz top, six buffers there took 160 ps of the setup
+# of pkt_rst_n's path into dec_clk at SS. With the port's net held, the repair pads the buffer's output for the loads
+# that miss hold, and the block's pin keeps its path.
+proc hold_shared_port_nets {} {
+  set held {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set output [[[lindex $loads 0] getInst] findITerm Y]
+    set block_pins 0
+    set others 0
+    foreach term [[$output getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      if {[[$term getInst] getName] eq "u_ccd"} {
+        incr block_pins
+      } else {
+        incr others
+      }
+    }
+    if {$block_pins && $others} {
+      set_dont_touch [get_nets [$net getName]]
+      lappend held [$net getName]
+    }
+  }
+  return [lsort $held]
+}

@@ -3,6 +3,7 @@
 source flow/top/corners.tcl
 source flow/top/clock_report.tcl
 source flow/timing_report.tcl
+source flow/top/hold_report.tcl
 set out $::env(STAGE_DIR)
 file mkdir $out
 
@@ -49,6 +50,7 @@ report_corner_slacks
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
+puts "Ports held from hold repair: [join [hold_shared_port_nets] {, }]"
 repair_timing -hold -hold_margin 4 -hold_missed_only
 detailed_placement
 global_route -end_incremental
@@ -63,7 +65,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Repair cells added on the global routes: [llength $added]"
-source flow/top/hold_report.tcl
 report_hold_buffers $added $out/hold_buffers.txt
 
 # Check antennas and overflow on the global routes

@@ -1,7 +1,8 @@
 # Layout of the stand-in modem top
-# make top-final builds the top around revision 1.1's ECO layout of the block at 1.45 GHz into build/top, and
-# top1600-final the same around the 1.6 GHz grade into build/top1600. Stages: synth, floorplan, place, cts, route,
-# eco, final, picture. The top reads the block's view files alone and never runs the block's own targets.
+# make top-final builds the top around revision 1.2's layout of the block at 1.45 GHz into build/top, and
+# top1600-final the same around the 1.6 GHz grade into build/top1600. Stages: synth, floorplan, pins, place, cts,
+# route, eco, final, picture. The top reads the block's view files, and its final netlist and constraints for the
+# block's own pin arrivals, and never runs the block's own targets.
 
 # The build folders are named outright: a grade's make call sets BUILD to the grade's own folder.
 TOP_ROOT := build
@@ -11,7 +12,7 @@ TOP_TIMING_FLOW := flow/top/corners.tcl flow/top/clock_report.tcl flow/top/balan
   flow/timing_report.tcl flow/wires.tcl tools/tools.mk
 
 # The stages of one top: $(1) target prefix, $(2) build folder, $(3) the block's build folder, $(4) constraints
-# prefix, $(5) picture, $(6) the top's settings
+# prefix, $(5) picture, $(6) the block's constraints prefix
 define TOP_LAYOUT
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-picture
@@ -59,17 +60,34 @@ $(2)/place/ccd_top.odb: $(2)/stamps/place.sum
 	  { rm -f $$@; tail -20 $(2)/place/log.txt; exit 1; }
 	@grep -E '^(Clock |Fence )' $(2)/place/log.txt
 
+# The block's clock pin arrivals in its own functional run at SS and FF, which the pin branches are fitted to: the
+# block's netlist and hand-off wires with its constraints, each clock port driven by the constraints' driving cell
+$(2)/stamps/pins.sum: FORCE
+	@$$(STAMP) $$@ $(3)/final/ccd.v $(3)/views/ccd.spef $(6)func.sdc scripts/top_clock_pins.tcl tools/tools.mk
+
+$(2)/pins/block_func_FF.txt: $(2)/stamps/pins.sum
+	@mkdir -p $(2)/pins
+	@for corner in SS FF; do \
+	  rm -f $(2)/pins/block_func_$$$$corner.txt; \
+	  CORNER=$$$$corner MODE=func SIDE=block REPORT_DIR=$(2)/pins BLOCK_NETLIST=$(3)/final/ccd.v \
+	    BLOCK_SPEF=$(3)/views/ccd.spef BLOCK_SDC=$(6)func.sdc \
+	    $$(PNR) -log $(2)/pins/block_func_$$$$corner.log scripts/top_clock_pins.tcl > /dev/null || \
+	    { rm -f $$@; tail -20 $(2)/pins/block_func_$$$$corner.log; exit 1; }; \
+	done
+	@echo "block pins: $(2)/pins/block_func_SS.txt, block_func_FF.txt"
+
 # Clock trees against the block's insertion delay, repaired in both modes at both corners
-$(2)/stamps/cts.sum: $(2)/place/ccd_top.odb FORCE
-	@$$(STAMP) $$@ $(2)/place/ccd_top.def $(4)func.sdc $(4)shift.sdc flow/top/cts.tcl $$(TOP_TIMING_FLOW) $(6) \
-	  $(3)/views/ccd.lef $(3)/views/ccd_ss.lib $(3)/views/ccd_ff.lib
+$(2)/stamps/cts.sum: $(2)/place/ccd_top.odb $(2)/pins/block_func_FF.txt FORCE
+	@$$(STAMP) $$@ $(2)/place/ccd_top.def $(4)func.sdc $(4)shift.sdc flow/top/cts.tcl $$(TOP_TIMING_FLOW) \
+	  $(2)/pins/block_func_SS.txt $(2)/pins/block_func_FF.txt $(3)/views/ccd.lef $(3)/views/ccd_ss.lib \
+	  $(3)/views/ccd_ff.lib
 
 $(1)-cts: $(2)/cts/ccd_top.odb
 
 $(2)/cts/ccd_top.odb: $(2)/stamps/cts.sum
 	@mkdir -p $(2)/cts
 	@echo "clock trees: $(2)/cts"
-	@TOP_SETTINGS=$(6) BLOCK_VIEWS=$(3)/views STAGE_DIR=$(2)/cts PLACE_DB=$(2)/place/ccd_top.odb SDC=$(4)func.sdc SHIFT_SDC=$(4)shift.sdc \
+	@BLOCK_PINS_DIR=$(2)/pins BLOCK_VIEWS=$(3)/views STAGE_DIR=$(2)/cts PLACE_DB=$(2)/place/ccd_top.odb SDC=$(4)func.sdc SHIFT_SDC=$(4)shift.sdc \
 	  $$(PNR) -log $(2)/cts/log.txt flow/top/cts.tcl > /dev/null || \
 	  { rm -f $$@; tail -20 $(2)/cts/log.txt; exit 1; }
 	@grep -E '^(Root |Scene |Tree )' $(2)/cts/log.txt | tail -20
@@ -87,19 +105,20 @@ $(2)/route/ccd_top.odb: $(2)/stamps/route.sum
 	@BLOCK_VIEWS=$(3)/views STAGE_DIR=$(2)/route CTS_DB=$(2)/cts/ccd_top.odb SDC=$(4)func.sdc SHIFT_SDC=$(4)shift.sdc \
 	  $$(PNR) -log $(2)/route/log.txt flow/top/route.tcl > /dev/null || \
 	  { rm -f $$@; tail -20 $(2)/route/log.txt; exit 1; }
-	@grep -E '^(Global route|Antenna|Tap cells|Router|Repair|Hold|Scene )' $(2)/route/log.txt
+	@grep -E '^(Global route|Antenna|Tap cells|Router|Repair|Ports held|Hold|Scene )' $(2)/route/log.txt
 
 # The trees balanced again and hold repaired on the extracted wires
 $(2)/stamps/eco.sum: $(2)/route/ccd_top.odb FORCE
-	@$$(STAMP) $$@ $(2)/route/ccd_top.def $(4)func.sdc $(4)shift.sdc flow/top/eco.tcl $$(TOP_TIMING_FLOW) $(6) \
-	  $(3)/views/ccd.lef $(3)/views/ccd_ss.lib $(3)/views/ccd_ff.lib
+	@$$(STAMP) $$@ $(2)/route/ccd_top.def $(4)func.sdc $(4)shift.sdc flow/top/eco.tcl $$(TOP_TIMING_FLOW) \
+	  $(2)/pins/block_func_SS.txt $(2)/pins/block_func_FF.txt $(3)/views/ccd.lef $(3)/views/ccd_ss.lib \
+	  $(3)/views/ccd_ff.lib
 
 $(1)-eco: $(2)/eco/ccd_top.odb
 
 $(2)/eco/ccd_top.odb: $(2)/stamps/eco.sum
 	@mkdir -p $(2)/eco
 	@echo "eco: $(2)/eco"
-	@TOP_SETTINGS=$(6) BLOCK_VIEWS=$(3)/views BLOCK_REPORT=$(3)/signoff/full/report.json STAGE_DIR=$(2)/eco \
+	@BLOCK_PINS_DIR=$(2)/pins BLOCK_VIEWS=$(3)/views BLOCK_REPORT=$(3)/signoff/full/report.json STAGE_DIR=$(2)/eco \
 	  ROUTE_DB=$(2)/route/ccd_top.odb ROUTE_DRC=$(2)/route/drc.rpt SDC=$(4)func.sdc SHIFT_SDC=$(4)shift.sdc $$(PNR) -log $(2)/eco/log.txt flow/top/eco.tcl > /dev/null || \
 	  { rm -f $$@; tail -20 $(2)/eco/log.txt; exit 1; }
 	@grep -E '^(ECO|Router|Hold|Scene |Tree |Percentage drop|Drop)' $(2)/eco/log.txt | tail -28
@@ -132,8 +151,8 @@ $(5): $(2)/final/ccd_top.gds flow/top/picture.tcl
 
 endef
 
-$(eval $(call TOP_LAYOUT,top,$(TOP_ROOT)/top,$(TOP_ROOT)/r12,constraints/ccd_top_,runs/top.png,flow/top/settings_top.tcl))
-$(eval $(call TOP_LAYOUT,top1600,$(TOP_ROOT)/top1600,$(TOP_ROOT)/r12g,constraints/ccd_top_1600_,runs/top1600.png,flow/top/settings_top1600.tcl))
+$(eval $(call TOP_LAYOUT,top,$(TOP_ROOT)/top,$(TOP_ROOT)/r12,constraints/ccd_top_,runs/top.png,constraints/ccd_r12_))
+$(eval $(call TOP_LAYOUT,top1600,$(TOP_ROOT)/top1600,$(TOP_ROOT)/r12g,constraints/ccd_top_1600_,runs/top1600.png,constraints/ccd_r12_1600_))
 
 # Equivalence of each top's RTL, synthesized and layout netlists, the block compared at its pins
 # A copy of a layout's netlist is checked with TOP_EQUIV_NETLIST and TOP_EQUIV_DIR set, both below the top's folder.
