@@ -284,12 +284,15 @@ nothing does yet.
    id    failing case                              severity fix                                           covered by
    ===== ========================================= ======== ============================================= ==================================
    R1    the link's counter read has the same      serious  none in 1.2, whose scope is dec's read: clear open; the unit bench
-         hazard as E8: rxa_rst_n, rxb_rst_n or              the link's acknowledge only with cfg_rst_n    tb_regs_resets reads RXA_FRAMES at
-         dec_rst_n clears the front end's                   and hold it through the link's resets, with   0xFFFF across rxa_rst_n and fails
-         acknowledge while cfg's request is high,           a unit-bench monitor on the link's read data  (27 data changes under cfg's
-         so a counter at 0xFFFF can read as 0               and a planted fault; 1.2's specification and  sample), so it runs as a listed
-         under cfg's sample                                 interface notes state the hazard and tell     miss; sign-off does not judge data
-                                                            software to discard such a read               stability on a qualified crossing
+         hazard as E8: rxa_rst_n, rxb_rst_n or              the link's acknowledge only with cfg_rst_n    tb_regs_resets reads each of the
+         dec_rst_n clears the front end's                   and hold it through the link's resets, with   eight link counters at 0xFFFF
+         acknowledge while cfg's request is high,           a unit-bench monitor on the link's read data  across its link's reset and across
+         so a counter at 0xFFFF can read as 0               and a planted fault; 1.2's specification and  dec_rst_n, and fails all 16 (26 or
+         under cfg's sample                                 interface notes state the hazard and tell     27 data changes under cfg's sample
+                                                            software to discard such a read               each), so they run as listed
+                                                                                                          misses; sign-off does not judge
+                                                                                                          data stability on a qualified
+                                                                                                          crossing
    R2    cfg_rst_n alone or with dec_rst_n during  minor    state in the specification that the read      stated in the specification's
          an acknowledged read: dec clears its               data may change once cfg_rst_n is asserted    section "Revision 1.2" and in 1.2's
          acknowledge some 2 ns after the pin and            at the pin                                    interface notes (cfg_ack and
@@ -334,9 +337,9 @@ nothing does yet.
          are not carried                                                                                  tb_regs_resets drives dec_rst_n
                                                                                                           pulses of 1 to 87 dec_clk cycles
                                                                                                           in a read, cfg_rst_n in the
-                                                                                                          window, a TIMEOUT write across a
-                                                                                                          dec reset and the RXA_FRAMES read
-                                                                                                          (R1); not driven: cfg_rst_n over
-                                                                                                          50 ns, link B, other link
-                                                                                                          counters, dec_rst_n in a link read
+                                                                                                          window for 50 ns and for 6 to 60
+                                                                                                          cfg_clk cycles, a TIMEOUT write
+                                                                                                          across a dec reset, and each link
+                                                                                                          counter read across its link's
+                                                                                                          reset and across dec_rst_n (R1)
    ===== ========================================= ======== ============================================= ==================================

@@ -1072,10 +1072,11 @@ notes' collision table gives them:
   request is high, so the read data can change under cfg's sample. The
   fix would follow dec's (clear the link's acknowledge only with
   cfg_rst_n), but revision 1.2 changes dec's read alone. The unit bench of
-  register accesses across resets reads RXA_FRAMES at 0xFFFF with
-  rxa_rst_n at each rx_clk edge of the window, and its data check fails
-  there, so it runs as a listed miss. It is open (the design review's
-  findings on revision 1.2, R1).
+  register accesses across resets reads each of the eight link counters at
+  0xFFFF with its link's reset, and again with dec_rst_n, at each rx_clk
+  edge of the window. Its data check fails in all 16 cases, so they run as
+  listed misses. It is open (the design review's findings on revision 1.2,
+  R1).
 
 Clock-pin windows
 ~~~~~~~~~~~~~~~~~
