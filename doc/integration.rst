@@ -361,11 +361,14 @@ that the record explains. The neighbours needed no hold buffer on their
 paths into the block, and the packet processor's capture kept over 28 ps of
 hold at FF on either grade without the block's output pads.
 
-With revision 1.2 the stand-in tops feed their five pin drivers so that the
-drivers' outputs leave together, with no pin aimed ahead of the others. At
-1.45 GHz the pins then keep both windows. The 1.6 GHz top brings dec_clk's
-pin 3.41 ps later against pkt_clk's than the block's own run has them at
-SS, so a path between them loses 11.21 ps to the pins and the early and late
-spread of the branches, 1.21 ps more than the 10 ps window allows
-(``runs/release_1.5.rst``). Fit your pin branches on the pins' arrivals
-against the block's own-run offsets, not on the drivers' outputs.
+With revision 1.2 the stand-in tops fit the feeds of their five pin
+branches on the pins' own arrivals, late and early, against the block's own
+run at SS and FF, and aim no pin ahead of the others. The block's netlist,
+hand-off SPEF and functional constraints give its own-run arrivals. A path
+between dec_clk and pkt_clk then loses 8.56 ps of the 10 ps window at
+1.45 GHz and 7.95 ps on the 1.6 GHz grade, at SS, most of it the early and
+late spread of the branches ahead of the pins (``runs/release_1.5.rst``).
+Fitted on the drivers' outputs instead, the 1.6 GHz top brought dec_clk's
+pin 3.41 ps late against pkt_clk's and lost 11.21 ps. Fit your pin branches
+on the pins' arrivals against the block's own run, with that spread
+counted.

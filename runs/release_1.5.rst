@@ -44,8 +44,8 @@ allows no more.
    revision 1.2 with the planted  fails the same way                 tb_regs: failed
    fault e8_old_take
    revision 1.2                   passes (19 of 19 bench items)      passes (unit runner 8 passed,
-                                                                     0 failed; 9 and 1 listed miss
-                                                                     with the bench below)
+                                                                     0 failed; 9 and 16 listed
+                                                                     misses with the bench below)
    ============================== ================================== ==============================
 
 The revision 1.1 rows ran on a copy of revision 1.1's sources with
@@ -90,12 +90,27 @@ or fails another way.
                                                                 at offsets 0 to 4), listed
    ========================== ================================= =================================
 
-On revision 1.2's sources the unit runner ends ``9 passed, 0 failed, 1
-listed misses``. A copy of the runner whose listed entry ran the passing
+On revision 1.2's sources the unit runner then ended ``9 passed, 0 failed,
+1 listed misses``. A copy of the runner whose listed entry ran the passing
 cases failed with "passed although listed as a miss", and one with an
-unknown case name failed "without the listed check". Not driven: cfg_rst_n
-longer than 50 ns, link B and the other link counters, and dec_rst_n in a
-link counter read.
+unknown case name failed "without the listed check".
+
+The bench now drives the rest of R11's cases too (``4406b33``). cfg_rst_n
+is held for 6, 17 or 60 cfg_clk cycles, released just after a cfg_clk
+edge, at every dec_clk offset of a GAP or TIMEOUT read and six phases (2,640
+resets), and the same register and the other one are read at once after
+it. Each read returned the right value with one acknowledge, and cfg_rdata
+held while cfg_ack was high. Each of the eight link counters (RXA_* and
+RXB_*) is read at 0xFFFF across its link's reset and across dec_rst_n. All
+16 reads fail on the read-data check as R1 says, with 26 or 27 data changes
+each (every read that returned 0 had been acknowledged at 0xFFFF), so all 16
+run as listed misses. SHORT and OVERFLOW can be preloaded only through the
+link port, so those cases count 65,540 events first and take about 15 s
+each. ``make r12-units`` ends ``9 passed, 0 failed, 16 listed misses`` in
+4.2 minutes (working tree), and a runner copy with one new entry's message
+changed failed "without the listed check". Sign-off's faults check ran on
+the working tree with this bench: 8 of 8 for ``ccd_r12`` and 3 of 3 for
+``ccd_r12_1600``. The release run below ran it too.
 
 Revision 1.1's planted faults are carried into revision 1.2's levels:
 ccd_eco's five counters turned back into wrapping and the full level read
@@ -260,13 +275,159 @@ stand-in top built from the views alone).
 The release run from a clean checkout
 -------------------------------------
 
+``make signoff SIGNOFF_FLAGS="--release -j 10"`` ran again from a clean
+checkout of ``4406b33`` with an empty ``build/`` and a full copy of the lock
+beside it, from 15:38 to 19:07 (209 minutes, beside background DRC draws),
+with sign-off 1.6d. An earlier run from ``726ae2e`` was cut off by a stop of
+the machine after both blocks' sign-off, and is not counted. This run
+rebuilt release 1.0's layout, the 1.1 ECO and the 1.1 grade, revision 1.2's
+ECO on each, their views, and both tops with the pin branches fitted on the
+pins (next section), then ran each level's whole sign-off and its own
+checks. The tops' drc ran again on this version of sign-off and gave the
+same result as before: every marker on the block's M4 wire ends at the
+SRAMs' supply pins, so the drc ``tool:`` rows stand.
+
+.. table:: Verdicts of the release run
+
+   ================ ========================== ===============================================
+   level            verdict                    notes
+   ================ ========================== ===============================================
+   ``ccd_r12``      SIGNOFF PASS, 32 checks    release bars, lock, record 17 of 17, faults 8
+                                               of 8 (both E8 faults and the six of revision
+                                               1.1), frozen 5 of 5, goals 7 of 7
+   ``ccd_r12_1600`` SIGNOFF PASS, 32 checks    release bars, lock, record 17 of 17, faults 3
+                                               of 3, frozen 5 of 5, goals 7 of 7
+   ``ccd_top``      SIGNOFF OPEN, 30 passed    only drc open, on its tool row (1,607
+                                               M4.W.3 markers, all within SRAM supply pin
+                                               shapes); levels reads ``ccd_r12``'s PASS
+   ``ccd_top_1600`` SIGNOFF OPEN, 30 passed    only drc open, on its tool row (1,621
+                                               markers, all within SRAM supply pin shapes)
+   ================ ========================== ===============================================
+
+Lines of the make call's log::
+
+   SIGNOFF PASS ccd_r12: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS ccd_r12_1600: 32 passed; not applicable: antenna, levels
+   SIGNOFF OPEN ccd_top (not signed off): 30 passed; open: drc; not applicable: frozen, antenna, rebuilt
+   PASS  ccd_top: SIGNOFF OPEN, 30 passed, only drc open on the tool rows rule/M4.W.3
+   SIGNOFF OPEN ccd_top_1600 (not signed off): 30 passed; open: drc; not applicable: frozen, antenna, rebuilt
+   PASS  ccd_top_1600: SIGNOFF OPEN, 30 passed, only drc open on the tool rows rule/M4.W.3
+   9 passed, 0 failed, 16 listed misses
+   exit 0
+
+Every own check passed, the tops' clock pins and flat timing among them,
+and the make call ended with status 0. The final DEFs of revision 1.2 equal
+those of the first run (MD5 ``b2d984d7`` at 1.45 GHz and ``acbd4707`` on
+the grade), and those of releases 1.0, 1.1 and 1.3 keep their checksums
+(``make check-release-layout`` and ``make check-base-layouts`` passed). The
+tops ran without the release bars, as ``make signoff`` runs them while their
+drc tool rows stand, and ``scripts/check_top_verdict.py`` passed on both.
+The blocks' figures are those of the first run below, since their layouts
+are the same. The unit bench of register accesses across resets ran with
+R11's cases (``make r12-units``: 9 passed, 0 failed, 16 listed misses).
+
+.. table:: The tops' own checks in the release run
+
+   ========================== ============================== ==============================
+   check                      ``ccd_top``                    ``ccd_top_1600``
+   ========================== ============================== ==============================
+   constraint check           passed                         passed
+   flat timing, func SS       setup +3.6, hold +14.8 (flat)  setup +22.0, hold +11.0
+   flat timing, func FF       setup +313.0, hold +6.3        setup +278.7, hold +6.0
+   flat timing, shift, each   hold +0.90 (dec_clk late, FF), hold +0.72 (pkt_clk late,
+   pin 20 ps late             +1.51 (pkt_clk late, FF),      FF), +1.25 (cfg_clk late, SS),
+                              +6.32 or more otherwise        +2.15 (dec_clk late, FF),
+                                                             +6.11 or more otherwise
+   clock pins, dec/pkt        8.56 ps lost at SS, 4.09 at FF 7.95 ps lost at SS, 4.85 at FF
+   window (10 ps)
+   clock pins, shift window   every pair within 20 ps        every pair within 20 ps
+   hold report                passed (572 buffers)           passed (594 buffers)
+   SRAM marker check          1,607 markers on 25 supply     1,621 markers on 25 supply
+                              pins, 0 elsewhere              pins, 0 elsewhere
+   ========================== ============================== ==============================
+
+The hold report of the 1.6 GHz top prints a finding in the functional mode:
+two hold buffers (``hold916``, ``hold917``) on the D pin of
+``u_pp.data_q[52]``, which the block's ``m_axis_tdata[52]`` and the slice's
+tready path share. They serve the tready path from the ``m_axis_tready``
+port (34.9 ps of hold at FF with them), and the block's AXI paths into the
+slice keep 146.0 ps of hold at FF without them, so the block's pkt_clk is
+not skewed there. Release 1.4 had one such buffer on the same pin.
+
+.. table:: Sign-off figures of the tops, release run
+
+   ======================= ==================== ====================
+   figure                  ``ccd_top``          ``ccd_top_1600``
+   ======================= ==================== ====================
+   setup, SS               +221.8 ps (model)    +173.6 ps (model)
+   hold, every corner      +7.3 ps (model)      +6.9 ps (model)
+   first word from E       2,010 to 2,012       2,012 to 2,013
+   codeword                2,048                2,048
+   static drop, VDD        1.43%                1.55%
+   power, workload at TT   225.6 mW             244.8 mW
+   cells as placed         1,809 and the block  1,842 and the block
+   hold buffers            572 at its ports     594 at its ports
+   DRC markers judged      1,607 (tool row)     1,621 (tool row)
+   ======================= ==================== ====================
+
+The stand-in tops' pin branches
+-------------------------------
+
+The first release run (below) failed two own checks of the 1.6 GHz top. Its
+pin branches were fitted so that the five drivers' outputs switched
+together, with the pins taken off, which left the stretch from each driver
+to its pin out of the fit. The top now fits each branch's feed on the pin
+itself (``flow/top/balance.tcl``, ``fit_pin_feeds``). A new layout stage,
+``pins``, times the block alone from its final netlist, hand-off SPEF and
+functional constraints for each clock pin's late and early arrival at SS and
+FF. A path between two pins loses hold by its capture pin's late arrival
+less its launch pin's early one, each less the block's own, and that is
+what the fit minimizes. dec_clk and pkt_clk take the pair of feed cells that
+loses least between them, and the other pins the feed whose mean arrival
+comes nearest theirs. The last of three ECO rounds changes only a feed's
+threshold flavour. A feed that changed its size in the second round moved
+and was routed anew after its fit, and left the 1.45 GHz top's pkt_clk pin
+2.5 ps earlier than the fit had found it (9.92 ps lost).
+
+One more change came out of the first layouts with the new fit. Hold repair
+on the global routes padded ``pkt_rst_n``'s port net for the packet
+processor's reset synchronizer, and the same six buffers delayed the
+block's pin, which took 160 ps of the setup of ``pkt_rst_n`` into dec_clk at
+SS (+16.4 ps in sign-off on the 1.6 GHz top). Hold repair now leaves alone
+each input port's net whose buffer drives a block pin beside other loads
+(the link, ``pkt`` and ``cfg`` resets), and pads the buffer's output for the
+loads that miss hold.
+
+.. table:: The tops' dec/pkt window and flat shift timing, before and after the fit on the pins
+
+   ================================== ================== ================== ================== ==================
+   check                              ``ccd_top``,       ``ccd_top``,       ``ccd_top_1600``,  ``ccd_top_1600``,
+                                      first run          release run        first run          release run
+   ================================== ================== ================== ================== ==================
+   dec/pkt window lost at SS, ps      8.63               8.56               11.21 (FAIL)       7.95
+   dec/pkt window lost at FF, ps      4.56               4.09               7.15               4.85
+   flat shift, dec_clk 20 ps late,    +0.56              +0.90              -0.02 (FAIL)       +2.15
+   FF, ps
+   flat shift, pkt_clk 20 ps late,    not recorded       +1.51              +2.40              +0.72
+   FF, ps
+   sign-off setup at SS (model), ps   +212.8             +221.8              +176.6             +173.6
+   ================================== ================== ================== ================== ==================
+
+Most of what remains of the window is the early and late spread of the
+branches ahead of the pins, about 60 to 70 ps at SS with 5% derates each
+way, which no common path takes back, since each clock has a port of its
+own.
+
+The first release run, from 4569ee1
+-----------------------------------
+
 ``make signoff SIGNOFF_FLAGS="--release -j 10"`` ran from a clean checkout of
 ``4569ee1`` with an empty ``build/`` and a full copy of the lock beside it,
 from 07:51 to 10:51 (179 minutes). It rebuilt release 1.0's layout, the 1.1
 ECO and the 1.1 grade, revision 1.2's ECO on each, their views, and both
 tops, then ran each level's whole sign-off and its own checks.
 
-.. table:: Verdicts of the release run
+.. table:: Verdicts of the first release run
 
    ================ ========================== ===============================================
    level            verdict                    notes
@@ -342,11 +503,11 @@ own-run offsets and passes both checks
 (hold loss 8.63 ps against 10, and +0.56 ps in flat shift timing at FF with
 ``dec_clk`` 20 ps late). The fix is in the top: fit the pin branches on the
 pins' arrivals against the block's own-run offsets, which is what the clock
-pin check measures, rather than on the drivers' outputs. Its layout and
-sign-off did not fit in this session. The block itself keeps both windows,
-by sign-off and by the what-if on each grade.
+pin check measures, rather than on the drivers' outputs. The block itself
+keeps both windows, by sign-off and by the what-if on each grade. The
+section above gives the fix and the second run.
 
-.. table:: The tops' own checks in the release run
+.. table:: The tops' own checks in the first release run
 
    ========================== ============================== ==============================
    check                      ``ccd_top``                    ``ccd_top_1600``
@@ -368,7 +529,7 @@ by sign-off and by the what-if on each grade.
 Flat functional setup at SS on ``ccd_top`` reads +4.7 ps in the router's
 timer, on the same path that sign-off gives +9.1 ps inside the block.
 
-.. table:: Sign-off figures of the release run
+.. table:: Sign-off figures of the first release run
 
    ======================= ==================== ==================== ==================== ====================
    figure                  ``ccd_r12``          ``ccd_r12_1600``     ``ccd_top``          ``ccd_top_1600``
@@ -459,44 +620,45 @@ Sign-off's drc draws 71 of the 351 windows of 10 um in each run. Further
 draws ran in the background (``signoff run ... --only drc --seed N``, two
 threads each, each in its own folder under ``/var/cache``, deleted once
 ``scripts/drc_windows.py --places`` had written its windows into
-``runs/drc_r12_places.txt`` or ``runs/drc_r12g_places.txt``). No draw found
-a marker outside the rules that stock blocks break too.
+``runs/drc_r12_places.txt`` or ``runs/drc_r12g_places.txt``). Seeds 1 to
+14 ran on the layouts of the first release run, and the later seeds on
+those of the release run from ``4406b33``, whose final DEFs are the same
+files (MD5 above). No draw found a marker outside the rules that stock
+blocks break too.
 
-.. table:: DRC windows after 14 draws of each level (the sign-off run's and seeds 1 to 13)
+.. table:: DRC windows after 24 draws of ``ccd_r12`` (the sign-off run's, seeds 1 to 20 and 25 to 27) and 17 of ``ccd_r12_1600`` (the sign-off run's, seeds 1 to 16)
 
    ============================ ======================== ========================
    item                         ``ccd_r12``              ``ccd_r12_1600``
    ============================ ======================== ========================
-   windows checked              290 of 351 (82.6%)       286 of 351 (81.5%)
-   windows holding added cells  38 of 40 checked         36 of 37 checked
-   unchecked, with added cells  (0,1) with 7 cells and   (3,5) with 17 cells
-                                (0,2) with 1
+   windows checked              307 of 351 (87.5%)       291 of 351 (82.9%)
+   windows holding added cells  39 of 40 checked         37 of 37 checked
+   unchecked, with added cells  (0,2) with 1 cell        none
    markers judged               0                        0
    ============================ ======================== ========================
 
 ``scripts/drc_windows.py --added`` with the places records lists them. The
-window (i,j) spans x from 9.944 i um and y from 9.388 j um. So 8 of the 150
-cells added at 1.45 GHz and 17 of the 122 on the grade lie in windows that
-no draw has checked. The draws stopped at seed 13 when this record was
-written, and the folders of the draws in progress were deleted uncounted.
+window (i,j) spans x from 9.944 i um and y from 9.388 j um. Seed 15 of the
+grade checked its last such window, (3,5) with 17 cells, and seed 16 at
+1.45 GHz checked (0,1) with 7. Window (0,2) at 1.45 GHz, on the die's west
+edge, holds one added cell and stays unchecked: windows at that edge come
+up rarely (column 0 in 8 of the 24 draws, (0,2) in none), and the draws
+stopped when this record was written. No draw folder was left uncounted.
 
 Open
 ----
 
-- The 1.6 GHz stand-in top fails two of its own checks (above): its
-  ``dec_clk`` pin arrives 3.41 ps late against ``pkt_clk``'s at SS, which
-  with its branches' early and late spread takes 11.21 ps of the 10 ps
-  functional window, and flat shift timing at FF with ``dec_clk`` 20 ps late
-  reads -0.02 ps inside the block. The block keeps both windows. The top's
-  pin branches need fitting on the pins' arrivals.
-- The review's finding R1 (serious): the link counter read keeps E8's
-  hazard. It is stated for software and shown by the unit bench's listed
-  miss, and needs a decision on a further revision. R8 and the untested
-  cases of R11 are open (review table).
-- The tops' drc stays a ``tool:`` row, so both tops are SIGNOFF OPEN.
-- The release run's checkout was ``4569ee1``. The later commits add the
-  unit bench of register accesses across resets, read sign-off's parasitics
-  in revision 1.2's routed layout check, and change documents and records;
-  their checks ran in the same checkout after a fast forward (above), and
-  sign-off's faults check ran on the working tree with them (8 of 8, 3 of
-  3). The whole runs were not repeated on them.
+- The review's finding R1 (serious): the link counter reads keep E8's
+  hazard. All 16 cases of the unit bench fail on it and run as listed
+  misses, and the specification and interface notes tell software to
+  discard such a read. A fix (the link's acknowledge cleared only with
+  cfg_rst_n, in ``ccd_fe.sv``) needs a decision on a further revision.
+- Finding R8 is open: no what-if case holds the port budgets while a pin
+  moves.
+- The tops' drc stays a ``tool:`` row, so both tops are SIGNOFF OPEN, which
+  is not a sign-off. Sign-off 1.6d gave the same markers in the release run.
+- DRC ran on samples (section "DRC windows"), and windows that hold added
+  cells stay unchecked.
+- The release run's checkout was ``4406b33``. The later commits change
+  only documents and records (the DRC draws' records, the run table, the tops' rows of
+  ``runs/signoff.csv`` from this run's reports, README and this record).

@@ -48,3 +48,7 @@ rel15-r12,4569ee1,revision 1.2 at 1.45 GHz in the release run of 1.5 from a clea
 rel15-r12g,4569ee1,revision 1.2 of the 1.6 GHz grade in the release run of 1.5 from a clean checkout (sign-off's figures),28.1,0,,5.1,0,0,15750,88402,release_1.5.rst
 rel15-top,4569ee1,the stand-in top around revision 1.2 at 1.45 GHz in the release run of 1.5 (sign-off's model timing; drc counts the SRAM markers of the tool item; every own check passed),212.8,0,,9.7,0,1571,212,1854,release_1.5.rst
 rel15-top1600,4569ee1,the stand-in top around revision 1.2 of the 1.6 GHz grade in the release run of 1.5 (sign-off's model timing; drc counts the SRAM markers of the tool item; its clock pin check and flat timing failed),176.6,0,,10.4,0,1621,214,1856,release_1.5.rst
+rel15b-r12,4406b33,revision 1.2 at 1.45 GHz in the release run of 1.5 from a clean checkout of 4406b33 (sign-off's figures; the same final DEF as the first run; every own check passed),9.1,0,,4.6,0,0,15744,88928,release_1.5.rst
+rel15b-r12g,4406b33,revision 1.2 of the 1.6 GHz grade in the release run of 1.5 from a clean checkout of 4406b33 (sign-off's figures; the same final DEF as the first run; every own check passed),28.1,0,,5.1,0,0,15750,88402,release_1.5.rst
+rel15b-top,4406b33,the stand-in top around revision 1.2 at 1.45 GHz in the release run of 1.5 from 4406b33 (pin feeds fitted on the pins; sign-off's model timing; drc counts the SRAM markers of the tool item; every own check passed),221.8,0,,7.3,0,1607,210,1809,release_1.5.rst
+rel15b-top1600,4406b33,the stand-in top around revision 1.2 of the 1.6 GHz grade in the release run of 1.5 from 4406b33 (pin feeds fitted on the pins; sign-off's model timing; drc counts the SRAM markers of the tool item; every own check passed),173.6,0,,6.9,0,1621,213,1842,release_1.5.rst
