@@ -626,12 +626,12 @@ those of the release run from ``4406b33``, whose final DEFs are the same
 files (MD5 above). No draw found a marker outside the rules that stock
 blocks break too.
 
-.. table:: DRC windows after 24 draws of ``ccd_r12`` (the sign-off run's, seeds 1 to 20 and 25 to 27) and 17 of ``ccd_r12_1600`` (the sign-off run's, seeds 1 to 16)
+.. table:: DRC windows after 28 draws of ``ccd_r12`` (the sign-off run's, seeds 1 to 27) and 17 of ``ccd_r12_1600`` (the sign-off run's, seeds 1 to 16)
 
    ============================ ======================== ========================
    item                         ``ccd_r12``              ``ccd_r12_1600``
    ============================ ======================== ========================
-   windows checked              307 of 351 (87.5%)       291 of 351 (82.9%)
+   windows checked              311 of 351 (88.6%)       291 of 351 (82.9%)
    windows holding added cells  39 of 40 checked         37 of 37 checked
    unchecked, with added cells  (0,2) with 1 cell        none
    markers judged               0                        0
@@ -642,7 +642,7 @@ window (i,j) spans x from 9.944 i um and y from 9.388 j um. Seed 15 of the
 grade checked its last such window, (3,5) with 17 cells, and seed 16 at
 1.45 GHz checked (0,1) with 7. Window (0,2) at 1.45 GHz, on the die's west
 edge, holds one added cell and stays unchecked: windows at that edge come
-up rarely (column 0 in 8 of the 24 draws, (0,2) in none), and the draws
+up rarely (column 0 in 10 of the 28 draws, (0,2) in none), and the draws
 stopped when this record was written. No draw folder was left uncounted.
 
 Open
@@ -657,8 +657,10 @@ Open
   moves.
 - The tops' drc stays a ``tool:`` row, so both tops are SIGNOFF OPEN, which
   is not a sign-off. Sign-off 1.6d gave the same markers in the release run.
-- DRC ran on samples (section "DRC windows"), and windows that hold added
-  cells stay unchecked.
-- The release run's checkout was ``4406b33``. The later commits change
-  only documents and records (the DRC draws' records, the run table, the tops' rows of
-  ``runs/signoff.csv`` from this run's reports, README and this record).
+- DRC ran on samples (section "DRC windows"), and one window that holds an
+  added cell, (0,2) of ``ccd_r12``, stays unchecked.
+- The release run's checkout was ``4406b33``. The later commits change only
+  documents and records (the DRC draws' records, the run table, the tops'
+  rows of ``runs/signoff.csv`` from this run's reports, README and this
+  record). CI ran on ``b7c66a3`` from a clean clone with an empty HOME: 44
+  passed, 0 failed, in 41 minutes beside two DRC draws.
