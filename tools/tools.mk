@@ -11,6 +11,9 @@ SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
 # Placement and routing: a flow script, run to its end
 PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
 
+# Hold repair of the ECO stage: pad only the ends that miss the margin, and keep nothing in hand at the others
+REPAIR_HOLD_ARGS := -hold_missed_only
+
 # Pictures: the router's databases are read as DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
 
