@@ -1,8 +1,9 @@
 #!/bin/sh
 # deliberate test bug: dec's own reset clears the register read acknowledge again, so the old take comes back
-# Usage: sh tests/faults/e8_old_take.sh, in a copy of the project whose revision 1.2 sources are built
+# Usage: sh tests/faults/e8_old_take.sh [RTL_DIR], in a copy of the project whose sources are built (revision 1.2's
+# by default)
 set -eu
-file=build/r12/source/rtl/ccd_regs_dec.sv
+file=${1:-build/r12/source/rtl}/ccd_regs_dec.sv
 line='    if (!cfg_reset_n) begin'
 
 if [ ! -f "$file" ]; then
