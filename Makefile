@@ -20,12 +20,12 @@ FLOW_SETTINGS ?=
 ECO_ENV := $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS))
 STAMP := scripts/stamp.sh
 
-.PHONY: all synth floorplan place early check-floorplan pictures clean check signoff-function tools-check model signoff FORCE
-.PHONY: signoff-blocks signoff-tops view-files
+.PHONY: all synth floorplan place early check-floorplan pictures clean check tools-check model signoff FORCE
+.PHONY: signoff-tops view-files layout-files whatif reset-arcs
 .PHONY: cts route eco gds final views check-route equiv route-picture
-.PHONY: check-cells hold-report clock-report scan-sim reset-sim generated check-release-layout check-base-layouts path-report
+.PHONY: check-cells hold-report clock-report scan-sim reset-sim generated path-report
 
-all: place check-floorplan
+all: r13-place r13-check-floorplan
 
 # Stage inputs, by content
 $(BUILD)/stamps/synth.sum: FORCE
@@ -119,27 +119,27 @@ $(BUILD)/route/ccd.gds: $(BUILD)/route/ccd.odb flow/gds.py
 	@$(GDS_MERGE) > $(BUILD)/route/gds.log 2>&1 || { tail -20 $(BUILD)/route/gds.log; exit 1; }
 	@tail -1 $(BUILD)/route/gds.log
 
-# ECO on the routed layout for the last violations
+# ECO on the routed layout for the last violations, in two rounds with both modes loaded
+# The second round times the wires that the first one's buffers and resized cells were routed with.
+ECO_FLOW := flow/eco.tcl flow/modes.tcl flow/clock_report.tcl flow/timing_report.tcl flow/wires.tcl tools/tools.mk
+ECO_MODES = FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) ECO_ROUNDS=2 REPAIR_HOLD_ARGS="$(REPAIR_HOLD_ARGS)"
+
 $(BUILD)/stamps/eco.sum: $(BUILD)/route/ccd.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route/ccd.def $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl $(CTS_FLOW) $(FLOW_SETTINGS)
+	@$(STAMP) $@ $(BUILD)/route/ccd.def $(FUNC_SDC) $(SHIFT_SDC) $(ECO_FLOW) $(FLOW_SETTINGS)
 
 eco: $(BUILD)/eco/ccd.odb
 
 $(BUILD)/eco/ccd.odb: $(BUILD)/stamps/eco.sum
-	@mkdir -p $(BUILD)/eco/func $(BUILD)/eco/shift
-	@echo "eco: $(BUILD)/eco, functional, shift and functional constraints again"
-	@$(ECO_ENV) STAGE_DIR=$(BUILD)/eco/func ROUTE_DB=$(BUILD)/route/ccd.odb ROUTE_DRC=$(BUILD)/route/drc.rpt SDC=$(FUNC_SDC) \
-	  $(PNR) -log $(BUILD)/eco/func/log.txt flow/eco.tcl > /dev/null || \
-	  { rm -f $@; tail -20 $(BUILD)/eco/func/log.txt; exit 1; }
-	@grep -E '^(ECO|Router|Scene )' $(BUILD)/eco/func/log.txt
-	@$(ECO_ENV) STAGE_DIR=$(BUILD)/eco/shift ROUTE_DB=$(BUILD)/eco/func/ccd.odb ROUTE_DRC=$(BUILD)/eco/func/drc.rpt SDC=$(SHIFT_SDC) \
-	  $(PNR) -log $(BUILD)/eco/shift/log.txt flow/eco.tcl > /dev/null || \
-	  { rm -f $@; tail -20 $(BUILD)/eco/shift/log.txt; exit 1; }
-	@grep -E '^(ECO|Router|Scene )' $(BUILD)/eco/shift/log.txt
-	@$(ECO_ENV) STAGE_DIR=$(BUILD)/eco ROUTE_DB=$(BUILD)/eco/shift/ccd.odb ROUTE_DRC=$(BUILD)/eco/shift/drc.rpt SDC=$(FUNC_SDC) \
-	  $(PNR) -log $(BUILD)/eco/log.txt flow/eco.tcl > /dev/null || \
+	@mkdir -p $(BUILD)/eco/first
+	@echo "eco: $(BUILD)/eco, two rounds in the functional and shift modes"
+	@$(ECO_ENV) $(ECO_MODES) ECO_ROUND=1 STAGE_DIR=$(BUILD)/eco/first ROUTE_DB=$(BUILD)/route/ccd.odb \
+	  ROUTE_DRC=$(BUILD)/route/drc.rpt $(PNR) -log $(BUILD)/eco/first/log.txt flow/eco.tcl > /dev/null || \
+	  { rm -f $@; tail -20 $(BUILD)/eco/first/log.txt; exit 1; }
+	@awk '/^(ECO|Router|Scene )/ && !/^ECO clock gate /' $(BUILD)/eco/first/log.txt
+	@$(ECO_ENV) $(ECO_MODES) ECO_ROUND=2 STAGE_DIR=$(BUILD)/eco ROUTE_DB=$(BUILD)/eco/first/ccd.odb \
+	  ROUTE_DRC=$(BUILD)/eco/first/drc.rpt $(PNR) -log $(BUILD)/eco/log.txt flow/eco.tcl > /dev/null || \
 	  { rm -f $@; tail -20 $(BUILD)/eco/log.txt; exit 1; }
-	@grep -E '^(ECO|Router|Scene |Clock )' $(BUILD)/eco/log.txt
+	@awk '/^(ECO|Router|Scene |Clock )/ && !/^ECO clock gate /' $(BUILD)/eco/log.txt
 
 $(BUILD)/eco/ccd.gds: $(BUILD)/eco/ccd.odb flow/gds.py
 	@$(GDS_MERGE) > $(BUILD)/eco/gds.log 2>&1 || { tail -20 $(BUILD)/eco/gds.log; exit 1; }
@@ -153,7 +153,8 @@ final: $(BUILD)/eco/ccd.gds
 	@cp $(BUILD)/eco/ccd.odb $(BUILD)/eco/ccd.def $(BUILD)/eco/ccd.v $(BUILD)/eco/ccd.gds $(BUILD)/eco/drc.rpt $(BUILD)/final/
 	@echo "final: $(BUILD)/final/ccd.v, ccd.def, ccd.gds"
 
-# The layout that the views and the own checks read: release 1.0's final layout here, the ECO's through eco-*
+# The layout that the views and the own checks read: the flow's final layout, or any other with FINAL=FOLDER and
+# FINAL_TARGET=layout-files
 FINAL ?= $(BUILD)/final
 FINAL_TARGET ?= final
 VIEW_DIR ?= $(BUILD)/views
@@ -201,11 +202,11 @@ views: $(FINAL_TARGET)
 	  grep -E '^(integration|FAIL|worst|[0-9]+ passed|Error)' $$log; \
 	done; done; exit $$status
 
-# The abstract, the functional timing models and the shift model at SS alone, which a top's flow, sign-off and the
-# top constraint check read; CI makes these in place of the whole views target
+# The abstract and the timing models alone, which a top's flow, sign-off, the top constraint check and the reset arc
+# check read; CI makes these in place of the whole views target
 view-files: $(FINAL_TARGET)
 	@mkdir -p $(VIEW_DIR)
-	@for view in SS_func TT_func FF_func SS_shift; do \
+	@for view in SS_func TT_func FF_func SS_shift TT_shift FF_shift; do \
 	  CORNER=$${view%_*} MODE=$${view#*_} DATABASE=$(FINAL)/ccd.odb VIEW_DIR=$(VIEW_DIR) \
 	    $(PNR) -log $(VIEW_DIR)/$$view.log flow/views.tcl > /dev/null || \
 	    { tail -20 $(VIEW_DIR)/$$view.log; exit 1; }; \
@@ -224,13 +225,29 @@ check-route: $(FINAL_TARGET)
 	    grep -v '^PASS  macro/'; \
 	done; exit $$status
 
-# Release 1.0's final layout and netlist, rebuilt from the frozen sources, against the checksums of the release run
-check-release-layout: final
-	@sha256sum --check runs/release_1.0.sha256
+layout-files:
+	@test -f $(FINAL)/ccd.odb -a -f $(FINAL)/ccd.v -a -f $(FINAL)/drc.rpt || { echo "no layout in $(FINAL)"; exit 1; }
 
-# Revision 1.1's layouts of both grades as release 1.3 signed them off, which revision 1.2's ECOs start from
-check-base-layouts: eco-final grade-final
-	@sha256sum --check runs/release_1.3.sha256
+# What-if windows: every clock pin in turn 20 ps late in shift, and pkt_clk 10 ps early and late in the functional
+# mode, one corner a session
+# WHATIF_SPEF=layout reads the ECO stage's extraction of the flow's own layout, signoff the parasitics of the level's
+# whole sign-off run, and extract a new extraction of the layout in FINAL.
+WHATIF_CASES ?= SS_func SS_shift FF_func FF_shift
+WHATIF_SPEF ?= layout
+whatif_spef = $(if $(filter layout,$(WHATIF_SPEF)),$(BUILD)/eco/ccd.spef,$(if $(filter signoff,$(WHATIF_SPEF)),$(BUILD)/signoff/full/parasitics/$${view%_*}.spef,extract))
+
+whatif: $(FINAL_TARGET)
+	@mkdir -p $(CHECK_DIR)/whatif
+	@status=0; for view in $(WHATIF_CASES); do \
+	  log=$(CHECK_DIR)/whatif/$$view.log; \
+	  DATABASE=$(FINAL)/ccd.odb CORNER=$${view%_*} MODE=$${view#*_} SDC=$(SDC_PREFIX)$${view#*_}.sdc \
+	    SPEF=$(call whatif_spef) WORK_DIR=$(CHECK_DIR)/whatif $(PNR) -log $$log scripts/whatif_windows.tcl > /dev/null || status=1; \
+	  grep -E '^(PASS|FAIL|whatif: [PF]|Error)' $$log || { echo "FAIL  $$view: no verdict in $$log"; status=1; }; \
+	done; exit $$status
+
+# Reset pins in the timing models: each may have arcs to its own domain's clock pin alone
+reset-arcs:
+	python3 scripts/check_reset_arcs.py --dir $(VIEW_DIR)
 
 # Equivalence of the final netlist with the RTL
 equiv: $(FINAL_TARGET)
@@ -343,125 +360,6 @@ route-picture: final
 	  convert $(BUILD)/pictures/route.png -resize 800x -posterize 4 -colors 8 $(ROUTE_PICTURE) && \
 	  echo "picture: $(ROUTE_PICTURE)"
 
-# Revision 1.1: saturating counters, as an ECO on release 1.0's final layout
-# The patches in eco/ apply to a copy of the sources, whose synthesis is the reference of the ECO's equivalence. The
-# ECO stage edits 1.0's final database in place and leaves every 1.0 cell where it is.
-ECO := $(BUILD)/eco11
-ECO_SOURCE := $(ECO)/source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb tests doc model
-ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
-ECO_VARS := FINAL=$(ECO)/final FINAL_TARGET=eco-final VIEW_DIR=$(ECO)/views CHECK_DIR=$(ECO)/checks \
-  SYNTH_DIR=$(ECO)/synth RESULT_DIR=$(ECO) DESIGN_JSON=eco/design.json SIGNOFF_CONFIG=signoff/ccd_eco.toml \
-  SIGNOFF_REPORT=$(ECO)/signoff/full/report.json \
-  RESET_RTL="$(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))"
-
-.PHONY: eco-source eco-synth eco-layout eco-final eco-views eco-units eco-signoff-function eco-picture eco-check-abstract
-
-$(ECO)/stamps/source.sum: FORCE
-	@$(STAMP) $@ $(ECO_PATCHES) $$(find $(ECO_COPIED) -type f -not -name '*.pyc' | sort)
-
-eco-source: $(ECO_SOURCE)/applied
-
-$(ECO_SOURCE)/applied: $(ECO)/stamps/source.sum
-	@rm -rf $(ECO_SOURCE)
-	@mkdir -p $(ECO_SOURCE)
-	@cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	@find $(ECO_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
-	@for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	  echo "eco: $$patch applied"; \
-	done
-	@touch $@
-
-$(ECO)/stamps/synth.sum: $(ECO_SOURCE)/applied FORCE
-	@$(STAMP) $@ $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
-
-eco-synth: $(ECO)/synth/ccd.v
-
-$(ECO)/synth/ccd.v: $(ECO)/stamps/synth.sum
-	@mkdir -p $(ECO)/synth
-	@echo "synthesis of revision 1.1: $(words $(ECO_RTL)) sources"
-	@$(SYNTHESIZE) $(ECO)/synth $(FUNC_SDC) $(ECO_RTL) > $(ECO)/synth/log.txt 2>&1 || \
-	  { tail -20 $(ECO)/synth/log.txt; exit 1; }
-	@grep -E '^(cells|registers|area|worst slack)' $(ECO)/synth/log.txt
-
-# The ECO stage on 1.0's final database
-ECO_FLOW := flow/eco_counters.tcl flow/corners.tcl flow/clock_report.tcl flow/timing_report.tcl flow/wires.tcl tools/tools.mk
-
-$(ECO)/stamps/layout.sum: final FORCE
-	@$(STAMP) $@ $(BUILD)/final/ccd.def $(FUNC_SDC) $(ECO_FLOW)
-
-eco-layout: $(ECO)/layout/ccd.odb
-
-$(ECO)/layout/ccd.odb: $(ECO)/stamps/layout.sum
-	@mkdir -p $(ECO)/layout
-	@echo "eco of revision 1.1: $(ECO)/layout"
-	@STAGE_DIR=$(ECO)/layout RELEASE_DB=$(BUILD)/final/ccd.odb SDC=$(FUNC_SDC) \
-	  $(PNR) -log $(ECO)/layout/log.txt flow/eco_counters.tcl > /dev/null || \
-	  { rm -f $@; tail -20 $(ECO)/layout/log.txt; exit 1; }
-	@grep -E '^(ECO (counter|ID|cells|placement|nets|repair|slack|path)|Router|Scene )' $(ECO)/layout/log.txt
-
-$(ECO)/layout/ccd.gds: $(ECO)/layout/ccd.odb flow/gds.py
-	@$(GDS_MERGE) > $(ECO)/layout/gds.log 2>&1 || { tail -20 $(ECO)/layout/gds.log; exit 1; }
-	@tail -1 $(ECO)/layout/gds.log
-
-eco-final: $(ECO)/layout/ccd.gds
-	@mkdir -p $(ECO)/final
-	@cp $(ECO)/layout/ccd.odb $(ECO)/layout/ccd.def $(ECO)/layout/ccd.v $(ECO)/layout/ccd.gds $(ECO)/layout/drc.rpt \
-	  $(ECO)/final/
-	@echo "eco final: $(ECO)/final/ccd.v, ccd.def, ccd.gds"
-
-# Views and own checks of the ECO layout, with the 1.0 targets run on it: make eco-views, eco-check-route and so on
-eco-views eco-view-files eco-check-route eco-equiv eco-check-cells eco-hold-report eco-clock-report eco-scan-sim eco-reset-sim: eco-synth
-	@$(MAKE) --no-print-directory $(@:eco-%=%) $(ECO_VARS)
-
-# The ECO's abstract keeps 1.0's outline and pins, so the modem top's floorplan stands (make views and eco-views first)
-eco-check-abstract:
-	python3 scripts/check_abstract.py $(BUILD)/views/ccd.lef $(ECO)/views/ccd.lef
-
-# Picture of the ECO layout with the added cells marked
-eco-picture: eco-final
-	@mkdir -p $(ECO)/pictures runs
-	@python3 flow/eco_picture.py --def $(ECO)/final/ccd.def --svg $(ECO)/pictures/eco.svg
-	@convert $(ECO)/pictures/eco.svg -colors 8 runs/eco_1.1.png && echo "picture: runs/eco_1.1.png"
-
-# Unit benches and sign-off's function checks on the patched sources
-eco-units: eco-source
-	bash $(ECO_SOURCE)/tests/units/run.sh
-
-eco-signoff-function: eco-source
-	signoff run signoff/ccd_eco.toml --only $(SIGNOFF_FUNCTION) --out $(ECO)/signoff/function
-
-# Release 1.2: the 1.6 GHz grade of revision 1.1, a fresh implementation in its own build folder
-# Revision 1.1's sources as make eco-source builds them, synthesized and laid out at the grade's clocks with the
-# grade's constraints, in release 1.0's outline with its pins. Every stage target of the flow runs for the grade as
-# grade-TARGET: make grade-place, grade-final, grade-views, grade-check-route and so on.
-GRADE := $(BUILD)/g1600
-GRADE_VARS := BUILD=$(GRADE) RTL="$(ECO_RTL)" SDC_PREFIX=constraints/ccd_1600_ \
-  INTEGRATION_PREFIX=tests/cases/integration_1600_ ROUTE_PICTURE=runs/g1600.png FLOW_SETTINGS=flow/settings_1600.tcl \
-  FLOORPLAN_ENV="RELEASE_FLOORPLAN=$(BUILD)/floorplan/ccd.def" FLOORPLAN_INPUTS=$(BUILD)/floorplan/ccd.def \
-  DESIGN_JSON=g1600/design.json SIGNOFF_CONFIG=signoff/ccd_1600.toml SIGNOFF_REPORT=$(GRADE)/signoff/full/report.json \
-  RESET_RTL="$(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))"
-GRADE_TARGETS := synth floorplan place early check-floorplan cts route eco gds final views view-files check-route equiv \
-  check-cells hold-report clock-report scan-sim reset-sim pictures route-picture path-report
-
-.PHONY: $(addprefix grade-,$(GRADE_TARGETS))
-
-$(addprefix grade-,$(GRADE_TARGETS)): eco-source floorplan
-	@$(MAKE) --no-print-directory $(@:grade-%=%) $(GRADE_VARS)
-
-.PHONY: grade-signoff-function grade-check-abstract
-
-# Sign-off's function checks of the grade: revision 1.1's bench at the grade's clocks
-grade-signoff-function: eco-source
-	signoff run signoff/ccd_1600.toml --only $(SIGNOFF_FUNCTION) --out $(GRADE)/signoff/function
-
-# The grade's abstract keeps 1.0's outline and pins, so either grade drops into the modem top (make views and
-# grade-views first)
-grade-check-abstract:
-	python3 scripts/check_abstract.py $(BUILD)/views/ccd.lef $(GRADE)/views/ccd.lef
-
 # Generated sources and test cases, made again under build/generated for sign-off to compare with the committed ones
 generated:
 	@rm -rf $(BUILD)/generated
@@ -476,22 +374,17 @@ generated:
 model:
 	bash model/murphi/run.sh
 
-# Every result from the committed files to GDS, the whole sign-off run and the own checks
-OWN_CHECKS := check-floorplan check-release-layout check-route equiv check-cells hold-report clock-report scan-sim reset-sim
-ECO_OWN_CHECKS := eco-units eco-check-route eco-equiv eco-check-cells eco-hold-report eco-clock-report eco-scan-sim \
-  eco-reset-sim eco-check-abstract
-
 # SIGNOFF_FLAGS=--release applies the release bars, under which no item may be open
 SIGNOFF_FLAGS ?=
 
-GRADE_OWN_CHECKS := grade-check-floorplan grade-check-route grade-equiv grade-check-cells grade-hold-report \
-  grade-clock-report grade-scan-sim grade-reset-sim grade-check-abstract
+# Sign-off's function checks, as the r13-signoff-function targets run them
+SIGNOFF_FUNCTION ?= lock,design,bench
 
-# Revision 1.2's levels first, then the tops, whose levels check reads the blocks' runs. Release 1.0, the 1.1 ECO
-# and the grade of 1.1 stand signed off in their records; make signoff-blocks runs them again.
+# Revision 1.3's levels first, then the tops, whose levels check reads the blocks' runs. Earlier releases stand
+# signed off in their records.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-r12 || status=1; \
+	$(MAKE) --no-print-directory signoff-r13 || status=1; \
 	$(MAKE) --no-print-directory signoff-tops || status=1; \
 	exit $$status
 
@@ -521,31 +414,6 @@ signoff-tops: top-source top-final top1600-final
 	done; \
 	exit $$status
 
-signoff-blocks: final views generated eco-final eco-views grade-final grade-views
-	@status=0; \
-	signoff run signoff/ccd.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
-	for target in $(OWN_CHECKS); do \
-	  echo "own check: $$target"; \
-	  $(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; status=1; }; \
-	done; \
-	signoff run signoff/ccd_eco.toml $(SIGNOFF_FLAGS) --out $(ECO)/signoff/full || status=1; \
-	for target in $(ECO_OWN_CHECKS); do \
-	  echo "own check of the ECO: $$target"; \
-	  $(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; status=1; }; \
-	done; \
-	signoff run signoff/ccd_1600.toml $(SIGNOFF_FLAGS) --out $(GRADE)/signoff/full || status=1; \
-	for target in $(GRADE_OWN_CHECKS); do \
-	  echo "own check of the 1.6 GHz grade: $$target"; \
-	  $(MAKE) --no-print-directory $$target || { echo "own check failed: $$target"; status=1; }; \
-	done; \
-	exit $$status
-
-# Sign-off's function checks on the sources
-signoff-function:
-	signoff run signoff/ccd.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
-
-SIGNOFF_FUNCTION ?= lock,design,bench
-
 # Every check that CI runs
 check:
 	bash scripts/run_checks.sh
@@ -553,24 +421,23 @@ check:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/stamps
 
-# Release 1.5: revision 1.2 of both grades, as an ECO on each grade's revision 1.1 layout
-include flow/r12.mk
+# Revision 1.3 of both grades, each a fresh layout
+include flow/r13.mk
 
-# Release 1.4: the stand-in modem top, with either grade's layout of the block as a hardened macro
-# From release 1.5 the top holds revision 1.2, and its bench is revision 1.2's bench with top/bench.patch applied,
-# for both grades.
+# The stand-in modem top, with either grade's layout of the block as a hardened macro
+# The top holds revision 1.3, and its bench is revision 1.3's bench with top/bench.patch applied, for both grades.
 include tools/top.mk
 TOP_BENCH := $(BUILD)/top/source/tb/ccd_tb.sv
 
 .PHONY: top-source top-signoff-function top1600-signoff-function
 
-$(BUILD)/top/stamps/bench.sum: $(R12_SOURCE)/applied FORCE
-	@$(STAMP) $@ $(R12_SOURCE)/tb/ccd_tb.sv top/bench.patch top/bench.sh
+$(BUILD)/top/stamps/bench.sum: $(R13_SOURCE)/applied FORCE
+	@$(STAMP) $@ $(R13_SOURCE)/tb/ccd_tb.sv top/bench.patch top/bench.sh
 
 $(TOP_BENCH): $(BUILD)/top/stamps/bench.sum
 	@sh top/bench.sh $(BUILD)/top/source
 
-top-source: r12-source $(TOP_BENCH)
+top-source: r13-source $(TOP_BENCH)
 
 # CI's checks of both tops: sign-off's layout and timing checks on the routed top, and its early check on the placed one
 .PHONY: top-check-layout top1600-check-layout top-early top1600-early

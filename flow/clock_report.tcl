@@ -39,11 +39,11 @@ proc clock_sinks {clock scene kind} {
 }
 
 # Print insertion delay and skew of each clock at each scene, and where the SRAM clock pins stand against the mean
-proc report_clock_trees {{file ""}} {
+proc report_clock_trees {{file ""} {scenes {slow fast}}} {
   set lines {}
   lappend lines [format "%-8s %-5s %6s %8s %8s %8s %8s %10s %10s" clock scene sinks min mean max skew "sram min" "sram max"]
   foreach clock {dec_clk pkt_clk rxa_clk rxb_clk cfg_clk} {
-    foreach scene {slow fast} {
+    foreach scene $scenes {
       set times [dict values [clock_sinks $clock $scene registers]]
       if {![llength $times]} {
         lappend lines [format "%-8s %-5s no sinks" $clock $scene]
@@ -75,11 +75,11 @@ proc report_clock_trees {{file ""}} {
   }
 }
 
-# Print the worst setup and hold slack at each scene
+# Print the worst setup and hold slack at each scene, of every mode loaded
 proc report_corner_slacks {} {
-  foreach scene {slow fast} {
+  foreach scene [lmap scene [sta::scenes] { $scene name }] {
     set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
     set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
-    puts [format "Scene %-5s setup WNS %8.1f ps  hold WNS %8.1f ps" $scene $setup $hold]
+    puts [format "Scene %-10s setup WNS %8.1f ps  hold WNS %8.1f ps" $scene $setup $hold]
   }
 }

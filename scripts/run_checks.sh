@@ -26,25 +26,19 @@ run_check() {
 # Run one step by its name
 run_step() {
     case $1 in
-        model)            run_check model python3 model/test_model.py ;;
-        units)            run_check units bash tests/units/run.sh ;;
-        dec)              run_check dec bash tests/dec/run.sh ;;
-        signoff-function) run_check signoff-function make signoff-function SIGNOFF_FUNCTION=lock,design,bench,coverage,mutants ;;
-        synth)            run_check synth make synth ;;
-        place)            run_check place make place ;;
-        early)            run_check early make early ;;
-        floorplan)        run_check floorplan make check-floorplan ;;
-        eco-function)     run_check eco-function make eco-signoff-function SIGNOFF_FUNCTION=lock,design,bench,coverage,mutants ;;
-        grade-function)   run_check grade-function make grade-signoff-function SIGNOFF_FUNCTION=lock,design,bench ;;
-        r12-function)     run_check r12-function make r12-signoff-function SIGNOFF_FUNCTION=lock,design,bench ;;
-        r12g-function)    run_check r12g-function make r12g-signoff-function SIGNOFF_FUNCTION=lock,design,bench ;;
-        top-function)     run_check top-function make top-signoff-function SIGNOFF_FUNCTION=lock,design,bench ;;
-        top-sdc)          run_check top-sdc bash scripts/test_top_sdc.sh ;;
-        top-verdict)      run_check top-verdict bash scripts/test_top_verdict.sh ;;
-        r12-whatif)       run_check r12-whatif make r12-whatif WHATIF_SPEF=layout WHATIF_CASES="SS_shift FF_shift" ;;
-        r12g-whatif)      run_check r12g-whatif make r12g-whatif WHATIF_SPEF=layout WHATIF_CASES="SS_shift FF_shift" ;;
-        sram-markers)     run_check sram-markers bash scripts/test_sram_markers.sh build/eco11/final/ccd.def ;;
-        *)                run_check "$1" make "$1" ;;
+        model)                run_check model make r13-model ;;
+        dec)                  run_check dec bash tests/dec/run.sh ;;
+        r13-function)         run_check r13-function make r13-signoff-function SIGNOFF_FUNCTION=lock,design,bench,coverage,mutants ;;
+        r13g-function)        run_check r13g-function make r13g-signoff-function SIGNOFF_FUNCTION=lock,design,bench ;;
+        top-function)         run_check top-function make top-signoff-function SIGNOFF_FUNCTION=lock,design,bench ;;
+        top-sdc)              run_check top-sdc bash scripts/test_top_sdc.sh ;;
+        top-verdict)          run_check top-verdict bash scripts/test_top_verdict.sh ;;
+        r13-whatif)           run_check r13-whatif make r13-whatif WHATIF_SPEF=layout ;;
+        r13g-whatif)          run_check r13g-whatif make r13g-whatif WHATIF_SPEF=layout ;;
+        r13-reset-planted)    run_check r13-reset-planted python3 scripts/check_reset_arcs.py --dir build/r13/views --planted ;;
+        r13g-reset-planted)   run_check r13g-reset-planted python3 scripts/check_reset_arcs.py --dir build/r13g/views --planted ;;
+        sram-markers)         run_check sram-markers bash scripts/test_sram_markers.sh build/r13/final/ccd.def ;;
+        *)                    run_check "$1" make "$1" ;;
     esac
 }
 
@@ -60,25 +54,24 @@ run_group() {
 }
 
 # Groups
-# The layout groups share the release floorplan, the patched sources and revision 1.2's synthesis, so those are
-# made first, alone. The two function groups run beside them, and each layout run keeps its pinned thread count.
-# The top's constraint check reads the views of both grades, so it comes last.
-setup=${CHECKS_SETUP:-"synth place eco-source top-source r12-synth"}
-function_steps=${CHECKS_FUNCTION:-"top-verdict model units dec signoff-function eco-units eco-function"}
-revision_steps=${CHECKS_REVISION:-"grade-function r12-units r12-function r12g-function top-function"}
-release_steps=${CHECKS_RELEASE:-"early floorplan check-route check-release-layout equiv eco-check-route sram-markers eco-equiv eco-view-files r12-whatif-base r12-view-files r12-equiv r12-whatif top-early top-check-layout top-equiv"}
-grade_steps=${CHECKS_GRADE:-"grade-early grade-check-route grade-equiv grade-view-files r12g-view-files r12g-equiv r12g-whatif top1600-early top1600-check-layout top1600-equiv"}
+# Both layout groups read release 1.0's synthesis and floorplan (its outline and pins), revision 1.3's sources and
+# the 1.45 GHz synthesis, so those are made first, alone. The function group runs beside the two layout groups, one
+# for each level, each followed by the top around its level. The top constraint check reads the views of both
+# levels, so it comes last.
+setup=${CHECKS_SETUP:-"synth floorplan r13-source r13-synth top-source"}
+function_steps=${CHECKS_FUNCTION:-"top-verdict model r13-units dec r13-function r13g-function top-function"}
+r13_steps=${CHECKS_R13:-"r13-final r13-check-floorplan r13-check-route r13-whatif r13-view-files r13-reset-arcs r13-reset-planted r13-check-abstract r13-early r13-equiv sram-markers top-early top-check-layout top-equiv"}
+r13g_steps=${CHECKS_R13G:-"r13g-final r13g-check-floorplan r13g-check-route r13g-whatif r13g-view-files r13g-reset-arcs r13g-reset-planted r13g-check-abstract r13g-early r13g-equiv top1600-early top1600-check-layout top1600-equiv"}
 final_steps=${CHECKS_FINAL:-"top-sdc"}
 
 run_group setup $setup
 cat "$log_dir/group.setup.out"
 run_group function $function_steps &
-run_group revision $revision_steps &
-run_group release $release_steps &
-run_group grade $grade_steps &
+run_group r13 $r13_steps &
+run_group r13g $r13g_steps &
 wait
 run_group final $final_steps
-for group in function revision release grade final; do
+for group in function r13 r13g final; do
     echo "## $group"
     cat "$log_dir/group.$group.out"
 done
