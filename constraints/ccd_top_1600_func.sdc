@@ -75,8 +75,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # Resets
-# Each reset port reaches its neighbour's synchronizer and the block's pin straight, so it keeps the block's budget
-# less the wire across the channel: 90 ps of the block's 1290 on the links, 35 of its 125 on dec and pkt.
+# The block synchronizes each reset pin in its own domain alone, so a reset port is timed against its own clock like
+# any other input and needs no exception. Each port reaches its neighbour's synchronizer and the block's pin
+# straight, so it keeps the block's budget less the wire across the channel: 90 ps of the block's 1290 on the links,
+# 35 of its 125 on dec and pkt.
 set outside [at_mean_arrival rxa_clk]
 set_input_delay {*}$outside -max 1200 [get_ports rxa_rst_n]
 set_input_delay {*}$outside -min 200 [get_ports rxa_rst_n]
@@ -92,16 +94,3 @@ set_input_delay {*}$outside -min 0 [get_ports pkt_rst_n]
 set outside [at_mean_arrival cfg_clk]
 set_input_delay {*}$outside -max 4800 [get_ports cfg_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports cfg_rst_n]
-
-# Reset crossings inside the block
-# The block's timing model carries arcs from each reset pin to the synchronizers of the other domains that it
-# resets. They are bounded exactly as the block's own constraints bound them, by the period of the slower clock or
-# less, counted from the reset's own clock edge, and have no hold relation, since the synchronizers take any arrival.
-set_max_delay 2857 -ignore_clock_latency -from [get_ports {rxa_rst_n rxb_rst_n}] -to [get_clocks {dec_clk cfg_clk}]
-set_max_delay 2857 -ignore_clock_latency -from [get_ports dec_rst_n] -to [get_clocks {rxa_clk rxb_clk}]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {dec_rst_n pkt_rst_n}] -to [get_clocks cfg_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks {dec_clk rxa_clk rxb_clk}]
-set_false_path -hold -from [get_ports {rxa_rst_n rxb_rst_n}] -to [get_clocks {dec_clk cfg_clk}]
-set_false_path -hold -from [get_ports dec_rst_n] -to [get_clocks {rxa_clk rxb_clk cfg_clk}]
-set_false_path -hold -from [get_ports pkt_rst_n] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_ports cfg_rst_n] -to [get_clocks {dec_clk rxa_clk rxb_clk}]

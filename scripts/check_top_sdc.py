@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Timing exceptions of a top around ccd"""
+"""Timing exceptions of a top around ccd, and the reset arcs of its model"""
 
 import argparse
 import fnmatch
@@ -8,16 +8,23 @@ import sys
 from pathlib import Path
 
 HELPER = "/opt/signoff/sdc.tcl"
-CEILING = 10000.0
 REFUSED = {
-    "set_clock_groups": "clock groups",
-    "set_multicycle_path": "multicycle path",
+    "set_false_path": "false path",
+    "set_max_delay": "max delay",
     "set_min_delay": "min delay",
+    "set_multicycle_path": "multicycle path",
+    "set_clock_groups": "clock groups",
     "set_disable_timing": "disabled arc",
     "set_clock_sense": "clock sense",
     "set_sense": "clock sense",
     "set_data_check": "data check",
+    "set_logic_zero": "constant",
+    "set_logic_one": "constant",
+    "set_logic_dc": "constant",
+    "reset_path": "path reset",
 }
+# The mode's only constant: scan enable, held low or high
+CASE_PORTS = {"scan_en"}
 DYNAMIC = {"eval", "uplevel", "subst", "interp", "rename", "namespace", "apply", "after", "trace"}
 SCRIPT_BODIES = {"for", "foreach", "while", "if", "proc", "catch", "time", "dict"}
 OBJECT_GETTERS = {"get_pins", "get_cells"}
@@ -63,22 +70,23 @@ def liberty_arcs(path):
     return pins
 
 
-def reset_crossing_arcs(path):
+def reset_arcs(path):
     pins = liberty_arcs(path)
     clock_pins = {name for name, pin in pins.items() if pin["clock"]}
-    clock_pins |= {related for pin in pins.values() for related, kind in pin["arcs"] if kind == "setup_rising"}
+    clock_pins |= {related for pin in pins.values() for related, kind in pin["arcs"]
+                   if kind.startswith(("setup_", "hold_"))}
     resets = sorted(name for name in pins if name.endswith("_rst_n"))
     if not resets:
         raise ValueError(f"{path}: no *_rst_n pin")
-    arcs = []
+    found = {}
     for reset in resets:
         own = reset[:-len("_rst_n")] + "_clk"
         if own not in clock_pins:
             raise ValueError(f"{path}: reset {reset} has no clock pin {own} of its own domain")
-        for related in sorted({related for related, kind in pins[reset]["arcs"] if kind == "setup_rising"}):
-            if related != own:
-                arcs.append((reset, own, related))
-    return sorted(clock_pins), arcs
+        kinds = {kind for related, kind in pins[reset]["arcs"] if related == own}
+        others = sorted({(related, kind) for related, kind in pins[reset]["arcs"] if related != own})
+        found[reset] = {"own": own, "kinds": kinds, "others": others}
+    return sorted(clock_pins), found
 
 
 # Tcl, as far as constraints use it
@@ -219,7 +227,7 @@ class Constraints:
         self.instance = instance
         self.variables = {}
         self.clocks = {}
-        self.exceptions = []
+        self.commands = 0
         self.findings = []
 
     def fail(self, where, message):
@@ -244,6 +252,7 @@ class Constraints:
 
     def run_command(self, words, name, line, where, depth, top_level):
         command = words[0]
+        self.commands += 1
         if command.startswith("{*}") or command.startswith("$") or command.startswith("["):
             raise Unparsed("command name is substituted")
         scripts = self.script_words(words) if command in SCRIPT_BODIES else []
@@ -269,9 +278,9 @@ class Constraints:
         elif command == "create_generated_clock":
             self.fail(where, "generated clock: its period is not known to this check")
         elif command in REFUSED:
-            self.fail(where, f"{REFUSED[command]}: {' '.join(words)}")
-        elif command in ("set_false_path", "set_max_delay"):
-            self.exception(words, where)
+            self.fail(where, f"timing exception ({REFUSED[command]}): {' '.join(words)}")
+        elif command == "set_case_analysis":
+            self.case_analysis(words, where)
 
     def check_instance(self, words, where):
         text = " ".join(words)
@@ -425,53 +434,20 @@ class Constraints:
             self.fail(where, f"clock {name} is defined twice")
         self.clocks[name] = {"period": period, "ports": sources}
 
-    def exception(self, words, where):
-        command = words[0]
-        options = {"-from": None, "-to": None}
-        flags = set()
-        value = None
-        index = 1
-        while index < len(words):
-            word = words[index]
-            if word in options:
-                if index + 1 >= len(words):
-                    raise Unparsed(f"{word} without objects")
-                options[word] = words[index + 1]
-                index += 2
-            elif word in ("-hold", "-setup", "-ignore_clock_latency", "-reset_path"):
-                flags.add(word)
-                index += 1
-            elif word.startswith("-") and not re.fullmatch(r"-[0-9.]+", word):
-                self.fail(where, f"{command} {word}: only -from reset ports -to clocks is a reset bound")
-                return
-            elif command == "set_max_delay" and value is None:
-                value = self.number(word)
-                index += 1
-            else:
-                raise Unparsed(f"{word} is not read here")
-        if options["-from"] is None or options["-to"] is None:
-            self.fail(where, f"{command} without both -from and -to: {' '.join(words)}")
-            return
+    def case_analysis(self, words, where):
+        if len(words) != 3:
+            raise Unparsed(f"set_case_analysis with {len(words) - 1} arguments")
         try:
-            ports = self.objects(options["-from"], "get_ports")
-            clocks = self.objects(options["-to"], "get_clocks")
+            ports = self.objects(words[2], "get_ports")
         except Unparsed as error:
-            self.fail(where, f"{command} is not a reset bound ({error}): {' '.join(words)}")
+            self.fail(where, f"case analysis on something other than named ports ({error}): {' '.join(words)}")
             return
-        if command == "set_false_path":
-            if flags != {"-hold"}:
-                self.fail(where, f"set_false_path must be -hold alone on a reset crossing: {' '.join(words)}")
-                return
-            kind = "hold"
-        else:
-            if flags != {"-ignore_clock_latency"} or value is None:
-                self.fail(where, f"set_max_delay needs a value and -ignore_clock_latency alone: {' '.join(words)}")
-                return
-            kind = "max"
-        self.exceptions.append({"kind": kind, "value": value, "ports": ports, "clocks": clocks, "where": where})
+        held = [port for port in ports if port not in CASE_PORTS]
+        if held:
+            self.fail(where, f"case analysis on {', '.join(held)} turns its paths off: {' '.join(words)}")
 
 
-def check(sdc, library, instance, synchronous):
+def check(sdc, library, instance):
     results = []
 
     def report(passed, text):
@@ -479,14 +455,32 @@ def check(sdc, library, instance, synchronous):
         print(f"{'PASS' if passed else 'FAIL'}  {text}")
 
     print(f"sdc check: {sdc} against {library}, block {instance}")
-    clock_pins, arcs = reset_crossing_arcs(library)
+
+    # Check that each reset pin of the model reaches its own clock alone
+    # An arc to another clock pin is a reset crossing inside the block, which a top could time only with an exception.
+    clock_pins, resets = reset_arcs(library)
+    crossing = 0
+    for reset, arcs in resets.items():
+        own = arcs["own"]
+        missing = [kind for kind in ("setup", "hold") if not any(found.startswith(kind) for found in arcs["kinds"])]
+        if missing:
+            report(False, f"model: {reset} has no {' or '.join(missing)} arc to {own}, so its arcs were not read whole")
+        if arcs["others"]:
+            crossing += len(arcs["others"])
+            clocks = sorted({related for related, kind in arcs["others"]})
+            report(False, f"model: reset arc from {reset} to {', '.join(clocks)} "
+                          f"({len(arcs['others'])} arcs), a crossing outside its own domain {own}")
+        elif not missing:
+            report(True, f"model: {reset} has setup and hold arcs to {own} alone")
+    print(f"reset crossings: {crossing} arcs from a reset pin to another domain's clock pin in the model")
+
+    # Refuse every timing exception
     constraints = Constraints(instance)
     constraints.read_file(sdc)
     for finding in constraints.findings:
         report(False, finding)
     if not constraints.findings:
-        report(True, f"no exception but reset bounds: {len(constraints.exceptions)} set_max_delay and set_false_path "
-                     f"commands, {len(constraints.clocks)} clocks")
+        report(True, f"no timing exception: {constraints.commands} commands read, {len(constraints.clocks)} clocks")
 
     # Find the top's clock on each block clock pin
     # The top's clock and reset ports carry the names of the block's pins they drive.
@@ -499,46 +493,6 @@ def check(sdc, library, instance, synchronous):
         pin_clock[pin] = names[0]
     print("clocks: " + ", ".join(f"{pin} {clock} {constraints.clocks[clock]['period']:g} ps" for pin, clock in pin_clock.items()))
 
-    # List the crossings that the model's reset arcs make in this mode
-    crossings = {}
-    for reset, own, related in arcs:
-        if own not in pin_clock or related not in pin_clock:
-            continue
-        launch = pin_clock[own]
-        capture = pin_clock[related]
-        if launch == capture or any(own in family and related in family for family in synchronous):
-            continue
-        slower = max(constraints.clocks[launch]["period"], constraints.clocks[capture]["period"])
-        crossings[(reset, capture)] = {"limit": min(slower, CEILING), "max": [], "hold": []}
-    print(f"reset crossings: {len(arcs)} arcs to other clock pins in the model, {len(crossings)} between asynchronous "
-          f"clocks of this mode")
-
-    # Match each exception against the crossings
-    for exception in constraints.exceptions:
-        for port in exception["ports"]:
-            for clock in exception["clocks"]:
-                key = (port, clock)
-                if clock not in constraints.clocks:
-                    report(False, f"{exception['where']}: clock {clock} is not defined")
-                elif key not in crossings:
-                    report(False, f"{exception['where']}: {port} -> {clock} is no reset crossing of the model")
-                elif exception["kind"] == "max":
-                    crossings[key]["max"].append((exception["value"], exception["where"]))
-                else:
-                    crossings[key]["hold"].append(exception["where"])
-
-    # Require a bound and a freed hold on each crossing
-    for (reset, clock), crossing in sorted(crossings.items()):
-        limit = crossing["limit"]
-        bounds = crossing["max"]
-        text = f"{reset} -> {clock}"
-        if not bounds:
-            report(False, f"{text}: no set_max_delay -ignore_clock_latency")
-        else:
-            for value, where in bounds:
-                report(value <= limit + 1e-6, f"{text}: max delay {value:g} ps at {where}, limit {limit:g} ps")
-        report(bool(crossing["hold"]), f"{text}: hold " + (f"freed at {crossing['hold'][0]}" if crossing["hold"] else "not freed"))
-
     failed = results.count(False)
     print(f"{sdc}: {len(results) - failed} passed, {failed} failed")
     return failed == 0
@@ -548,8 +502,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lib", required=True, help="the block's timing model of the mode")
     parser.add_argument("--instance", default="u_ccd")
-    parser.add_argument("--synchronous", nargs="*", default=["dec_clk+pkt_clk"],
-                        help="block clock pins from one source, joined by +")
     parser.add_argument("sdc", nargs="+")
     arguments = parser.parse_args()
     status = 0
@@ -557,7 +509,7 @@ def main():
         try:
             if not Path(sdc).is_file() or not Path(arguments.lib).is_file():
                 raise ValueError(f"{sdc if not Path(sdc).is_file() else arguments.lib} is missing")
-            passed = check(sdc, arguments.lib, arguments.instance, [set(family.split("+")) for family in arguments.synchronous])
+            passed = check(sdc, arguments.lib, arguments.instance)
         except (ValueError, OSError, Unparsed) as error:
             print(f"FAIL  input: {error}")
             passed = False

@@ -57,7 +57,7 @@ proc block_clock_arrival {clock} {
   return $late
 }
 
-# Refuse every timing exception but the bounds of the model's reset crossings
+# Refuse every timing exception, and any reset arc to another domain's clock
 set sdc_check_failed [catch {exec python3 scripts/check_top_sdc.py --lib $model $top_sdc 2>@1} sdc_check_text]
 set results {}
 lappend results [expr {!$sdc_check_failed}]

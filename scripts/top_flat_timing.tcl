@@ -105,8 +105,8 @@ if {[catch {read_sdc $::env(TOP_SDC)} message]} {
 }
 
 # Give the block's paths its own exceptions and SRAM derates
-# The model holds them inside its arcs, and the top's constraints bound only the reset crossings that leave its pins.
-# Only clock-to-clock exceptions are taken: at the top, paths between two clocks pass through the block alone.
+# The model holds them inside its arcs, and the top's constraints hold no exception. Only clock-to-clock exceptions
+# are taken: at the top, paths between two clocks pass through the block alone.
 if {$side eq "flat"} {
   set stream [open $::env(BLOCK_SDC)]
   set block_text [string map [list "\\\n" " "] [read $stream]]
@@ -175,10 +175,8 @@ proc worst_by_clock {args} {
     set clock [expr {$clock eq "" ? "none" : [get_name $clock]}]
     set slack [get_property $end slack]
     if {![dict exists $worst $clock] || $slack < [lindex [dict get $worst $clock] 0]} {
-      set clock_pin [get_property $end endpoint_clock_pin]
       dict set worst $clock [list $slack [get_full_name [get_property $end startpoint]] \
-        [get_full_name [get_property $end endpoint]] [expr {$clock_pin eq "" ? "" : [get_full_name $clock_pin]}] \
-        [$end is_path_delay]]
+        [get_full_name [get_property $end endpoint]]]
     }
   }
   return $worst
@@ -186,7 +184,7 @@ proc worst_by_clock {args} {
 
 # Time each interface through its pins
 # A model's input pin ends its path, so that side searches to it; a path runs through every other pin.
-# A reset reaches several domains, so each capture clock gets a row of its own.
+# A reset row is kept for each capture clock, so that a reset that reaches another domain shows as a row of its own.
 set values {}
 foreach {interface direction patterns} $interfaces {
   set pins [get_pins [lmap pattern $patterns { string cat u_ccd/ $pattern }]]
@@ -298,6 +296,11 @@ dict for {key worst} $values {
     set result FAIL
   } elseif {$own < 0} {
     set result FAIL
+  } elseif {$mode eq "func" && [regexp {^reset_(.*)_rst_n@(.*)$} $interface -> domain capture] \
+      && $capture ne "${domain}_clk"} {
+    # Fail a reset pin that reaches another domain: the top could time that crossing only with an exception.
+    set result FAIL
+    set note "  (a reset crossing at the block's pin, into $capture)"
   } elseif {$side eq "flat" && $interface ni {block_internal all}} {
     if {$other in {- none}} {
       set result FAIL
@@ -307,13 +310,6 @@ dict for {key worst} $values {
         set launch [expr {$mode eq "shift" ? [lindex [dict keys $offsets] 0] : "${domain}_clk"}]
         lassign [dict get $offsets $launch] late early
         set offset [expr {$check eq "setup" ? $late : -$early}]
-        set clock_pin [lindex $worst 3]
-        if {$capture ne $launch && $check eq "setup" && $clock_pin ne "" && [lindex $worst 4]} {
-          set inside [expr {[get_property [get_pins $clock_pin] arrival_min_rise] \
-            - [get_property [get_pins u_ccd/$capture] arrival_min_rise]}]
-          set note [format "  (bound: the model's arc keeps %.1f ps of %s's tree inside the block, which\
-            -ignore_clock_latency drops here; %+.2f ps without it)" $inside $capture [expr {$own + $offset - $other + $inside}]]
-        }
       }
       set difference [format %+.2f [expr {$own + $offset - $other}]]
       if {abs($own + $offset - $other) > $tolerance} {

@@ -1,4 +1,4 @@
-# Stand-in modem top with revision 1.2 of ccd at 1.45 GHz
+# Stand-in modem top with revision 1.3 of ccd at 1.45 GHz
 include = ["signoff/ccd_top.limits.toml", "signoff/ccd_top_common.toml"]
 design = "top/design.json"
 
@@ -16,7 +16,7 @@ sdc = ["constraints/ccd_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/ccd_top_shift.sdc"]
 
-# The block as its sign-off took it: make r12-final r12-views, then the whole run of ccd_r12
+# The block as its sign-off took it: make r13-final r13-views, then the whole run of ccd_r13
 # AXI4-Stream at the packet processor's slice, against pkt_clk
 [[timing.port]]
 name = "m_axis_*"
@@ -32,10 +32,10 @@ input_ns = [0.0, 0.1]
 
 [[macro]]
 name = "ccd"
-lef = "build/r12/views/ccd.lef"
-gds = "build/r12/final/ccd.gds"
-lib = { slow = "build/r12/views/ccd_ss.lib", typical = "build/r12/views/ccd_tt.lib", fast = "build/r12/views/ccd_ff.lib" }
-report = "build/r12/signoff/full/report.json"
+lef = "build/r13/views/ccd.lef"
+gds = "build/r13/final/ccd.gds"
+lib = { slow = "build/r13/views/ccd_ss.lib", typical = "build/r13/views/ccd_tt.lib", fast = "build/r13/views/ccd_ff.lib" }
+report = "build/r13/signoff/full/report.json"
 
 # A first word one pkt_clk cycle late: the packet processor passes each word through two slices
 [[fault]]

@@ -1,4 +1,4 @@
-# Stand-in modem top with revision 1.2 of the 1.6 GHz grade of ccd
+# Stand-in modem top with revision 1.3 of the 1.6 GHz grade of ccd
 include = ["signoff/ccd_top_1600.limits.toml", "signoff/ccd_top_common.toml"]
 design = "top/design_1600.json"
 
@@ -16,7 +16,7 @@ sdc = ["constraints/ccd_top_1600_func.sdc"]
 name = "shift"
 sdc = ["constraints/ccd_top_1600_shift.sdc"]
 
-# The block as its sign-off took it: make r12g-final r12g-views, then the whole run of ccd_r12_1600
+# The block as its sign-off took it: make r13g-final r13g-views, then the whole run of ccd_r13_1600
 # AXI4-Stream at the packet processor's slice, against pkt_clk
 [[timing.port]]
 name = "m_axis_*"
@@ -32,10 +32,10 @@ input_ns = [0.0, 0.09]
 
 [[macro]]
 name = "ccd"
-lef = "build/r12g/views/ccd.lef"
-gds = "build/r12g/final/ccd.gds"
-lib = { slow = "build/r12g/views/ccd_ss.lib", typical = "build/r12g/views/ccd_tt.lib", fast = "build/r12g/views/ccd_ff.lib" }
-report = "build/r12g/signoff/full/report.json"
+lef = "build/r13g/views/ccd.lef"
+gds = "build/r13g/final/ccd.gds"
+lib = { slow = "build/r13g/views/ccd_ss.lib", typical = "build/r13g/views/ccd_tt.lib", fast = "build/r13g/views/ccd_ff.lib" }
+report = "build/r13g/signoff/full/report.json"
 
 # A first word one pkt_clk cycle late: the packet processor passes each word through two slices
 [[fault]]

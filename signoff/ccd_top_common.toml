@@ -87,10 +87,10 @@ from = ["cfg_rst_n"]
 to = ["u_rc.u_reset.stage1_q"]
 reason = "asynchronous register port reset, synchronized in the register controller's stage"
 
-# Reset ports into the hardened block, which synchronizes each one into every domain that it reaches; its own
-# sign-off proves those synchronizers, and the top cannot see inside it
+# Reset ports into the hardened block, which synchronizes each one in its own domain and carries that level into the
+# other domains through their own synchronizers; its own sign-off proves them, and the top cannot see inside it
 [[crossing]]
 scheme = "other"
 from = ["dec_rst_n", "pkt_rst_n", "rxa_rst_n", "rxb_rst_n", "cfg_rst_n"]
 to = ["u_ccd.dec_rst_n", "u_ccd.pkt_rst_n", "u_ccd.rxa_rst_n", "u_ccd.rxb_rst_n", "u_ccd.cfg_rst_n"]
-reason = "asynchronous reset pins of the block, synchronized inside it, as its own crossings check shows"
+reason = "asynchronous reset pins of the block, each synchronized in its own domain inside it, as its own crossings check shows"

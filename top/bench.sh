@@ -12,12 +12,12 @@ case $1 in
   *) out=$PWD/$1 ;;
 esac
 cd "$(dirname "$0")/.."
-source=build/r12/source/tb/ccd_tb.sv
+source=build/r13/source/tb/ccd_tb.sv
 patch_file=top/bench.patch
 
 # Check the inputs
 if [ ! -f "$source" ]; then
-  echo "top bench: $source is missing; run make r12-source first" >&2
+  echo "top bench: $source is missing; run make r13-source first" >&2
   exit 1
 fi
 if [ ! -f "$patch_file" ]; then
@@ -25,7 +25,7 @@ if [ ! -f "$patch_file" ]; then
   exit 1
 fi
 
-# Copy revision 1.2's bench
+# Copy revision 1.3's bench
 mkdir -p "$out/tb"
 rm -f "$out/tb/ccd_tb.sv" "$out/tb/ccd_tb.sv.rej" "$out/tb/ccd_tb.sv.orig"
 cp "$source" "$out/tb/ccd_tb.sv"

@@ -1,26 +1,26 @@
 {
   "top": "ccd_top",
   "files": [
-    "build/r12/source/rtl/ccd.sv",
-    "build/r12/source/rtl/ccd_align.sv",
-    "build/r12/source/rtl/ccd_clock_gate.sv",
-    "build/r12/source/rtl/ccd_code_rom.sv",
-    "build/r12/source/rtl/ccd_comb.sv",
-    "build/r12/source/rtl/ccd_dec.sv",
-    "build/r12/source/rtl/ccd_dec_group.sv",
-    "build/r12/source/rtl/ccd_dec_lane.sv",
-    "build/r12/source/rtl/ccd_dec_load_chain.sv",
-    "build/r12/source/rtl/ccd_dec_rotator.sv",
-    "build/r12/source/rtl/ccd_dec_seq.sv",
-    "build/r12/source/rtl/ccd_dec_store_chain.sv",
-    "build/r12/source/rtl/ccd_fe.sv",
-    "build/r12/source/rtl/ccd_out.sv",
-    "build/r12/source/rtl/ccd_ram_128x64.sv",
-    "build/r12/source/rtl/ccd_ram_64x64.sv",
-    "build/r12/source/rtl/ccd_regs.sv",
-    "build/r12/source/rtl/ccd_regs_dec.sv",
-    "build/r12/source/rtl/ccd_resets.sv",
-    "build/r12/source/rtl/ccd_sync.sv",
+    "build/r13/source/rtl/ccd.sv",
+    "build/r13/source/rtl/ccd_align.sv",
+    "build/r13/source/rtl/ccd_clock_gate.sv",
+    "build/r13/source/rtl/ccd_code_rom.sv",
+    "build/r13/source/rtl/ccd_comb.sv",
+    "build/r13/source/rtl/ccd_dec.sv",
+    "build/r13/source/rtl/ccd_dec_group.sv",
+    "build/r13/source/rtl/ccd_dec_lane.sv",
+    "build/r13/source/rtl/ccd_dec_load_chain.sv",
+    "build/r13/source/rtl/ccd_dec_rotator.sv",
+    "build/r13/source/rtl/ccd_dec_seq.sv",
+    "build/r13/source/rtl/ccd_dec_store_chain.sv",
+    "build/r13/source/rtl/ccd_fe.sv",
+    "build/r13/source/rtl/ccd_out.sv",
+    "build/r13/source/rtl/ccd_ram_128x64.sv",
+    "build/r13/source/rtl/ccd_ram_64x64.sv",
+    "build/r13/source/rtl/ccd_regs.sv",
+    "build/r13/source/rtl/ccd_regs_dec.sv",
+    "build/r13/source/rtl/ccd_resets.sv",
+    "build/r13/source/rtl/ccd_sync.sv",
     "top/rtl/ccd_top.sv",
     "top/rtl/ccd_top_dem.sv",
     "top/rtl/ccd_top_pp.sv",
@@ -105,11 +105,15 @@
       "+test=errors +seed=8",
       "+test=outage +seed=9",
       "+test=backpressure +seed=10",
-      "+test=registers +seed=11"
+      "+test=registers +seed=11",
+      "+test=lone_link +seed=13",
+      "+test=dec_lag +seed=14",
+      "+test=near_pair +seed=15",
+      "+test=backlog +seed=16"
     ]
   },
-  "spec": "build/r12/source/doc/specification.rst",
-  "model": "build/r12/source/model/ccd_decoder.py",
+  "spec": "doc/specification.rst",
+  "model": "build/r13/source/model/ccd_decoder.py",
   "macros": [
     "ccd",
     "fakeregfile_128x64",

@@ -15,13 +15,13 @@ TOP_HOLD_PATTERN ?= ^hold[0-9]+$$
 
 # Each grade's top, block and constraints
 $(TOP_CHECKS:%=top-%): CHECK_TOP := $(BUILD)/top
-$(TOP_CHECKS:%=top-%): CHECK_BLOCK := $(BUILD)/r12
+$(TOP_CHECKS:%=top-%): CHECK_BLOCK := $(BUILD)/r13
 $(TOP_CHECKS:%=top-%): CHECK_TOP_SDC := constraints/ccd_top_
-$(TOP_CHECKS:%=top-%): CHECK_BLOCK_SDC := constraints/ccd_r12_
+$(TOP_CHECKS:%=top-%): CHECK_BLOCK_SDC := constraints/ccd_r13_
 $(TOP_CHECKS:%=top1600-%): CHECK_TOP := $(BUILD)/top1600
-$(TOP_CHECKS:%=top1600-%): CHECK_BLOCK := $(BUILD)/r12g
+$(TOP_CHECKS:%=top1600-%): CHECK_BLOCK := $(BUILD)/r13g
 $(TOP_CHECKS:%=top1600-%): CHECK_TOP_SDC := constraints/ccd_top_1600_
-$(TOP_CHECKS:%=top1600-%): CHECK_BLOCK_SDC := constraints/ccd_r12_1600_
+$(TOP_CHECKS:%=top1600-%): CHECK_BLOCK_SDC := constraints/ccd_r13_1600_
 $(TOP_CHECKS:%=top-%) $(TOP_CHECKS:%=top1600-%): PNR_THREADS := 4
 
 # Files each check reads: top folder, block folder, top constraints prefix, block constraints prefix
@@ -39,14 +39,14 @@ top_hold_inputs = $(call top_layout_inputs,$(1),$(2),$(3)) scripts/top_hold_repo
 top_sdc_inputs = $(3)func.sdc $(3)shift.sdc $(2)/views/ccd_ss.lib $(2)/views/ccd_ff.lib $(2)/views/ccd_shift_ss.lib \
   $(2)/views/ccd_shift_ff.lib scripts/check_top_sdc.py tests/cases/top_sdc_extra_exception.sdc
 
-top-flat-timing: $(call top_flat_inputs,$(BUILD)/top,$(BUILD)/r12,constraints/ccd_top_,constraints/ccd_r12_)
-top1600-flat-timing: $(call top_flat_inputs,$(BUILD)/top1600,$(BUILD)/r12g,constraints/ccd_top_1600_,constraints/ccd_r12_1600_)
-top-clock-pins: $(call top_clock_inputs,$(BUILD)/top,$(BUILD)/r12,constraints/ccd_top_,constraints/ccd_r12_)
-top1600-clock-pins: $(call top_clock_inputs,$(BUILD)/top1600,$(BUILD)/r12g,constraints/ccd_top_1600_,constraints/ccd_r12_1600_)
-top-hold-report: $(call top_hold_inputs,$(BUILD)/top,$(BUILD)/r12,constraints/ccd_top_)
-top1600-hold-report: $(call top_hold_inputs,$(BUILD)/top1600,$(BUILD)/r12g,constraints/ccd_top_1600_)
-top-sdc-check: $(call top_sdc_inputs,$(BUILD)/top,$(BUILD)/r12,constraints/ccd_top_)
-top1600-sdc-check: $(call top_sdc_inputs,$(BUILD)/top1600,$(BUILD)/r12g,constraints/ccd_top_1600_)
+top-flat-timing: $(call top_flat_inputs,$(BUILD)/top,$(BUILD)/r13,constraints/ccd_top_,constraints/ccd_r13_)
+top1600-flat-timing: $(call top_flat_inputs,$(BUILD)/top1600,$(BUILD)/r13g,constraints/ccd_top_1600_,constraints/ccd_r13_1600_)
+top-clock-pins: $(call top_clock_inputs,$(BUILD)/top,$(BUILD)/r13,constraints/ccd_top_,constraints/ccd_r13_)
+top1600-clock-pins: $(call top_clock_inputs,$(BUILD)/top1600,$(BUILD)/r13g,constraints/ccd_top_1600_,constraints/ccd_r13_1600_)
+top-hold-report: $(call top_hold_inputs,$(BUILD)/top,$(BUILD)/r13,constraints/ccd_top_)
+top1600-hold-report: $(call top_hold_inputs,$(BUILD)/top1600,$(BUILD)/r13g,constraints/ccd_top_1600_)
+top-sdc-check: $(call top_sdc_inputs,$(BUILD)/top,$(BUILD)/r13,constraints/ccd_top_)
+top1600-sdc-check: $(call top_sdc_inputs,$(BUILD)/top1600,$(BUILD)/r13g,constraints/ccd_top_1600_)
 
 # Session variables of one mode and corner; the shell sets mode, corner and lower
 TOP_SESSION = CORNER=$$corner MODE=$$mode TOP_NETLIST=$(CHECK_TOP)/$(TOP_NETLIST_PATH) \
@@ -113,7 +113,10 @@ top-hold-report top1600-hold-report:
 	  awk -v scene="$$mode $$corner" '$$NF == "needed" && $$3 > 0 { print "needed in " scene ": " $$2 ", " $$3 " buffers, hold " $$4 " ps, without " $$5 " ps" }' $$log; \
 	done; done; exit $$status
 
-# Timing exceptions of the top's constraints against the model's reset crossings, and one that must fail
+# No timing exception in the top's constraints and no reset arc across domains in the block's models, in each mode
+# and corner; then two added exceptions that must fail, a multicycle path and one reset bound of revision 1.2
+TOP_RESET_BOUND := set_max_delay 2857 -ignore_clock_latency -from [get_ports rxa_rst_n] -to [get_clocks dec_clk]
+
 top-sdc-check top1600-sdc-check:
 	@mkdir -p $(CHECK_TOP)/checks/sdc
 	@status=0; for corner in ss ff; do for mode in func shift; do \
@@ -128,6 +131,14 @@ top-sdc-check top1600-sdc-check:
 	  echo "PASS  the added exception fails as it should: $$(grep '^FAIL' $$log | head -1)"; \
 	else \
 	  echo "FAIL  the added exception was not caught, see $$log"; status=1; \
+	fi; \
+	sdc=$(CHECK_TOP)/checks/sdc/reset_bound.sdc; log=$(CHECK_TOP)/checks/sdc/reset_bound.log; \
+	{ cat $(CHECK_TOP_SDC)func.sdc; echo '$(TOP_RESET_BOUND)'; } > $$sdc; \
+	python3 scripts/check_top_sdc.py --lib $(CHECK_BLOCK)/views/ccd_ss.lib $$sdc > $$log 2>&1; \
+	if [ $$? -eq 1 ] && grep -q '^FAIL  .*timing exception (max delay)' $$log; then \
+	  echo "PASS  the added reset bound fails as it should: $$(grep '^FAIL' $$log | head -1)"; \
+	else \
+	  echo "FAIL  the added reset bound was not caught, see $$log"; status=1; \
 	fi; exit $$status
 
 # The top's DRC markers of M4.W.3, each over one of the block's SRAMs, which sign-off takes as black boxes only in the
@@ -135,8 +146,8 @@ top-sdc-check top1600-sdc-check:
 SRAM_MARKER_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 # The top's drc markers against the block's SRAM pins, and the planted marker lists
-top-drc-markers: $(BUILD)/top/signoff/$(TOP_SIGNOFF_RUN)/drc/violations.txt $(BUILD)/r12/final/ccd.def
-top1600-drc-markers: $(BUILD)/top1600/signoff/$(TOP_SIGNOFF_RUN)/drc/violations.txt $(BUILD)/r12g/final/ccd.def
+top-drc-markers: $(BUILD)/top/signoff/$(TOP_SIGNOFF_RUN)/drc/violations.txt $(BUILD)/r13/final/ccd.def
+top1600-drc-markers: $(BUILD)/top1600/signoff/$(TOP_SIGNOFF_RUN)/drc/violations.txt $(BUILD)/r13g/final/ccd.def
 
 top-drc-markers top1600-drc-markers:
 	@python3 scripts/check_sram_markers.py --tech-lef $(SRAM_MARKER_LEF)/asap7_tech_1x_201209.lef \

@@ -1,5 +1,5 @@
 # Layout of the stand-in modem top
-# make top-final builds the top around revision 1.2's layout of the block at 1.45 GHz into build/top, and
+# make top-final builds the top around revision 1.3's layout of the block at 1.45 GHz into build/top, and
 # top1600-final the same around the 1.6 GHz grade into build/top1600. Stages: synth, floorplan, pins, place, cts,
 # route, eco, final, picture. The top reads the block's view files, and its final netlist and constraints for the
 # block's own pin arrivals, and never runs the block's own targets.
@@ -151,8 +151,8 @@ $(5): $(2)/final/ccd_top.gds flow/top/picture.tcl
 
 endef
 
-$(eval $(call TOP_LAYOUT,top,$(TOP_ROOT)/top,$(TOP_ROOT)/r12,constraints/ccd_top_,runs/top.png,constraints/ccd_r12_))
-$(eval $(call TOP_LAYOUT,top1600,$(TOP_ROOT)/top1600,$(TOP_ROOT)/r12g,constraints/ccd_top_1600_,runs/top1600.png,constraints/ccd_r12_1600_))
+$(eval $(call TOP_LAYOUT,top,$(TOP_ROOT)/top,$(TOP_ROOT)/r13,constraints/ccd_top_,runs/top.png,constraints/ccd_r13_))
+$(eval $(call TOP_LAYOUT,top1600,$(TOP_ROOT)/top1600,$(TOP_ROOT)/r13g,constraints/ccd_top_1600_,runs/top1600.png,constraints/ccd_r13_1600_))
 
 # Equivalence of each top's RTL, synthesized and layout netlists, the block compared at its pins
 # A copy of a layout's netlist is checked with TOP_EQUIV_NETLIST and TOP_EQUIV_DIR set, both below the top's folder.
@@ -162,10 +162,10 @@ TOP_EQUIV_DIR ?= equiv
 top_equiv_inputs = $(TOP_RTL) $(1)/$(TOP_EQUIV_NETLIST) $(1)/synth/ccd_top.v $(1)/synth/stages/hints.lec \
   $(2)/views/ccd_ss.lib tools/equiv_top.sh tools/equiv_top.yaml tools/equiv_top_layout.yaml tools/top.mk
 
-top-equiv: $(call top_equiv_inputs,$(TOP_ROOT)/top,$(TOP_ROOT)/r12)
+top-equiv: $(call top_equiv_inputs,$(TOP_ROOT)/top,$(TOP_ROOT)/r13)
 	@EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIVALENCE_TOP) $(TOP_ROOT)/top/$(TOP_EQUIV_NETLIST) $(TOP_ROOT)/top/synth \
-	  $(TOP_ROOT)/r12/views/ccd_ss.lib $(TOP_ROOT)/top/$(TOP_EQUIV_DIR)
+	  $(TOP_ROOT)/r13/views/ccd_ss.lib $(TOP_ROOT)/top/$(TOP_EQUIV_DIR)
 
-top1600-equiv: $(call top_equiv_inputs,$(TOP_ROOT)/top1600,$(TOP_ROOT)/r12g)
+top1600-equiv: $(call top_equiv_inputs,$(TOP_ROOT)/top1600,$(TOP_ROOT)/r13g)
 	@EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIVALENCE_TOP) $(TOP_ROOT)/top1600/$(TOP_EQUIV_NETLIST) $(TOP_ROOT)/top1600/synth \
-	  $(TOP_ROOT)/r12g/views/ccd_ss.lib $(TOP_ROOT)/top1600/$(TOP_EQUIV_DIR)
+	  $(TOP_ROOT)/r13g/views/ccd_ss.lib $(TOP_ROOT)/top1600/$(TOP_EQUIV_DIR)

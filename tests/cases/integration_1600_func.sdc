@@ -34,7 +34,8 @@ set_timing_derate -late $late_derate -net_delay
 # Port budgets
 # A budget counts from the clock at the top's own registers, which a tree balanced against the model's clock tree
 # paths places at the block's latest clock arrival, as the router's tree builder does for a macro. This top has no
-# registers, so each delay is moved by that arrival, derated early or late as a clock path would be.
+# registers, so each delay is moved by that arrival, derated early or late as a clock path would be. A reset port is
+# timed against its own clock alone, since the block synchronizes each reset pin in its own domain.
 
 # Link A
 set arrival [block_clock_arrival rxa_clk]
@@ -80,16 +81,3 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay -clock $clock -max [expr {$outside - $early_derate * $arrival}] [get_ports "scan_out\[$chain\]"]
   set_output_delay -clock $clock -min [expr {0 - $late_derate * $arrival}] [get_ports "scan_out\[$chain\]"]
 }
-
-# Reset crossings inside the block
-# The model carries arcs from each reset pin into the other domains' synchronizers. Bound them as the block's own
-# constraints do, within the slower clock's period from the reset's own clock edge, and free their hold, which the
-# synchronizers do not need; clock groups would drop the bound altogether.
-set_max_delay 2857 -ignore_clock_latency -from [get_ports {rxa_rst_n rxb_rst_n}] -to [get_clocks {dec_clk cfg_clk}]
-set_max_delay 2857 -ignore_clock_latency -from [get_ports dec_rst_n] -to [get_clocks {rxa_clk rxb_clk}]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {dec_rst_n pkt_rst_n}] -to [get_clocks cfg_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks {dec_clk rxa_clk rxb_clk}]
-set_false_path -hold -from [get_ports {rxa_rst_n rxb_rst_n}] -to [get_clocks {dec_clk cfg_clk}]
-set_false_path -hold -from [get_ports dec_rst_n] -to [get_clocks {rxa_clk rxb_clk cfg_clk}]
-set_false_path -hold -from [get_ports pkt_rst_n] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_ports cfg_rst_n] -to [get_clocks {dec_clk rxa_clk rxb_clk}]

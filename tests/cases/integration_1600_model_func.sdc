@@ -46,16 +46,3 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_input_delay 0 -clock [lindex $chain_clocks $chain] [get_ports "scan_in\[$chain\]"]
   set_output_delay 0 -clock [lindex $chain_clocks $chain] [get_ports "scan_out\[$chain\]"]
 }
-
-# Reset crossings inside the block
-# The model carries arcs from each reset pin into the other domains' synchronizers. Bound them as the block's own
-# constraints do, within the slower clock's period from the reset's own clock edge, and free their hold, which the
-# synchronizers do not need; clock groups would drop the bound altogether.
-set_max_delay 2857 -ignore_clock_latency -from [get_ports {rxa_rst_n rxb_rst_n}] -to [get_clocks {dec_clk cfg_clk}]
-set_max_delay 2857 -ignore_clock_latency -from [get_ports dec_rst_n] -to [get_clocks {rxa_clk rxb_clk}]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {dec_rst_n pkt_rst_n}] -to [get_clocks cfg_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks {dec_clk rxa_clk rxb_clk}]
-set_false_path -hold -from [get_ports {rxa_rst_n rxb_rst_n}] -to [get_clocks {dec_clk cfg_clk}]
-set_false_path -hold -from [get_ports dec_rst_n] -to [get_clocks {rxa_clk rxb_clk cfg_clk}]
-set_false_path -hold -from [get_ports pkt_rst_n] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_ports cfg_rst_n] -to [get_clocks {dec_clk rxa_clk rxb_clk}]
