@@ -238,12 +238,12 @@ the project's own flat timing of the first top layouts.
          grid that drops 2.5% to the block's M7             3%: 1.87% for ccd_top, 1.76% for              (whole runs of both tops), and the
          straps passes, and the block's own 1.13%           ccd_top_1600                                  release record, which gives both
          (1.24%) makes 3.63% (3.74%)                                                                      drops and their sum per rail
-   T2    the timing model carries arcs from each   serious  the top's functional constraints bound        sign-off's constrained, sdc and
-         reset pin to the other domains' clocks,            exactly those crossings as the block's do     exceptions checks of both tops, and
-         so a top with no exception times them as           (set_max_delay -ignore_clock_latency with     scripts/check_top_sdc.py, which
-         synchronous, and clock groups remove the           set_false_path -hold); the integration notes  refuses any other exception and
-         bound                                              no longer advise clock groups                 fails on one added (24 cases in
-                                                                                                          scripts/test_top_sdc.sh, in CI)
+   T2    the timing model carries arcs from each   serious  revision 1.3 synchronizes each reset pin in   sign-off's constrained, sdc and
+         reset pin to the other domains' clocks,            its own domain only, so the models have no    exceptions checks of both tops, and
+         so a top with no exception times them as           such arc and the tops carry no exception      scripts/check_top_sdc.py, which
+         synchronous, and clock groups remove the                                                         refuses every exception and any
+         bound                                                                                            reset arc to another clock (cases
+                                                                                                          in scripts/test_top_sdc.sh, in CI)
    T3    dec_clk reaching its block pin 20 ps      serious  an own report of each block clock pin's       scripts/top_clock_pins.tcl at SS
          after pkt_clk breaks the block's 2:1               arrival per corner and mode against the       and FF in both modes, seen to fail
          paths, and a spread of the five pins in            block's own run, and flat timing of top and   on a late dec_clk and a late
@@ -283,23 +283,19 @@ nothing does yet.
    ===== ========================================= ======== ============================================= ==================================
    id    failing case                              severity fix                                           covered by
    ===== ========================================= ======== ============================================= ==================================
-   R1    the link's counter read has the same      serious  none in 1.2, whose scope is dec's read: clear open; the unit bench
-         hazard as E8: rxa_rst_n, rxb_rst_n or              the link's acknowledge only with cfg_rst_n    tb_regs_resets reads each of the
-         dec_rst_n clears the front end's                   and hold it through the link's resets, with   eight link counters at 0xFFFF
-         acknowledge while cfg's request is high,           a unit-bench monitor on the link's read data  across its link's reset and across
-         so a counter at 0xFFFF can read as 0               and a planted fault; 1.2's specification and  dec_rst_n, and fails all 16 (26 or
-         under cfg's sample                                 interface notes state the hazard and tell     27 data changes under cfg's sample
-                                                            software to discard such a read               each), so they run as listed
-                                                                                                          misses; sign-off does not judge
-                                                                                                          data stability on a qualified
-                                                                                                          crossing
-   R2    cfg_rst_n alone or with dec_rst_n during  minor    state in the specification that the read      stated in the specification's
-         an acknowledged read: dec clears its               data may change once cfg_rst_n is asserted    section "Revision 1.2" and in 1.2's
-         acknowledge some 2 ns after the pin and            at the pin                                    interface notes (cfg_ack and
-         reloads the data, while cfg's side is                                                            cfg_rdata undefined from the pin's
-         reset only 20 to 30 ns after it                                                                  fall until cfg's side is in reset);
-                                                                                                          no test drives cfg_rst_n in the
-                                                                                                          window
+   R1    the link's counter read has the same      serious  revision 1.3: the front end's acknowledge is  the unit bench tb_regs_resets reads
+         hazard as E8: rxa_rst_n, rxb_rst_n or              cleared only by cfg_rst_n and holds through   each of the eight link counters at
+         dec_rst_n clears the front end's                   the link's and dec's resets, with a           0xFFFF across its link's reset and
+         acknowledge while cfg's request is high,           unit-bench monitor on the link's read data    across dec_rst_n: all 16 cases pass
+         so a counter at 0xFFFF can read as 0               and a planted fault                           on 1.3 and fail on 1.2; the
+         under cfg's sample                                                                               planted fault link_ack_cleared;
+                                                                                                          sign-off does not judge data
+                                                                                                          stability on a qualified crossing
+   R2    cfg_rst_n alone or with dec_rst_n during  minor    revision 1.3 synchronizes cfg_rst_n in cfg    the interface notes' collision
+         an acknowledged read: dec clears its               first, and the far sides take that level,     table; tb_regs_resets drives
+         acknowledge some 2 ns after the pin and            so they see the reset after cfg's own side    cfg_rst_n in the window (R11)
+         reloads the data, while cfg's side is
+         reset only 20 to 30 ns after it
    R3    a write taken just before a dec reset is  minor    document the outcome or hold the              documented there (write TIMEOUT and
          now answered on the held acknowledge and           acknowledge for reads alone                   OFFSET again after a dec reset); no
          undone by the reset; 1.1 usually took it                                                         test writes across a dec reset
@@ -326,10 +322,9 @@ nothing does yet.
          own extraction, 10 ps off sign-off's
    R9    shift setup between pins is not widened   minor    reword, or add 20 ps of setup uncertainty     the what-if's setup with each pin
          by the window                                                                                    moved; shift setup keeps over 4 ns
-   R10   the interface document of revision 1.2    minor    a documents patch of revision 1.2             eco12/03_docs.patch: ID 0x0CCD0102
-         still gives ID 0x0CCD0101 and the old                                                            and the collision rows of dec,
-         collision behaviour                                                                              link and cfg resets during an
-                                                                                                          access
+   R10   the interface document of revision 1.2    minor    the documents in doc/ describe the delivered  ID 0x0CCD0103 and the collision
+         still gives ID 0x0CCD0101 and the old              revision                                      rows of dec, link and cfg resets
+         collision behaviour                                                                              during an access
    R11   no test drives a dec reset shorter than   minor    add those cases, and carry revision 1.1's     the planted faults are carried:
          cfg's synchronizer, cfg_rst_n in the               planted faults into revision 1.2's levels     ccd_eco's six into ccd_r12 and
          window, a write in flight or a link                                                              ccd_1600's one into ccd_r12_1600,

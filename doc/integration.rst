@@ -1,9 +1,11 @@
 Floralan-CCD integration notes
 ==============================
 
-``ccd`` is delivered as one hard block for the modem top. ``make views``
-writes its hand-off views into ``build/views`` from the final layout. The
-figures below come from release 1.0 and its own checks (``runs/release_1.0.rst``).
+``ccd`` is delivered as one hard block for the modem top, in two grades
+with one outline and one set of pins. ``make r13-views`` writes the
+hand-off views of the 1.45 GHz block into ``build/r13/views`` from its final
+layout, and ``make r13g-views`` those of the 1.6 GHz grade into
+``build/r13g/views``. Each figure below names the run that gave it.
 
 Block outline and pins
 ----------------------
@@ -98,26 +100,19 @@ Resets
 ------
 
 Every reset is active low and may be asserted and released at any time. The
-block synchronizes each one into every domain that it reaches. Hold each
-reset low for at least its minimum length: 50 ns for ``rxa_rst_n``,
-``rxb_rst_n``, ``dec_rst_n`` and ``cfg_rst_n``, and 10 ns for ``pkt_rst_n``.
-The specification says what a reset of each domain alone does.
+block synchronizes each reset pin in its own domain and passes the
+synchronized level on to every other domain that the reset reaches. Hold
+each reset low for at least its minimum length: 55 ns for ``rxa_rst_n``,
+``rxb_rst_n`` and ``dec_rst_n``, 50 ns for ``cfg_rst_n`` and 12 ns for
+``pkt_rst_n``. The specification says what a reset of each domain alone
+does.
 
 Drive each reset from the reset controller of its own domain. Each reset pin
 has a port budget against its own clock (table above) and keeps its hold
-check, so the timing models carry setup and hold arcs from each reset pin to
-its clock pin, and your top times them with its clocks and budgets alone.
-The reset's paths into the other domains' synchronizers are crossings inside
-the block, and the models carry them as setup and hold arcs from the reset
-pin to those domains' clocks: ``rxa_rst_n`` and ``rxb_rst_n`` to ``dec_clk``
-and ``cfg_clk``, ``dec_rst_n`` to ``rxa_clk``, ``rxb_clk`` and ``cfg_clk``,
-``pkt_rst_n`` to ``cfg_clk``, and ``cfg_rst_n`` to ``dec_clk``, ``rxa_clk``
-and ``rxb_clk``. Bound each of them in your top exactly as the block's own
-constraints do, with ``set_max_delay -ignore_clock_latency`` (2,857 ps from
-the link resets to ``dec_clk`` and ``cfg_clk`` and from ``dec_rst_n`` to the
-links, 10 ns to and from ``cfg_clk``) and ``set_false_path -hold`` on the
-same ports and clocks. Clock groups would remove the bound, and without one
-your timer treats a link reset into ``dec_clk`` as a synchronous path.
+check. It reaches only its own domain's synchronizer, so the timing models
+carry setup and hold arcs from each reset pin to its own clock pin and to no
+other, and your top times the resets with its clocks and budgets alone, with
+no timing exception.
 
 Scan
 ----
@@ -147,7 +142,7 @@ number of inversions. Reset and crossing synchronizers are on no chain.
 Views
 -----
 
-.. table:: Hand-off views (``build/views``)
+.. table:: Hand-off views (``build/r13/views``, ``build/r13g/views``)
 
    ============================== ==================================================
    view                           content
@@ -170,22 +165,10 @@ Views
                                   corner, with the margin the repair aimed at
    ============================== ==================================================
 
-Revision 1.1 (saturating counters, ID 0x0CCD0101) has the same set of
-views in ``build/eco11/views`` (``make eco-views``). Its abstract has the
-outline and pins of 1.0, shape for shape, so a floorplan made for 1.0 stands
-(``make eco-check-abstract``). Take its timing models and resolved
-constraints in place of 1.0's. On the stand-in top they gave the same worst
-figures as 1.0's at the same pins within 0.5 ps, the tightest being hold at cfg_rdata[29] in
-the shift mode at FF (+2.44 ps against +2.81 ps).
-
-Revision 1.2 (ID 0x0CCD0102) has its views in ``build/r12/views`` (``make
-r12-views``) and, for the 1.6 GHz grade, ``build/r12g/views`` (``make
-r12g-views``), with the outline and pins of 1.0. Its shift model has one
-clock a pin, as the shift constraints do, and its resolved shift
-constraints carry the 20 ps window between pins as hold uncertainty. Each
-shift port budget now counts from the mean arrival of its own clock pin's
-tree, not of all five trees, so the resolved shift budgets differ from
-revision 1.1's by the offset between those means.
+The shift models have one clock a pin, as the shift constraints do, and
+the resolved shift constraints carry the 20 ps window between pins as hold
+uncertainty. Each shift port budget counts from the mean arrival of its own
+clock pin's tree.
 
 The SRAMs have one typical timing view, which serves every corner, so every
 path through an SRAM, and every model arc that passes one, is an estimate at
@@ -213,10 +196,9 @@ as shipped does not, and times no input port of the shift mode.
 The 1.6 GHz grade
 -----------------
 
-The 1.6 GHz grade of revision 1.1 drops into the same place. Its views are
-in ``build/g1600/views`` (``make grade-views``), and its abstract has the
-outline and pins of 1.0 shape for shape (``make grade-check-abstract``), so
-the floorplan, the power grid's drop points and the pin wiring of the top
+The 1.6 GHz grade drops into the same place. Its abstract has the outline
+and pins of the 1.45 GHz block shape for shape (``make r13g-check-abstract``),
+so the floorplan, the power grid's drop points and the pin wiring of the top
 stand. Take its timing models and resolved constraints in place of 1.45 GHz
 ones, and give the top the grade's clocks and budgets.
 
@@ -269,9 +251,9 @@ an arc that either side lacks is a failure. The reset pins have setup and
 hold arcs against their own domain's clock like any other input. Second, a
 stand-in for the modem top reads only the abstract and the models, with the
 clocks, budgets, drivers and loads of these notes, and must show every block
-pin constrained and no violation at SS and FF in both modes. Its only
-exceptions are the bounds of the reset crossings above, and a check
-(``scripts/check_top_sdc.py``) refuses any other.
+pin constrained and no violation at SS and FF in both modes. It has no
+timing exception, and a check (``scripts/check_top_sdc.py``) refuses any,
+and any model arc from a reset pin to another domain's clock.
 
 .. table:: Stand-in top on the views of release 1.0
 
@@ -296,16 +278,15 @@ When you time your own top, note the following:
   hold the block's 5% derate, so do not derate cell checks on the block.
 - Balance your clock tree against the models' clock tree paths. The port
   budgets above then hold from the clock at your registers.
-- Bound the block's reset crossings as the section on resets says, and
-  declare no clock groups. No other timing exception is needed: each
-  interface meets block pins of its own clock only.
+- Write no timing exception and declare no clock groups. Each interface,
+  the resets included, meets block pins of its own clock only.
 - Hold ``scan_en`` by case analysis in each mode. ``cfg_wdata[31:16]`` has
   no arc, since no register reads it.
 - The scan inputs carry 5 to 20 fF of wire, which the model holds as a lumped
   pin load. With your driver their checks can be up to 10 ps pessimistic for
   setup and 8 ps optimistic for hold, so keep 8 ps of hold slack on them.
 - In the shift mode, drive all five clock pins from one clock. The paths
-  between domains inside the block are not in the models. Revision 1.2 keeps
+  between domains inside the block are not in the models. The block keeps
   each of them with its capture pin up to 20 ps after its launch pin, so no
   crossing may lose more than 20 ps to your pins' offsets and to the early
   and late spread of your branches ahead of the pins, which no common path
@@ -320,7 +301,7 @@ When you time your own top, note the following:
   skew figure leaves after the block's own skew. The tighter of the two
   binds, as the table below gives it.
 
-.. table:: The dec/pkt pin offset that each rule allows, revision 1.2
+.. table:: The dec/pkt pin offset that each rule allows
 
    ======== ====== ====================== ====================== =================================
    grade    corner dec and pkt sinks, ps  60 ps figure allows,   binds
@@ -341,18 +322,13 @@ layout). The skew figure's allowance is the offset of ``pkt_clk``'s pin
 against ``dec_clk``'s at which the spread of both sets of sinks together
 reaches 60 ps.
 
-- Revision 1.1 was signed off with its pins in phase, and kept only 4.3 ps
-  (1.45 GHz) and 10.6 ps (1.6 GHz) of shift hold between domains at FF. A top
-  of revision 1.1 must keep its pins within those figures, which the views
-  do not show.
-
 The stand-in top
 ----------------
 
 The project's own stand-in top (specification, section "Stand-in modem
 top") puts the block between register stages of its neighbours, lays it out
 as a hardened macro and signs it off at both grades (``runs/release_1.4.rst``).
-Its constraints carry only the reset bounds above as exceptions, its clock
+Its constraints carry no timing exception, its clock
 trees balance the neighbours' registers against the models' tree paths, and
 each block clock pin is driven by a ``BUFx4_ASAP7_75t_R`` beside the pin.
 Timed flat with the block's netlist, it met every path at SS and FF in both

@@ -43,8 +43,8 @@ Ports
    ===================== ===== ===== ========= =================================================
 
 Every reset is asserted asynchronously and released on the clocks. The
-minimum lengths are 50 ns for rxa_rst_n, rxb_rst_n, dec_rst_n and
-cfg_rst_n, and 10 ns for pkt_rst_n, with every clock running.
+minimum lengths are 55 ns for rxa_rst_n, rxb_rst_n and dec_rst_n, 50 ns for
+cfg_rst_n and 12 ns for pkt_rst_n, with every clock running.
 
 Link input
 ----------
@@ -72,7 +72,9 @@ spaced by cycles with rxa_valid low.
    ===================================== ============================================== ==========
    event                                 outcome                                        counter
    ===================================== ============================================== ==========
-   sop while all four slots are full     the codeword is dropped                        OVERFLOW
+   sop while all four slots are full     the codeword is dropped. Its beats, and a sop  OVERFLOW
+                                         or beats past the 512th within it, count
+                                         nothing else
    sop before beat 512                   the partial codeword is dropped, the new sop   SHORT
                                          starts a codeword in the same slot
    valid beats after beat 512, before    the beats are dropped, counted once per         LONG
@@ -122,9 +124,13 @@ The latency from release to the first TVALID of a codeword is 1,986 dec_clk
 cycles for every codeword. When the decoder is idle and the output slot is
 empty, the release follows from port events. Let E be the first rising edge of
 dec_clk after the rx_clk rising edge that samples the 512th beat of the copy
-that completes the pair (or of a lone copy released on arrival). With P the
-dec_clk period and T that link's rx_clk period, the first m_axis_tvalid of
-that codeword rises 1,996 + ⌊2T/P⌋ to 1,998 + ⌊2T/P⌋ dec_clk cycles after E.
+that completes the pair, or of the copy whose arrival releases a lone copy
+(the lone copy itself, or the other link's later frame). With P the dec_clk
+period and T that link's rx_clk period, the first dec_clk rising edge that
+samples m_axis_tvalid high for that codeword comes 1,996 + ⌊2T/P⌋ to
+1,998 + ⌊2T/P⌋ dec_clk cycles after E. A lone copy that goes by the timeout
+comes TIMEOUT - 3 cycles after that window, counted from its own E (at
+TIMEOUT 3 or less, in it).
 The specification derives this rule in its section "Latency from the port
 events" and gives the range of periods for which it holds. The window's three
 cycles take one cycle of the full-level synchronizer and one of the allowed
@@ -141,14 +147,28 @@ with cfg_rdata valid for a read. The requester lowers cfg_req, and the block
 then lowers cfg_ack. cfg_we, cfg_addr and cfg_wdata must hold while cfg_req
 is high. cfg_rdata is 0 outside a read's acknowledge.
 
+.. table:: Access time, counted from the cfg_clk edge that launches cfg_req to the first edge that samples cfg_ack high
+
+   ============================= ============= ========================
+   registers                     at the block  at the stand-in top's
+                                               ports
+   ============================= ============= ========================
+   ID, STATUS                    3 cycles      5 cycles
+   a register of dec or a link   6 cycles      8 cycles
+   ============================= ============= ========================
+
+An access to a register of dec or a link takes this time while that domain
+is out of reset. cfg_ack falls at the cfg_clk edge that samples cfg_req
+low.
+
 .. table:: Registers
 
    ======= ============= ====== ======= ========== =====================================================
    address name          domain access  reset      description
    ======= ============= ====== ======= ========== =====================================================
-   0x000   ID            cfg    RO      0x0CCD0100 block identifier and version
+   0x000   ID            cfg    RO      0x0CCD0103 [31:16] 0x0CCD, [15:8] major, [7:0] minor revision
    0x004   STATUS        cfg    RO      0          [0] dec, [1] pkt, [2] rxa, [3] rxb in reset
-   0x010   TIMEOUT       dec    RW      6,400      [15:0] lone-copy timeout in dec_clk cycles
+   0x010   TIMEOUT       dec    RW      6,144      [15:0] lone-copy timeout in dec_clk cycles
    0x014   OFFSET        dec    RW      1          [2:0] min-sum offset
    0x020   RELEASED      dec    RO      0          [15:0] codewords released
    0x024   SINGLE        dec    RO      0          [15:0] codewords released with one copy
@@ -166,8 +186,16 @@ is high. cfg_rdata is 0 outside a read's acknowledge.
    ======= ============= ====== ======= ========== =====================================================
 
 Unused bits read 0. Other addresses read 0 and ignore writes, and writes to
-read-only registers are ignored. Counters are 16 bits and wrap. STATUS
-reads the resets as cfg's own synchronizers see them.
+read-only registers are ignored. STATUS reads the resets as cfg's own
+synchronizers see them.
+
+Counters are 16 bits and saturate. An increment or an addition that would
+pass 0xFFFF leaves 0xFFFF, and the counter then holds until a reset clears
+it, so 0xFFFF reads as at least 65,535. DUPLICATE adds 2 in a cycle in
+which both links drop a duplicate, and GAP adds the forward distance of a
+release, so both stop at 0xFFFF on an addition that crosses it as well as
+on one that starts there. Software should identify the block by ID[31:16]
+and read the revision from ID[15:0].
 
 An access to a register of another domain crosses to it on a four-phase
 level handshake with the address and data held. The timeout and the offset
@@ -182,10 +210,12 @@ Where requests meet
    case                                             outcome
    ================================================ ===================================================================
    counter read while it counts                     the read returns the count just before or just after the increment
-                                                    of that cycle. Both are correct, and the order is free.
-   timeout written while a copy waits               the new value applies from the cycle it reaches dec. The head
-                                                    timer is not restarted, so a value at or below the elapsed wait
-                                                    releases the copy at once.
+                                                    or addition of that cycle. Both are correct, and the order is free.
+                                                    A read in the cycle that saturates returns the count before it or
+                                                    0xFFFF, never a wrapped count.
+   timeout written while a copy waits               the new value applies from the cycle it reaches dec. It is
+                                                    compared with each copy's own wait, which runs on, so a value at
+                                                    or below the wait of the head releases it at once.
    offset written during a decode                   the running decode keeps the offset that it copied at its start.
                                                     The next decode to start uses the new value.
    back-pressure during a packet                    the beat holds. The next codeword waits only beyond the allowance.
@@ -194,9 +224,21 @@ Where requests meet
                                                     OFFSET lands after dec's reset and is kept.
    target domain reset during an access             the handshake restarts after the domain leaves reset, then the
                                                     access completes as above.
+   dec_rst_n during a read of a dec register        dec holds its acknowledge and its read data through the reset, so
+                                                    the read returns either the value that dec read before the reset
+                                                    or, once the handshake has restarted, the value after it, never a
+                                                    mix of the two.
+   dec_rst_n during a write to TIMEOUT or OFFSET    a write that dec took before the reset can be acknowledged and
+                                                    then returned to its reset value by the reset. Write the register
+                                                    again after a dec reset.
+   link or dec reset during a link counter read     the front end holds its acknowledge and its read data through the
+                                                    reset, so the read returns either the count that the link read
+                                                    before the reset or, once the handshake has restarted, the count
+                                                    after it, never a mix of the two.
    cfg_rst_n during an access                       the access is abandoned, and cfg_ack is low once the reset has
                                                     passed its synchronizer. A write that dec had already taken stays
-                                                    written.
+                                                    written. The far sides see the reset only after cfg's own side,
+                                                    so until then the access runs on as usual.
    access to a cfg register (ID, STATUS)            completes in any state of the other domains.
    two copies of one frame on one link              the later one is a duplicate.
    release and a new arrival in one cycle           the arrival is handled after the release, by the rules of the new
@@ -216,13 +258,15 @@ Resets at the ports
    dec_rst_n   no beat is taken on either link. Buffered codewords are lost.
                TIMEOUT, OFFSET, the dec counters and the link counters (RXA and RXB)
                return to their reset values, because the front ends are held in
-               reset too.
-               A packet under way on AXI completes. Frame numbering restarts.
+               reset too. A packet under way on AXI completes. pkt starts a
+               packet three pkt_clk edges before the edge that raises its first
+               TVALID, and a dec reset that has passed dec's synchronizer before
+               then drops it. Frame numbering restarts.
    pkt_rst_n   m_axis_tvalid is low at the latest from the fourth pkt_clk edge after
                pkt_rst_n falls (the reset synchronizer). Codewords waiting for output and
                one that completes during the reset are dropped. No codeword is
                released during the reset. After it the next codeword starts
-               with beat 0.
+               with beat 0. Counters keep their values.
    cfg_rst_n   cfg_ack is low at the latest from the fourth cfg_clk edge after
                cfg_rst_n falls (the reset synchronizer). Register values in other
                domains stay.
@@ -230,10 +274,14 @@ Resets at the ports
 
 A port may be used in the first cycle after a reset ends, and the outcome is
 fixed by the synchronizers. A link ignores a sop, and the beats that follow
-it, on the first two rx_clk rising edges after its reset (or dec_rst_n,
-whichever rises later) rises. It may take a sop on the third edge and always
-takes one from the fourth. cfg_req is a level, so a request raised in the
-first cycle after cfg_rst_n rises is served once the register port is out of
-reset. It answers an access to ID or STATUS and holds any other access until
-the domain behind it is out of reset. After pkt_rst_n rises, m_axis_tvalid
-stays low until a codeword is released to an empty slot.
+it, on the first two rx_clk rising edges after its own reset rises. It may
+take a sop on the third edge and always takes one from the fourth. dec_rst_n
+reaches the link through dec's synchronizer first, which passes its rise
+within one rx_clk period, so after dec_rst_n rises the link ignores a sop on
+the first two edges, may take one on the third or fourth and always takes
+one from the fifth. When both resets are asserted, the later rise counts.
+cfg_req is a level, so a request raised in the first cycle after cfg_rst_n
+rises is served once the register port is out of reset. It answers an
+access to ID or STATUS and holds any other access until the domain behind it
+is out of reset. After pkt_rst_n rises, the block sends every codeword whose
+decode ends after the rise has passed pkt's synchronizer and then dec's.

@@ -257,12 +257,16 @@ skew that four slots per link can hold. A frame that arrives after a long
 outage, more than 32,768 frames after L, is therefore accepted and the
 jump is counted as a gap.
 
-After a reset of dec, L is not valid. The first copy to arrive then sets L
-to its frame number minus 1.
+After a reset of dec, L is not valid. The first copy to be classified sets
+L to its frame number minus 9, so the other link's copies of up to 8 earlier
+frames are new and are released alone ahead of it, as a lagging link
+delivers them. When both links classify their first copies in the same
+cycle, link A's frame minus 9 sets L, and link B's copy is judged against
+that L.
 
 A copy that lags more than 8 frames behind L cannot be told from one that
 comes after an outage, so it is taken as new. It is released with the gap
-flag set, the gap counter adds almost 65,536 and L moves back. This happens
+flag set, the gap counter adds 65,527 or less, saturating, and L moves back. This happens
 only beyond the specified skew of four codewords.
 
 Table and rules
@@ -279,10 +283,21 @@ The head is released:
 - paired, when both links hold it;
 - alone, when the other link holds some waiting frame. Each link delivers
   in frame order, so that link has skipped the head;
-- alone, when the head timer reaches the programmed timeout. The timer
-  counts dec_clk cycles and restarts whenever the head changes. A write of
-  the timeout is compared at once, so a lower value can release a waiting
-  copy in the next cycles.
+- alone, when the head has waited the programmed timeout. Each copy has
+  its own age, counted in dec_clk cycles from the cycle in which it entered
+  the table, so a copy that is already overdue when it becomes the head
+  goes at once. A write of the timeout is compared at once with every age,
+  so a lower value can release a waiting copy in the next cycles.
+
+TIMEOUT resets to 6,144 cycles, three decode times. Outside a handover one
+link carries the traffic, and every copy goes by the timeout. A copy holds
+its front-end slot from its first beat, through its 2,121 cycles of
+reception at 1.45 GHz, its wait and its combine, and the first beat of the
+fourth codeword after it needs a free slot. One link alone at its full pace
+therefore loses no codeword while TIMEOUT stays below about 6,300 cycles at
+1.45 GHz and 6,950 at 1.6 GHz (three codeword times less the synchronizers
+and the combine). A partner that lags by more than that cannot be waited
+for in any case, because the leading link's slots are then full.
 
 The second rule stops a lost copy on the leading link from cascading. When
 link A leads by two codewords and loses frame 10, link B's frame 10 finds
@@ -290,12 +305,22 @@ A's frames 11 and 12 waiting and is released on arrival, so A's slots drain
 and its next frames are not lost.
 
 On release, the gap flag of the codeword is set when the head differs from
-L + 1, and the gap counter adds the forward distance. L takes the head.
+L + 1, and the gap counter adds the forward distance. L takes the head. A
+release takes every waiting copy of the head's frame from both links.
+
 Align handles one arrival per link at a time. Each link captures, classifies
-and enters its own copy in three cycles, and the head search restarts on
-every change of the table. No table update is pipelined, and the release
-comes a fixed number of cycles after the later arrival even when the two
-copies complete a few cycles apart.
+and enters its own copy in three cycles, and a four-step search over the
+table finds the head. A release needs a finished search. An entry restarts
+the search only if it can change the release: a duplicate never does, and
+neither does a copy whose own link already holds a waiting copy of an
+earlier frame. While a restarted search runs, the previous head can still be
+released if it was already due (paired, skipped by the other link, or timed
+out) when the entry came and the entry is not of an earlier frame. A copy
+that enters the table in the cycle that releases its frame goes with the
+release, and one classified in that cycle is a duplicate. The release
+therefore comes a fixed number of cycles after the
+arrival that makes it due, even when the two copies complete a few cycles
+apart, and a due release is not delayed by later arrivals.
 
 Release timing
 ~~~~~~~~~~~~~~
@@ -342,9 +367,11 @@ Latency from the port events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Let P be the dec_clk period and T the rx_clk period of the link whose copy
-completes the pair (or of a lone copy released on arrival). S is the rx_clk
-edge that samples that copy's 512th beat, and E is the first dec_clk edge
-after S, so E lies less than P after S.
+makes the codeword due: the copy that completes the pair, or the copy whose
+arrival releases a lone copy (the lone copy itself, or the other link's
+later frame). S is the rx_clk edge that samples that copy's 512th beat, and
+E is the first dec_clk edge after S, so E lies less than P after S. Each row
+of the table is the dec_clk edge that first samples the event.
 
 .. table:: From the completing beat to the first TVALID
 
@@ -356,13 +383,19 @@ after S, so E lies less than P after S.
    full level at align's synchronizer output (F)          E + k + 2
    release (R), after capture, entry and head search      F + 8, or F + 9 off
                                                           the allowed phase
-   first m_axis_tvalid                                    R + 1,986
+   m_axis_tvalid sampled high for the first time          R + 1,986
    ====================================================== ======================
 
 Because S lies up to one period before E, k is ⌊2T/P⌋ or ⌊2T/P⌋ + 1, and only
-⌊2T/P⌋ when 2T/P is a whole number. The first TVALID therefore comes
-1,996 + ⌊2T/P⌋ to 1,998 + ⌊2T/P⌋ dec_clk cycles after E, a window of three
-cycles that takes one cycle of the synchronizer and one of the allowed phase.
+⌊2T/P⌋ when 2T/P is a whole number. The first dec_clk edge that samples
+m_axis_tvalid high therefore comes 1,996 + ⌊2T/P⌋ to 1,998 + ⌊2T/P⌋ cycles
+after E, a window of three cycles that takes one cycle of the synchronizer
+and one of the allowed phase.
+
+A lone copy that goes by the timeout is released at F + TIMEOUT + 5 of its
+own arrival, or F + 8 when TIMEOUT is 3 or less, again one cycle later off
+the allowed phase, so its first TVALID comes TIMEOUT - 3 cycles after that
+window.
 
 .. table:: The window at the links' 2,857.14 ps
 
@@ -385,8 +418,8 @@ timing at the two periods of the table only.
 Output back-pressure
 ~~~~~~~~~~~~~~~~~~~~
 
-Codeword n uses output slot n mod 2, and a release needs its slot to be
-empty. Under a full backlog a codeword is released every 2,048 dec_clk
+Codeword n, counted in releases since dec's reset, uses output slot
+n mod 2, and a release needs its slot to be empty. Under a full backlog a codeword is released every 2,048 dec_clk
 cycles, which is 1,024 pkt_clk cycles, and its first TVALID is due that long
 after the previous codeword's. The AXI port sends one codeword at a time in
 48 beats. The sink may therefore hold TREADY low for up to 960 pkt_clk cycles
@@ -425,14 +458,18 @@ Clocks and crossings
    rx link to dec,    inside the two-clock macro, ordered by the slot
    through fe_buf     handshake
    rx link to cfg     front-end counter read on a four-phase level handshake,
-                      data held (qualified)
+                      data held (qualified); the data does not change from
+                      the link's acknowledge until cfg's side samples it or
+                      is reset
    cfg to dec         register write or read request on a four-phase level
                       handshake, address and data held (qualified)
    dec to cfg         read data held under the acknowledge level (qualified);
-                      from revision 1.2 the data does not change from dec's
-                      acknowledge until cfg's side samples it or is reset
+                      the data does not change from dec's acknowledge until
+                      cfg's side samples it or is reset
    dec to pkt         synchronous 2:1, timed, levels only
-   each reset         two-flop synchronizer in each domain that uses it
+   each reset         two-flop synchronizer in its own domain; the synchronized
+                      level crosses to each other domain that uses it through
+                      that domain's two-flop synchronizer
    ================== ========================================================
 
 Every asynchronous crossing carries levels, never toggles or pulses, so each
@@ -443,17 +480,96 @@ lowers done[s]. A slot is empty for dec when both are low. dec also tells
 pkt which slot to send next.
 
 In the shift mode all five clock pins carry one 100 MHz clock, so every
-crossing is a timed hold path. Revision 1.2 keeps each of these paths with
-its capture pin up to 20 ps later than its launch pin, and each path between
+crossing is a timed hold path. The block keeps each of these paths with its
+capture pin up to 20 ps later than its launch pin, and each path between
 dec_clk and pkt_clk in the functional mode with the two pins up to 10 ps
-apart in either direction (section "Revision 1.2").
+apart in either direction (section "Clock-pin windows").
+
+Clock-pin windows
+~~~~~~~~~~~~~~~~~
+
+The block's timing models do not hold the paths between two of its clock
+pins, so a top cannot see from the views how far apart it may bring the
+pins. The block states two windows and holds them inside itself:
+
+.. table:: Clock-pin windows
+
+   ========== ============================== ==========================================
+   mode       paths                          window
+   ========== ============================== ==========================================
+   shift      between any two clock pins     capture pin up to 20 ps after the launch
+                                             pin, hold kept, and setup by its margin of
+                                             over 4 ns
+   functional between dec_clk and pkt_clk    the two pins up to 10 ps apart in either
+                                             direction, hold and setup kept
+   ========== ============================== ==========================================
+
+The shift constraints give each clock pin a clock of its own with the same
+edges and put 28 ps of hold uncertainty between different pins, the 8 ps of
+every path plus the window. The 20 ps covers the stand-in top's early and
+late branch spread (8.5 ps at SS) and its pin offsets (about 5 ps), with
+room for a top whose branches split further from the pins. The functional
+constraints put 10 ps more uncertainty, for setup and hold, on each
+direction between dec_clk and pkt_clk. A top must also keep dec_clk and
+pkt_clk within the 60 ps skew figure counted with the block's own skew; the
+tighter of the two binds. The 60 ps figure binds only on the 1.45 GHz grade
+at SS with pkt_clk's pin early, where it allows 9.3 ps; everywhere else the
+10 ps window binds (integration notes, section "Checking an integration").
+
+Counters
+--------
+
+The thirteen counters are 16-bit registers in the domain of their events.
+dec_rst_n clears all of them, and a link's reset clears that link's four
+(see *Floralan-CCD interface*, Resets at the ports). Every counter
+saturates: the next count is the smaller of count + increment and
+0xFFFF. Nothing but a reset brings a counter down from 0xFFFF, so a read of
+0xFFFF means at least 65,535 events since the reset.
+
+.. table:: Counter increments
+
+   ============================================ ================ ===========
+   counter                                      domain           per cycle
+   ============================================ ================ ===========
+   RELEASED, SINGLE, DECODE_FAIL                dec              0 or 1
+   DUPLICATE                                    dec              0, 1 or 2
+   GAP                                          dec              0 to 65,527
+   FRAMES, SHORT, LONG, OVERFLOW of each link   rxa or rxb       0 or 1
+   ============================================ ================ ===========
+
+The sum is formed in full, and its carry-out selects 0xFFFF
+under the counter's enable and reset. For an increment of 0 or 1 the
+counter holds once it is at 0xFFFF. DUPLICATE saturates when bits [15:1]
+are all ones and either bit 0 is set or both links drop a copy in the
+cycle. GAP saturates when a release's distance carries out of the 16-bit
+addition. The largest distance is 65,527, a copy 8 frames behind L.
+release_gap_amount keeps its value after the release, so the carry counts
+only with release_pulse. The carry is formed by four levels of carry
+look-ahead beside the adder and not from its ripple chain, so that the
+saturation adds no level to the adder's path into gap_q[15].
+
+A read that dec or a link takes in the cycle that saturates returns the
+count before the addition, because the read register is loaded from the
+counter's present value.
+
+Only GAP (two releases of 40,001 frames' distance), SHORT and OVERFLOW can
+reach 0xFFFF from port events in a short run: SHORT and OVERFLOW count up to
+one sop a beat, so 65,535 beats (about 190 us of rxa_clk). The others count
+one codeword or release at a time and need 65,535 codewords, about 94 ms of
+link traffic. The unit testbenches of ``ccd_regs_dec`` and ``ccd_fe`` drive
+the counters' event inputs directly, one event a cycle, and may preload
+FRAMES and LONG by assigning their registers (``frames_count_q``,
+``long_count_q``) between clock edges. The top-level testbench reaches
+nothing inside the block.
 
 Resets
 ------
 
-Each reset pin is active low and asynchronous. Every domain that uses it
-synchronizes it with two plain flops and applies it synchronously. Datapath
-flops have no reset. The two sides of every handshake are reset together:
+Each reset pin is active low and asynchronous. Its own domain synchronizes
+it with two plain flops, and every other domain that uses it takes that
+synchronized level through two flops of its own. Every domain applies its
+resets synchronously, and datapath flops have no reset. The two sides of
+every handshake are reset together:
 
 - a front end is held in reset while its own reset or dec_rst_n,
   synchronized into its clock, is asserted;
@@ -461,9 +577,11 @@ flops have no reset. The two sides of every handshake are reset together:
   dec, is asserted;
 - the cfg side of a register handshake is held in reset while the far
   domain's reset, synchronized into cfg_clk, is asserted, and the far side
-  while cfg_rst_n, synchronized into the far clock, is asserted. From
-  revision 1.2, dec's own reset holds dec's acknowledge rather than clearing
-  it, so the read data that crosses to cfg cannot change under cfg's sample;
+  while cfg_rst_n, synchronized into the far clock, is asserted. The far
+  side's acknowledge is cleared by cfg's reset alone and holds through the
+  far domain's own resets (dec_rst_n for dec, the link's reset or dec_rst_n
+  for a front end), so the read data that crosses to cfg cannot change under
+  cfg's sample;
 - dec empties both output slots while pkt_rst_n, synchronized into dec_clk,
   is asserted.
 
@@ -501,16 +619,17 @@ output side in separate runs.
                in the buffer are lost, and a waiting copy of link B is
                released alone by the usual rules. A combine already started
                completes, because the buffer contents do not change until the
-               front end writes again.
+               front end writes again. The front end's acknowledge of a
+               counter read holds through the reset, and a request that
+               arrives in the reset is taken after it.
    rxb_rst_n   the same for link B.
    dec_rst_n   align, comb, dec, dec's registers (timeout and offset return to
-               their reset values) and both front ends clear. From revision
-               1.2 dec's acknowledge of a register access holds through the
+               their reset values) and both front ends clear. The
+               acknowledges of dec and of both front ends hold through the
                reset, and a request that arrives in the reset is taken after
-               it. The codewords in
-               the buffers, the combine and the decode are lost. pkt finishes
-               a packet that it has started, and then sends nothing until dec
-               loads a slot again.
+               it. The codewords in the buffers, the combine and the decode
+               are lost. pkt finishes a packet that it has started, and then
+               sends nothing until dec loads a slot again.
    pkt_rst_n   the AXI output stops (TVALID low) once the reset has passed its
                synchronizer. dec empties both
                output slots, and a codeword that completes during the reset
@@ -525,46 +644,69 @@ output side in separate runs.
    =========== ============ ===================================================
    reset       minimum      reason
    =========== ============ ===================================================
-   rxa_rst_n   50 ns        reaches rxa, dec and cfg; five cycles of cfg_clk
-   rxb_rst_n   50 ns        the same
-   dec_rst_n   50 ns        reaches dec, both links and cfg; five cfg_clk cycles
-   pkt_rst_n   10 ns        reaches pkt and dec; seven pkt_clk cycles
+   rxa_rst_n   55 ns        reaches rxa, dec and cfg; five cycles of cfg_clk
+                            and one of rxa_clk
+   rxb_rst_n   55 ns        the same
+   dec_rst_n   55 ns        reaches dec, both links and cfg; five cfg_clk
+                            cycles and one of dec_clk
+   pkt_rst_n   12 ns        reaches pkt and dec; seven pkt_clk cycles and one
+                            more
    cfg_rst_n   50 ns        reaches cfg, dec and both links; five cfg_clk cycles
    =========== ============ ===================================================
 
 Each length covers the two-flop synchronizer of every domain that the reset
 reaches, at that domain's slowest clock, plus the synchronous reset of the
-flops behind it.
+flops behind it. The other domains see the reset through its own domain's
+synchronizer, where its low level can be one period of the pin's own clock
+shorter than at the pin, so each length adds that period and is rounded up.
+cfg_rst_n reaches the other domains for at least 40 ns, which covers their
+synchronizers at 350 MHz.
 
 Each reset pin is driven by the reset controller of its own domain in the
 modem top, so it has a port budget against that domain's clock, like any
-other input, and keeps its hold check. The path to its own domain's
-synchronizer is an ordinary timed path, and the timing models carry setup
-and hold arcs from each reset pin to its clock pin, which the top times with
-its own clocks and no exception.
+other input, and keeps its hold check. The pin reaches only its own
+domain's synchronizer, so the timing models carry setup and hold arcs from
+each reset pin to its own clock pin only, which a top times with its own
+clocks and no exception.
 
 .. table:: Reset timing
 
-   =========== ========== ============ ============ =============================
-   reset       clock      outside, max outside, min other synchronizers within
-   =========== ========== ============ ============ =============================
-   rxa_rst_n   rxa_clk    1,290 ps     200 ps       2,857 ps (dec), 2,857 ps (cfg)
-   rxb_rst_n   rxb_clk    1,290 ps     200 ps       2,857 ps (dec), 2,857 ps (cfg)
-   dec_rst_n   dec_clk    138 ps       0            2,857 ps (links), 10,000 ps (cfg)
-   pkt_rst_n   pkt_clk    138 ps       0            689 ps (dec, timed), 10,000 ps (cfg)
-   cfg_rst_n   cfg_clk    5,000 ps     0            10,000 ps (dec and links)
-   =========== ========== ============ ============ =============================
+   =========== ========== ============ ============
+   reset       clock      outside, max outside, min
+   =========== ========== ============ ============
+   rxa_rst_n   rxa_clk    1,290 ps     200 ps
+   rxb_rst_n   rxb_clk    1,290 ps     200 ps
+   dec_rst_n   dec_clk    138 ps       0
+   pkt_rst_n   pkt_clk    138 ps       0
+   cfg_rst_n   cfg_clk    5,000 ps     0
+   =========== ========== ============ ============
 
 The link resets take the links' port budget and cfg_rst_n the register
 port's. dec_rst_n and pkt_rst_n get a fifth of the dec_clk period outside,
-as the scan ports do. The paths into the other domains' synchronizers are
-crossings. Each is bounded by one period of the slower of the two clocks,
-counted from the reset's own clock edge at the pins, so that every domain
-sees a reset within one of its slow cycles. The clock-to-clock bounds of the
-data crossings (689 ps) would be shorter than the link and register resets'
-outside budgets, and would leave no room for the hold buffers that scan
-shift needs on the reset wires, where every input has 0 ps of hold outside.
-pkt_rst_n reaches dec's synchronizer on a timed pkt-to-dec path.
+as the scan ports do. The synchronized levels cross between the domains
+inside the block like the handshake levels: between asynchronous clocks
+within the clock-to-clock bounds of the data crossings (689 ps between a
+link or cfg and dec or pkt, 2,857 ps between a link and cfg), and from pkt
+to dec on a timed path.
+
+Register reads across resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The far side's acknowledge of a register access (dec's, or a front end's for
+a counter read) is cleared only by cfg_rst_n, synchronized into the far
+clock, and holds its value while the far domain is in reset. Once the far
+side has acknowledged a read, the read data that crosses to cfg does not
+change until cfg's side has sampled it, or until cfg's side is itself reset,
+whatever the far domain's resets do. Cleared by the far reset, the
+acknowledge would let cfg's still-high request take the read again, in or
+after the reset, and change the data under cfg's sample (a counter at 0xFFFF
+read back as 0). A request that arrives while the far domain is in reset is
+acknowledged, and a write applied, after the reset.
+
+A write that dec took just before its reset can be acknowledged on the held
+acknowledge and then returned to its reset value by the reset. Software
+writes TIMEOUT and OFFSET again after a dec reset. The interface notes'
+collision table gives the outcomes at the register port.
 
 Floorplan
 ---------
@@ -695,13 +837,13 @@ cells) or land far off 85,000 cells as placed.
 1.6 GHz grade
 -------------
 
-The 1.6 GHz grade is a second implementation of revision 1.1's RTL for
+The 1.6 GHz grade is a second implementation of the same RTL for
 terminals whose PLL runs faster. dec_clk runs at 1.6 GHz and pkt_clk at
 800 MHz, still 2:1 and edge-aligned at the pins. The grade has release 1.0's
 outline, pin places and pin order, so the modem top takes either grade
-without a floorplan change. Its constraints are ``ccd_1600_func.sdc`` and
-``ccd_1600_shift.sdc``, and it is built in its own build folder by the same
-stages as the 1.45 GHz block (``make grade-final``).
+without a floorplan change. Its constraints are ``ccd_r13_1600_func.sdc``
+and ``ccd_r13_1600_shift.sdc``, and it is built in its own build folder by
+the same stages as the 1.45 GHz block (``make r13g-final``).
 
 .. table:: What changes with the grade
 
@@ -860,8 +1002,8 @@ top can take it with no new timing exception, the project builds a stand-in
 top, ``ccd_top``, with the block as ``u_ccd`` (LANES 64) between register
 stages of its neighbours. The top has the block's ports, names and clocks,
 and it is laid out and signed off as a level of its own: ``ccd_top`` with
-the block at 1.45 GHz and ``ccd_top_1600`` with the 1.6 GHz grade. Release
-1.4 took revision 1.1's layouts, and release 1.5 takes revision 1.2's.
+the block at 1.45 GHz and ``ccd_top_1600`` with the 1.6 GHz grade, each
+around the delivered layout of its grade.
 
 Neighbours
 ~~~~~~~~~~
@@ -907,8 +1049,9 @@ The demodulator's stage adds one rx_clk cycle ahead of the front end, and
 the slice's forward stage adds one pkt_clk cycle, exactly two dec_clk
 cycles, behind the block. With E taken at the top's rx ports as in the
 latency section, the front end's full level now rises 3T after S, and the
-first TVALID at the top's port comes 1,998 + ⌊3T/P⌋ to 2,000 + ⌊3T/P⌋
-dec_clk cycles after E.
+first dec_clk edge that samples TVALID high at the top's port comes
+1,998 + ⌊3T/P⌋ to 2,000 + ⌊3T/P⌋ cycles after E. As in the latency section,
+each figure is the dec_clk edge that first samples the event.
 
 .. table:: The window at the top's ports, links at 2,857.14 ps
 
@@ -947,16 +1090,10 @@ wire across its channel.
                             period and 0      period and 0
    ======================== ================= ================= ===========
 
-The block's timing model carries arcs from each reset pin to the clocks of
-the other domains that it resets (rxa_rst_n and rxb_rst_n to dec_clk and
-cfg_clk, dec_rst_n to the rx clocks and cfg_clk, pkt_rst_n to cfg_clk, and
-cfg_rst_n to dec_clk and the rx clocks). The top's functional constraints
-bound exactly these, as the block's own constraints do, with
-``set_max_delay -ignore_clock_latency`` (2,857 ps from the link resets and
-from dec_rst_n to the links, 10 ns to and from cfg_clk) and
-``set_false_path -hold``. They are the block's hand-off exceptions. The top
-has no clock groups and no other exception, and no constraint names a pin
-of ``u_ccd``.
+The block's timing model carries arcs from each reset pin to its own
+domain's clock pin alone. The top times the reset ports against their own
+clocks with the budgets above, and has no timing exception, no clock groups
+and no constraint that names a pin of ``u_ccd``.
 
 Floorplan of the top
 ~~~~~~~~~~~~~~~~~~~~
@@ -1029,89 +1166,5 @@ the block's dec/pkt window (10 ps either way) and within what the block's
 the block's own run. In the shift mode one clock drives all five ports, and
 no crossing between two of the block's domains may lose more than the 20 ps
 shift window to the pins' offsets and the top's early and late spread ahead
-of them (about 8.5 ps at SS and 4.5 ps at FF). With revision 1.2 no pin is
-aimed ahead of the others; revision 1.1's 1.45 GHz top had to aim dec_clk's
-pin 3 ps early at FF, because that block kept only 4.3 ps from rxa_clk into
-dec_clk.
-
-Revision 1.2
-------------
-
-Revision 1.2 is an ECO on each grade's revision 1.1 layout. It changes the
-register handshake between cfg and dec and the block's clock-pin windows,
-and nothing else of the function, ports, clocks, latency or throughput. ID
-reads 0x0CCD0102.
-
-Read data under a dec reset
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-dec's acknowledge of a register access is cleared only by cfg_rst_n,
-synchronized into dec_clk, and holds its value while dec_rst_n is asserted.
-Once dec has acknowledged a read, the read data that crosses to cfg does not
-change until cfg's side has sampled it, or until cfg's side is itself reset,
-whatever dec_rst_n does. In revision 1.1 a dec reset cleared the
-acknowledge while cfg's request was still high, so dec took the read again,
-in or after the reset, and the data could change under cfg's sample (a
-counter at 0xFFFF read back as 0). A request that arrives while dec is in
-reset is acknowledged, and a write applied, after the reset.
-
-Three outcomes around this rule stand in revision 1.2, and the interface
-notes' collision table gives them:
-
-- A write that dec took just before its reset can be acknowledged on the
-  held acknowledge and then returned to its reset value by the reset.
-  Revision 1.1 usually took it again after the reset. Software writes
-  TIMEOUT and OFFSET again after a dec reset.
-- cfg_rst_n reaches dec's side through a dec_clk synchronizer, some
-  nanoseconds after the pin, and cfg's own side only after cfg's
-  synchronizer. In between, dec can clear its acknowledge and reload the
-  read data, so cfg_ack and cfg_rdata are undefined from cfg_rst_n's fall
-  at the pin until cfg's side is in reset.
-- A link counter read (RXA_* and RXB_*) keeps E8's hazard: rxa_rst_n,
-  rxb_rst_n or dec_rst_n clears the front end's acknowledge while cfg's
-  request is high, so the read data can change under cfg's sample. The
-  fix would follow dec's (clear the link's acknowledge only with
-  cfg_rst_n), but revision 1.2 changes dec's read alone. The unit bench of
-  register accesses across resets reads each of the eight link counters at
-  0xFFFF with its link's reset, and again with dec_rst_n, at each rx_clk
-  edge of the window. Its data check fails in all 16 cases, so they run as
-  listed misses. It is open (the design review's findings on revision 1.2,
-  R1).
-
-Clock-pin windows
-~~~~~~~~~~~~~~~~~
-
-The block's timing models do not hold the paths between two of its clock
-pins, so a top cannot see from the views how far apart it may bring the
-pins. Revision 1.2 states two windows and holds them inside the block:
-
-.. table:: Clock-pin windows of revision 1.2
-
-   ========== ============================== ==========================================
-   mode       paths                          window
-   ========== ============================== ==========================================
-   shift      between any two clock pins     capture pin up to 20 ps after the launch
-                                             pin, hold kept, and setup by its margin of
-                                             over 4 ns
-   functional between dec_clk and pkt_clk    the two pins up to 10 ps apart in either
-                                             direction, hold and setup kept
-   ========== ============================== ==========================================
-
-The shift constraints give each clock pin a clock of its own with the same
-edges and put 28 ps of hold uncertainty between different pins, the 8 ps of
-every path plus the window. The 20 ps covers the stand-in top's early and
-late branch spread (8.5 ps at SS) and its pin offsets (about 5 ps), with
-room for a top whose branches split further from the pins. The functional
-constraints put 10 ps more uncertainty, for setup and hold, on each
-direction between dec_clk and pkt_clk. A top must also keep dec_clk and
-pkt_clk within the 60 ps skew figure counted with the block's own skew; the
-tighter of the two binds. The 60 ps figure binds only on the 1.45 GHz grade
-at SS with pkt_clk's pin early, where it allows 9.3 ps; everywhere else the
-10 ps window binds (integration notes, section "Checking an integration").
-
-Each grade's ECO adds the handshake's logic and hold buffers in free sites
-near the endpoints that the windows shortened, with no cell of revision 1.1
-moved and the clock trees kept. The repair aims 8 ps past the window at every
-end that falls short of it, so it also pads a few ends within one domain
-whose hold was under 8 ps.
-
+of them (about 8.5 ps at SS and 4.5 ps at FF). No pin is aimed ahead of
+the others.
