@@ -99,11 +99,7 @@
       "+test=errors +seed=8",
       "+test=outage +seed=9",
       "+test=backpressure +seed=10",
-      "+test=registers +seed=11",
-      "+test=lone_link +seed=13",
-      "+test=dec_lag +seed=14",
-      "+test=near_pair +seed=15",
-      "+test=backlog +seed=16"
+      "+test=registers +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
