@@ -307,18 +307,18 @@ When you time your own top, note the following:
    grade    corner dec and pkt sinks, ps  60 ps figure allows,   binds
                    (spread)               pkt_clk's pin, ps
    ======== ====== ====================== ====================== =================================
-   1.45 GHz SS     266.2 to 316.9 (50.8)  26.8 late, 9.3 early   the skew figure with pkt_clk
-                                                                 early (9.3 ps), the window late
-   1.45 GHz TT     189.3 to 236.0 (46.7)  30.3 late, 13.3 early  the 10 ps window
-   1.45 GHz FF     145.5 to 191.3 (45.8)  31.3 late, 14.2 early  the 10 ps window
-   1.6 GHz  SS     277.4 to 321.9 (44.5)  26.2 late, 19.2 early  the 10 ps window
-   1.6 GHz  TT     198.8 to 241.7 (42.9)  18.4 late, 18.3 early  the 10 ps window
-   1.6 GHz  FF     153.9 to 199.5 (45.6)  14.6 late, 15.5 early  the 10 ps window
+   1.45 GHz SS     271.8 to 318.7 (46.9)  25.2 late, 18.4 early  the 10 ps window
+   1.45 GHz TT     197.0 to 238.5 (41.5)  31.0 late, 18.6 early  the 10 ps window
+   1.45 GHz FF     151.0 to 195.1 (44.1)  32.8 late, 16.0 early  the 10 ps window
+   1.6 GHz  SS     277.8 to 326.9 (49.1)  23.5 late, 16.6 early  the 10 ps window
+   1.6 GHz  TT     199.1 to 249.3 (50.2)  30.5 late, 10.6 early  the 10 ps window
+   1.6 GHz  FF     152.2 to 206.3 (54.1)  32.9 late, 5.9 early   the skew figure with pkt_clk
+                                                                 early (5.9 ps), the window late
    ======== ====== ====================== ====================== =================================
 
 The sinks are the registers and SRAM clock pins of both clocks, with each
 pin driven as in the block's own run (the clock report of each grade's final
-layout). The skew figure's allowance is the offset of ``pkt_clk``'s pin
+layout in revision 1.3, ``make r13-clock-report`` and ``r13g-clock-report``). The skew figure's allowance is the offset of ``pkt_clk``'s pin
 against ``dec_clk``'s at which the spread of both sets of sinks together
 reaches 60 ps.
 

@@ -512,8 +512,8 @@ room for a top whose branches split further from the pins. The functional
 constraints put 10 ps more uncertainty, for setup and hold, on each
 direction between dec_clk and pkt_clk. A top must also keep dec_clk and
 pkt_clk within the 60 ps skew figure counted with the block's own skew; the
-tighter of the two binds. The 60 ps figure binds only on the 1.45 GHz grade
-at SS with pkt_clk's pin early, where it allows 9.3 ps; everywhere else the
+tighter of the two binds. The 60 ps figure binds only on the 1.6 GHz grade
+at FF with pkt_clk's pin early, where it allows 5.9 ps; everywhere else the
 10 ps window binds (integration notes, section "Checking an integration").
 
 Counters
@@ -785,8 +785,10 @@ Hold margin
 
 Hold is repaired where the routed wires show it. The tree stage repairs
 none. The routing stage repairs to the limit on the global routes, and the
-ECO stage pads the ends that still miss on the extracted wires, in the
-functional mode and then in the shift mode. The constraints already derate
+ECO stage pads the ends that still miss on the extracted wires, in two
+rounds with both modes loaded at SS and FF, so that no buffer is placed for
+one mode at the cost of the other mode's setup. Every pad keeps 15 ps of
+setup in each mode. The constraints already derate
 every cell and net by 5%, early and late, and the SRAMs by 10% because they
 have typical views only. The repair's margin covers what those derates
 leave out:
@@ -798,6 +800,13 @@ leave out:
 - SRAM inputs aim 13 ps past the limit, the same 8 ps plus a tenth of their
   50 ps hold time, because the typical view's hold time stands at every
   corner and the derate scales delays only.
+
+The flow times its layouts on its own extraction, and CI has no other. On
+revision 1.3's final layouts the router's timer read the worst functional
+setup at SS 4.4 to 4.6 ps lower, and the worst hold at FF 1.7 to 1.8 ps
+higher, on its own extraction than on sign-off's parasitics. The 15 ps of
+setup that the ECO stage keeps in every scene and the 8 ps hold margin
+cover both.
 
 Scan
 ~~~~
@@ -967,18 +976,18 @@ block is built as before.
 Flavours and hold buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-SLVT cells may make up at most 32% of the cells. Release 1.1 uses 3.9% and
-leaks 2.63 mW at TT on the workload. The trial placed 6.0%. SLVT leakage
-sets the terminal's standby power, and every swap to SLVT shortens hold
-paths at FF, so the grade aims at no more than 10%. A run whose repair
-needs more is judged by its leakage at TT against release 1.1's, and the
-specification's 32% stays the limit.
+SLVT cells may make up at most 32% of the cells. The 1.45 GHz block uses
+3.4% and the grade 4.9% (revision 1.3's layouts). The grade's trial placed
+6.0%. SLVT leakage sets the terminal's standby power, and every swap to SLVT
+shortens hold paths at FF, so the grade aims at no more than 10%. A run
+whose repair needs more is judged by its leakage at TT against the 1.45 GHz
+block's, and the specification's 32% stays the limit.
 
 Hold buffers must stay under 7% of the cell area in each path class and
-corner. Release 1.1 uses 1.90% in all, most of it at FF: scan shift 0.99%,
-and the rest at ports, SRAM inputs and the front-end write ports. Paths
-within one domain, where the lanes and align fall, took 11 buffers. The
-grade keeps the hold repair's margins (8 ps at register ends and 13 ps at
+corner. Revision 1.3 uses 2.88% in all at 1.45 GHz and 2.85% on the grade,
+most of it at FF: scan shift 1.71% and 1.98%, and the rest at ports, SRAM
+inputs and the front-end write ports. Paths within one domain, where the
+lanes and align fall, took 7 and 61 buffers. The grade keeps the hold repair's margins (8 ps at register ends and 13 ps at
 SRAM inputs) and aims at no more than 3% in all. A hold buffer in one
 domain's logic would lengthen a max path of the tight classes, so the hold
 report lists that class separately.
