@@ -269,9 +269,9 @@ the project's own flat timing of the first top layouts.
          at FF then fell 0.03 ps short
    ===== ========================================= ======== ============================================= ==================================
 
-The plan of revision 1.2 (the specification's section "Revision 1.2", the
-constraints, the ECO stage, the what-if script and the RTL and bench patches)
-was read by a reviewer who had not written it. The reading took place after
+The plan of revision 1.2 (the specification's section "Revision 1.2" as of
+commit ``daf70a2``, the constraints, the ECO stage, the what-if script and
+the RTL and bench patches) was read by a reviewer who had not written it. The reading took place after
 the first ECO runs of both grades and after the run that raised the repair's
 margin to 8 ps, not before any layout run. The reviewer read sources,
 constraints, flow scripts and run records, and ran no tool of the flow. The
@@ -300,11 +300,12 @@ nothing does yet.
          now answered on the held acknowledge and           acknowledge for reads alone                   OFFSET again after a dec reset); no
          undone by the reset; 1.1 usually took it                                                         test writes across a dec reset
          again after the reset
-   R4    the ECO repairs and times the shift mode  minor    load both modes in the ECO and guard the      sign-off's functional setup of
-         only; two of its buffers sit on the                functional setup of the paths that the        ccd_r12 (+9.1 ps at SS) and the
-         pkt_clk-to-dec_clk path into                       buffers lengthen                              what-if window on sign-off's
-         event_frame_q[0][14], now the worst                                                              parasitics
-         functional setup path (+24.5 to +9.1 ps)
+   R4    the ECO repairs and times the shift mode  minor    load both modes in the ECO and guard the      revision 1.3's ECO stage keeps 15 ps
+         only; two of its buffers sit on the                functional setup of the paths that the        of setup in both modes at SS and FF
+         pkt_clk-to-dec_clk path into                       buffers lengthen                              while it repairs hold; CI times both
+         event_frame_q[0][14], now the worst                                                              modes of both levels on the flow's
+         functional setup path (+24.5 to +9.1 ps)                                                         extraction, which fails 1.2's layout
+                                                                                                          at -1.2 ps
    R5    the functional window is stated at the    minor    count the spread inside the 10 ps, as the     the top's clock pin check, which
          pins, without the early and late spread            shift window does                             counts each pin's early and late
          of the top's branches                                                                            arrivals against the block's

@@ -33,10 +33,13 @@ Power
 VDD and VSS are M7 straps, 0.544 um wide at a 5.696 um pitch, 46 of each,
 which the abstract gives as the supply pins. A VDD and VSS pair stands over
 every SRAM column. Drop them onto your M8 and M9 grid with vias at every
-crossing. The block's own static drop is 1.13% on VDD and 1.11% on VSS with
-ideal supplies at these straps, at the sustained workload's power (225.0 mW
-at TT) and 3 mW for each active SRAM. Your grid's drop down to M7 adds to
-it, so the top has 1.87% of the 3% budget left at this block.
+crossing. The block's own static drop was 1.13% on VDD and 1.11% on VSS in
+revision 1.2 at 1.45 GHz (release 1.5's sign-off run), with ideal supplies at
+these straps, at the sustained workload's power (225.0 mW at TT) and 3 mW
+for each active SRAM; revision 1.3's grade drops 1.24%, as revision 1.2's
+did, and the 1.45 GHz block's figure of revision 1.3 comes with its whole
+sign-off run. Your grid's drop down to M7 adds to it, so the top has 1.87%
+of the 3% budget left at the 1.45 GHz block.
 
 Clocks
 ------
@@ -54,14 +57,15 @@ Clocks
    cfg_clk   10,000 ps   asynchronous to every other clock
    ========= =========== ======================================================
 
-Each pin roots its own tree inside the block. The trees end at 290 to
-317 ps at SS and 160 to 191 ps at FF (late arrivals with the 5% derate), and
-the timing models carry them as clock tree paths. Deliver dec_clk and pkt_clk
+Each pin roots its own tree inside the block. The trees end at 280 to
+319 ps at SS and 155 to 195 ps at FF (late arrivals at the registers with the
+5% derate, the 1.45 GHz block's clock report), and the timing models carry
+them as clock tree paths. Deliver dec_clk and pkt_clk
 with their rising edges aligned at the block's pins. Inside, their registers
-and SRAM clock pins lie within 60 ps of each other at every corner (50.8 ps
-at SS, 45.4 ps at FF), so the 2:1 paths between them are timed as
+and SRAM clock pins lie within 60 ps of each other at every corner (46.9 ps
+at SS, 44.1 ps at FF), so the 2:1 paths between them are timed as
 synchronous. Every pin of every tree has an edge of at most 90 ps at every
-corner, the limit that both constraint files set on clock paths (65.8 ps at
+corner, the limit that both constraint files set on clock paths (65.2 ps at
 SS is the slowest). Keep your own clock edges at the block's pins within the
 same limit.
 
@@ -213,14 +217,14 @@ ones, and give the top the grade's clocks and budgets.
    ``dec_rst_n``, ``pkt_rst_n`` max   138 ps             125 ps
    outside
    scan ports on dec_clk, pkt_clk     137.94, 275.87 ps  125, 250 ps
-   tree ends at SS (late)             290 to 317 ps      299 to 322 ps
-   tree ends at FF (late)             160 to 191 ps      160 to 200 ps
-   dec_clk and pkt_clk skew, SS / FF  50.8 / 45.4 ps     44.5 / 45.6 ps
-   block's own static drop (VDD)      1.13%              1.24%
+   tree ends at SS (late)             280 to 319 ps      300 to 332 ps
+   tree ends at FF (late)             155 to 195 ps      170 to 206 ps
+   dec_clk and pkt_clk skew, SS / FF  46.9 / 44.1 ps     49.1 / 54.1 ps
+   block's own static drop (VDD)      1.13% (rev. 1.2)   1.24%
    ================================== ================== ==================
 
 The grade's drop counts 3.3 mW for each active SRAM and the workload's power
-at 1.6 GHz, so the top has about 1.75% of the 3% budget left at this block.
+at 1.6 GHz, so the top has 1.76% of the 3% budget left at this block.
 The other clocks, budgets, resets and scan ports are as above. The grade's
 ECO stage pads its outputs to 46 ps past their hold limit, because at FF
 its pkt_clk tree ends 15 ps after the mean of its registers, and the stand-in
@@ -231,10 +235,10 @@ top times the shift mode's outputs from the latest tree.
    ======  ======  =====================  =====================
    corner  mode    worst setup slack      worst hold slack
    ======  ======  =====================  =====================
-   SS      func    +162.1 ps              +41.1 ps
-   FF      func    +310.5 ps              +12.3 ps
-   SS      shift   +4,119.2 ps            +46.0 ps
-   FF      shift   +4,399.3 ps            +28.8 ps
+   SS      func    +149.6 ps              +46.4 ps
+   FF      func    +328.0 ps              +16.8 ps
+   SS      shift   +4,100.3 ps            +58.2 ps
+   FF      shift   +4,381.5 ps            +5.7 ps
    ======  ======  =====================  =====================
 
 Checking an integration
@@ -255,19 +259,20 @@ pin constrained and no violation at SS and FF in both modes. It has no
 timing exception, and a check (``scripts/check_top_sdc.py``) refuses any,
 and any model arc from a reset pin to another domain's clock.
 
-.. table:: Stand-in top on the views of release 1.0
+.. table:: Stand-in top on the views of the 1.45 GHz block
 
    ======  ======  =====================  =====================
    corner  mode    worst setup slack      worst hold slack
    ======  ======  =====================  =====================
-   SS      func    +151.2 ps              +38.8 ps
-   FF      func    +347.8 ps              +12.3 ps
-   SS      shift   +4,155.6 ps            +47.8 ps
-   FF      shift   +4,419.8 ps            +2.8 ps
+   SS      func    +152.5 ps              +44.4 ps
+   FF      func    +367.1 ps              +13.0 ps
+   SS      shift   +4,152.9 ps            +45.3 ps
+   FF      shift   +4,406.9 ps            +12.6 ps
    ======  ======  =====================  =====================
 
-Each model agreed with the layout within 3.04 ps at SS, 2.97 ps at TT and
-2.92 ps at FF, in both modes (462 arcs each).
+Both tables are from ``make r13-views`` and ``make r13g-views`` on revision
+1.3's final layouts. Each model of the 1.45 GHz block agreed with the layout
+within 2.96 ps, in both modes at every corner.
 
 When you time your own top, note the following:
 
@@ -337,14 +342,15 @@ that the record explains. The neighbours needed no hold buffer on their
 paths into the block, and the packet processor's capture kept over 28 ps of
 hold at FF on either grade without the block's output pads.
 
-With revision 1.2 the stand-in tops fit the feeds of their five pin
-branches on the pins' own arrivals, late and early, against the block's own
-run at SS and FF, and aim no pin ahead of the others. The block's netlist,
-hand-off SPEF and functional constraints give its own-run arrivals. A path
-between dec_clk and pkt_clk then loses 8.56 ps of the 10 ps window at
-1.45 GHz and 7.95 ps on the 1.6 GHz grade, at SS, most of it the early and
-late spread of the branches ahead of the pins (``runs/release_1.5.rst``).
-Fitted on the drivers' outputs instead, the 1.6 GHz top brought dec_clk's
-pin 3.41 ps late against pkt_clk's and lost 11.21 ps. Fit your pin branches
-on the pins' arrivals against the block's own run, with that spread
-counted.
+The stand-in tops fit the feeds of their five pin branches on the pins' own
+arrivals, late and early, against the block's own run at SS and FF, and aim
+no pin ahead of the others. The block's netlist, hand-off SPEF and
+functional constraints give its own-run arrivals. On revision 1.3's blocks
+the tops' flows estimate that a path between dec_clk and pkt_clk loses
+8.59 ps of the 10 ps window at 1.45 GHz and 8.86 ps on the 1.6 GHz grade,
+most of it the early and late spread of the branches ahead of the pins; the
+clock pin check on sign-off's parasitics gave 8.56 and 7.95 ps on revision
+1.2's (``runs/release_1.5.rst``). Fitted on the drivers' outputs instead,
+the 1.6 GHz top of revision 1.2 brought dec_clk's pin 3.41 ps late against
+pkt_clk's and lost 11.21 ps. Fit your pin branches on the pins' arrivals
+against the block's own run, with that spread counted.

@@ -996,9 +996,9 @@ Power, IR drop and skew
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 At 1.6 GHz the switching power rises with the clock, by about 10%, and the
-IR-drop budget gives each SRAM 3.3 mW. Release 1.1 drops 1.13% of the 3%
-budget, so the grade is expected near 1.25% with the same grid, and leaves
-the modem top about 1.75%. The dec_clk and pkt_clk trees keep one insertion
+IR-drop budget gives each SRAM 3.3 mW. With the same grid the grade drops
+1.24% of the 3% budget in revision 1.3's sign-off run, and leaves the modem
+top 1.76%. The dec_clk and pkt_clk trees keep one insertion
 delay and at most 60 ps of skew between them. The 2:1 crossing keeps over
 120 ps of setup slack with that skew, so the skew between the two trees
 matters for hold only, which the hold repair covers at FF in both modes.

@@ -52,3 +52,8 @@ rel15b-r12,4406b33,revision 1.2 at 1.45 GHz in the release run of 1.5 from a cle
 rel15b-r12g,4406b33,revision 1.2 of the 1.6 GHz grade in the release run of 1.5 from a clean checkout of 4406b33 (sign-off's figures; the same final DEF as the first run; every own check passed),28.1,0,,5.1,0,0,15750,88402,release_1.5.rst
 rel15b-top,4406b33,the stand-in top around revision 1.2 at 1.45 GHz in the release run of 1.5 from 4406b33 (pin feeds fitted on the pins; sign-off's model timing; drc counts the SRAM markers of the tool item; every own check passed),221.8,0,,7.3,0,1607,210,1809,release_1.5.rst
 rel15b-top1600,4406b33,the stand-in top around revision 1.2 of the 1.6 GHz grade in the release run of 1.5 from 4406b33 (pin feeds fitted on the pins; sign-off's model timing; drc counts the SRAM markers of the tool item; every own check passed),173.6,0,,6.9,0,1621,213,1842,release_1.5.rst
+r13-first,working tree ahead of b15e9a1 (align before the partner-entry fix),revision 1.3 at 1.45 GHz: first route with the ECO stage's three passes (functional setup -50.6 ps after the shift pass before the last pass),16.0,0,,7.8,0,0,,,release_1.6.rst
+r13-plain,working tree ahead of 16ffb70,revision 1.3 at 1.45 GHz: the two-round ECO with both modes loaded and the plain hold repair (3405 + 1767 hold buffers; 4.37% of cell area),27.7,0,,8.2,0,0,16308,95087,release_1.6.rst
+r13,0c8b7b1,revision 1.3 at 1.45 GHz: the two-round ECO with both modes and hold repair of the missed ends only (final layout; the flow's own figures),27.7,0,,7.6,0,0,16074,91985,release_1.6.rst
+r13g,0c8b7b1,revision 1.3 of the 1.6 GHz grade (final layout; the flow's own figures),16.6,0,,7.3,0,0,15998,91550,release_1.6.rst
+r13g-so1,92d4ba1,revision 1.3 of the 1.6 GHz grade: first whole sign-off run under the release bars (31 checks passed; record failed for want of a row),23.5,0,,5.7,0,0,15998,91550,release_1.6.rst
