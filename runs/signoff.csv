@@ -74,6 +74,36 @@ ccd_r12_1600,setup_slack_ns,0.028088
 ccd_r12_1600,synth_cells,75200
 ccd_r12_1600,timed_endpoints,105830
 ccd_r12_1600,wire_length_um,605357
+ccd_r13,bench_codeword_cycles,2048
+ccd_r13,bench_latency_cycles,2006
+ccd_r13,cell_area_um2,16074.3
+ccd_r13,core_area_um2,31927.4
+ccd_r13,die_area_um2,32766.3
+ccd_r13,excepted_endpoints,328
+ccd_r13,exceptions,10
+ccd_r13,hold_slack_ns,0.005758
+ccd_r13,max_delays_ns,3.546
+ccd_r13,period_ns,0.689655
+ccd_r13,power_mw,225.512
+ccd_r13,setup_slack_ns,0.032387
+ccd_r13,synth_cells,76477
+ccd_r13,timed_endpoints,106466
+ccd_r13,wire_length_um,615607
+ccd_r13_1600,bench_codeword_cycles,2048
+ccd_r13_1600,bench_latency_cycles,2006
+ccd_r13_1600,cell_area_um2,15997.5
+ccd_r13_1600,core_area_um2,31927.4
+ccd_r13_1600,die_area_um2,32766.3
+ccd_r13_1600,excepted_endpoints,328
+ccd_r13_1600,exceptions,10
+ccd_r13_1600,hold_slack_ns,0.005665
+ccd_r13_1600,max_delays_ns,3.482
+ccd_r13_1600,period_ns,0.625
+ccd_r13_1600,power_mw,244.288
+ccd_r13_1600,setup_slack_ns,0.023468
+ccd_r13_1600,synth_cells,76635
+ccd_r13_1600,timed_endpoints,106466
+ccd_r13_1600,wire_length_um,613567
 ccd_top,bench_codeword_cycles,2048
 ccd_top,bench_latency_cycles,2012
 ccd_top,cell_area_um2,210.054
@@ -104,18 +134,3 @@ ccd_top_1600,setup_slack_ns,0.173551
 ccd_top_1600,synth_cells,781
 ccd_top_1600,timed_endpoints,1070
 ccd_top_1600,wire_length_um,13442.1
-ccd_r13_1600,bench_codeword_cycles,2048
-ccd_r13_1600,bench_latency_cycles,2006
-ccd_r13_1600,cell_area_um2,15997.5
-ccd_r13_1600,core_area_um2,31927.4
-ccd_r13_1600,die_area_um2,32766.3
-ccd_r13_1600,excepted_endpoints,328
-ccd_r13_1600,exceptions,10
-ccd_r13_1600,hold_slack_ns,0.005665
-ccd_r13_1600,max_delays_ns,3.482
-ccd_r13_1600,period_ns,0.625
-ccd_r13_1600,power_mw,244.288
-ccd_r13_1600,setup_slack_ns,0.023468
-ccd_r13_1600,synth_cells,76635
-ccd_r13_1600,timed_endpoints,106466
-ccd_r13_1600,wire_length_um,613567
