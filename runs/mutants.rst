@@ -99,3 +99,59 @@ folder, the bench failed from the first cycle with ``busy 1`` before any
 start, and the sequencer's own assertion ("start while a decode runs") fired
 at 9.5 ns. Sign-off's mutant runs take the top-level bench only, so the
 mutant still survives there.
+
+Mutant 25 on revision 1.3
+-------------------------
+
+The whole sign-off runs of ``ccd_r13`` (with ``--record``, on ``2360738``)
+and ``ccd_r13_1600`` (under the release bars, on ``2360738``) drew the same
+30 and 20 mutants over revision 1.3's RTL and caught 29 of 30 (96.7%) and
+19 of 20 in control logic (95.0%). Mutant 108 survives as before, and a new
+one, mutant 25, survives at both clocks::
+
+   survivor 25 (all): u_align.earlier[4] stuck at 1 in 'memwr_v2', in the logic of u_align.earlier_q
+   (Yosys's $memwr_v2, pin DATA, bit 0 of 4)
+
+``earlier_q[l][s]`` marks that the frame waiting in slot ``s`` of link
+``l`` comes before the copy that has just entered on that link. A copy
+behind an earlier waiting frame of its own link leaves align's head search
+alone, since it cannot be the next release. Bit 0 held at 1 takes slot 0 as
+earlier whatever its frame, so a copy that enters ahead of a later frame in
+slot 0 of its own link does not restart the search, and the later frame goes
+first. None of the bench's twelve runs shows it at the ports: their links
+send their frames in rising order, so no run was seen to leave a later frame
+waiting in slot 0 when an earlier one of the same link entered.
+
+Align's unit bench now has the case ``earlier_entry`` (``tests/units/tb_align.sv``,
+run by ``make r13-units``). For each link, a pair sets the last released
+frame, the link then sends frame f + 2, which takes slot 0, and 20 cycles
+later frame f, with TIMEOUT 200 and no copy on the other link. The bench
+expects f released alone first, on its own timer, and f + 2 after it with a
+gap of one frame, and no duplicate. The sign-off mutant names the write
+port and not the link, so the bench was run with bit 0 stuck at 1 on each
+link in turn. The mutant was applied to a copy of ``ccd_align.sv`` of
+revision 1.3's sources in a scratch folder outside the repository
+(``$copy``), with ``L`` set to 0 and then 1::
+
+   sed "s/        earlier_q\[l\] <= earlier\[l\];/        earlier_q[l] <= earlier[l] | ((l == $L) ? 4'b0001 : 4'b0000);/" \
+       rtl/ccd_align.sv > $copy/ccd_align.sv
+   verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+       --Mdir $copy/obj --top-module tb_align rtl/ccd_sync.sv $copy/ccd_align.sv tests/units/tb_align.sv
+   $copy/obj/Vtb_align +verilator+seed+1 +case=earlier_entry
+
+.. table:: The case ``earlier_entry`` on revision 1.3 and on mutant 25
+
+   ======================= =========================================================================
+   align                   result
+   ======================= =========================================================================
+   revision 1.3            PASS: 1000a then 1002ag+1 on link A, 1004b then 1006bg+1 on link B
+   bit 0 stuck, link A     FAIL: released 1002ag+2 1000ag+65533, expected 1000a+0 1002ag+1 (the
+                           next pair then reads a gap of 2)
+   bit 0 stuck, link B     FAIL: released 1006bg+2 1004bg+65533, expected 1004b+0 1006bg+1
+   ======================= =========================================================================
+
+With the case, revision 1.3's unit benches give 35 passed, 0 failed, 0
+listed misses. Sign-off's mutant runs take the block's bench only, so
+mutant 25 still survives there. The block's bench was not given a case
+for it, since its twelve runs are sign-off's limit and each new part needs a
+whole sign-off run to prove; this is listed as open in the release record.
