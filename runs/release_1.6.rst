@@ -118,30 +118,77 @@ cell area).
 Sign-off
 --------
 
-A first whole run of each level, under the release bars, started on
-``92d4ba1``. ``ccd_r13_1600`` passed 31 checks and failed only ``record``:
-the record held no row for the new level, and the release bars may not write
-one. Its figures: setup +23.5 ps at SS, hold +5.7 ps, static drop 1.24%,
-244.3 mW on the workload at TT, latency 2,006 to 2,007 cycles from E,
-coverage 99.9% of lines and 99.6% of branches, 96.7% of mutants and 95.0%
-of control mutants, 0 DRC markers, and every planted fault of the level
-caught. The run of ``ccd_r13`` passed every check that it reached and was
-stopped in its faults check, since it would fail ``record`` in the same way.
+.. table:: Whole sign-off runs of revision 1.3's levels
 
-``ccd_r13_1600``'s figures from that run are its rows in
-``runs/signoff.csv``, as ``--record`` would write them, so that a run under
-the release bars can compare with them. ``ccd_r13`` ran whole again with
-``--record`` on ``0c8b7b1``, alone on the machine once a second record run
-of the grade had been stopped for time.
+   ================== ========== ====================================== =====================================
+   level              commit     run                                    verdict
+   ================== ========== ====================================== =====================================
+   ``ccd_r13_1600``   92d4ba1    release bars, working tree             31 passed; record failed (no row)
+   ``ccd_r13``        92d4ba1    release bars, working tree             stopped in faults, every check
+                                                                        reached passed
+   ``ccd_r13``        0c8b7b1    ``--record``, working tree             stopped by the end of a session
+                                                                        after 27 checks
+   ``ccd_r13``        2360738    ``--record -j 7``, working tree,       SIGNOFF PASS, 31 passed; record
+                                 11:58 to 13:37                         written (15 rows)
+   ``ccd_r13_1600``   2360738    ``--release -j 7``, clean clone,       SIGNOFF PASS, 32 passed; record 17
+                                 12:04 to 13:34                         of 17
+   ``ccd_r13``        def6810    ``--release -j 5``, clean clone,       SIGNOFF PASS, 32 passed; record 17
+                                 13:49 to 15:38                         of 17
+   ================== ========== ====================================== =====================================
 
-When this record was written, the second run of ``ccd_r13`` had passed 27
-checks in 57 minutes (rebuilt, lock, design, size, placement, structure,
-frozen, equiv, lvs, grid, bench with its 19 items at 1.45 GHz, crossings,
-rtl, coverage, parasitics, electrical, slack, corners, macros, routing,
-power, ir, exceptions, constrained, clocks, sdc and drc, with antenna not
-applicable), and mutants, gatesim, faults, goals and record were still to
-run. It wrote no record, and ``ccd_r13`` has no row in ``runs/signoff.csv``
-yet.
+The clean clones were made with ``git clone`` beside the lock, with their
+``build/`` linked to the working tree's build folder. ``make r13-final
+r13-views generated`` (and the grade's) found every layout stage up to date
+there and wrote the views again, which ``rebuilt`` then compared with the
+committed ones (20 of 20); the final DEFs kept their MD5 (d79ea286 and
+4109e772). These runs did not rebuild the layouts from an empty folder; CI's
+clean clone of ``0c8b7b1`` did, bit for bit. ``ccd_r13_1600``'s record rows
+were written from the report of its first run (``92d4ba1``) before the
+release run compared them; ``--record`` on ``2360738`` then wrote
+``ccd_r13``'s rows and sorted the file, with the grade's rows unchanged.
+
+.. table:: Sign-off figures of revision 1.3 under the release bars
+
+   ======================= =========================== ===========================
+   figure                  ``ccd_r13``                 ``ccd_r13_1600``
+   ======================= =========================== ===========================
+   setup, SS               +32.4 ps (func)             +23.5 ps (func)
+   hold, every corner      +5.8 ps (FF)                +5.7 ps (FF)
+   first word from E       2,005 to 2,006              2,006 to 2,007
+   codeword                2,048 cycles                2,048
+   coverage                99.9% lines, 99.6%          99.9%, 99.6%
+                           branches
+   mutants, control        96.7%, 95.0%                96.7%, 95.0%
+   static drop, VDD        1.13% (7.9 mV)              1.24% (8.7 mV)
+   power, workload at TT   225.5 mW, leakage 2.63 mW   244.3 mW, leakage 2.65 mW
+   clock skew, port skew   24.1 ps, 10.5 ps            26.1 ps, 10.2 ps
+   DRC                     0 markers in 71 windows     0 markers in 71 windows
+   faults                  12 of 12 caught             4 of 4 caught
+   synthesized, placed     76,477 and 91,985 cells     76,635 and 91,550 cells
+   ======================= =========================== ===========================
+
+The record run and the release run of ``ccd_r13`` gave the same figures,
+all but the bench's simulation time. Both levels' setup paths end in
+align's new logic: ``u_align.last_released_q[0]`` to
+``u_align.earlier_q[0][1]`` at 1.45 GHz and ``u_align.event_frame_q[1][0]``
+to ``u_align.event_distance_q[1][15]`` on the grade.
+
+Mutants 25 and 108 survive at both clocks. Mutant 108 is the store-chain
+rule of the sequencer, listed since release 1.0 and caught by the sequencer
+unit bench. Mutant 25 is new: it holds bit 0 of the write data of
+``u_align.earlier_q`` at 1, so a copy that enters ahead of a later frame
+waiting in slot 0 of its own link does not restart the head search. Align's
+unit bench has a new case for it, ``earlier_entry``, which passes on
+revision 1.3 and fails with the bit stuck on either link; the block's bench
+has no such case, so sign-off's mutant check still counts it a survivor
+(``runs/mutants.rst``).
+
+What-if windows on sign-off's parasitics (``make r13-whatif
+WHATIF_SPEF=signoff``, ``r13g-whatif``), from the record run's and the
+grade's release run's parasitics: worst hold with a pin 20 ps late in scan
+shift +5.75 and +5.61 ps at FF, worst dec/pkt setup with pkt_clk 10 ps off
++32.31 and +21.03 ps at SS, each with no miss. On the flow's own extraction
+they read +7.58 and +7.33 ps, and +27.73 and +16.58 ps.
 
 Own checks
 ----------
@@ -156,7 +203,9 @@ in both modes on the flow's extraction (worst hold with a pin 20 ps late
 the hold report (2.88% and 2.85% of cell area), the clock report (no tree
 over 380 ps of insertion or 60 ps of skew, no clock pin over 90 ps of
 slew), the abstract against release 1.0's floorplan, the equivalence proofs
-and revision 1.3's unit benches (34 passed, 0 failed). All passed.
+and revision 1.3's unit benches (34 passed, 0 failed). All passed. With the
+case ``earlier_entry`` added after the sign-off runs (``runs/mutants.rst``),
+``make r13-units`` gives 35 passed, 0 failed, 0 listed misses.
 
 The tops
 --------
@@ -167,24 +216,113 @@ no timing exception (sign-off counts only the two case analyses on
 on both with revision 1.3's models and fails with a reset bound added. In
 CI's clean clone, sign-off's layout and timing checks passed on both (setup
 +257.0 and +239.8 ps, hold +9.4 and +5.0 ps on the models), with their
-equivalence, early runs and ``ccd_top``'s bench. Their whole runs and own
-checks (flat timing, clock pins, hold report, SRAM markers) did not run in
-this session. Revision 1.3's clock report moves the binding dec/pkt rule: the
-60 ps skew figure now binds only at 1.6 GHz at FF with pkt_clk's pin early
-(5.9 ps), and the 10 ps window everywhere else.
+equivalence, early runs and ``ccd_top``'s bench. Revision 1.3's clock report
+moves the binding dec/pkt rule: the 60 ps skew figure now binds only at
+1.6 GHz at FF with pkt_clk's pin early (5.9 ps), and the 10 ps window
+everywhere else.
+
+Each top then ran whole, without the release bars as ``make signoff`` runs
+them while their drc tool rows stand, on ``def6810``: ``ccd_top`` in the
+working tree (15:08 to 16:09, with ``--record``) and ``ccd_top_1600`` in the
+clean clone (15:25 to 16:27, with ``--record``). A first whole run of each,
+without ``--record`` (from 13:50 to 15:06 and to 15:11), passed 29 checks, left
+drc open on its tool row and failed ``record`` against release 1.5's rows,
+on the figures that revision 1.3 changes on purpose: exceptions 2 against
+10, excepted endpoints 0 against 11, no max delay against 12.857 ns (the
+reset bounds are gone), setup +257.0 against +221.8 ps (+239.8 against
++173.6 ps on the grade) and wire length 14,067 against 13,566 um (14,064
+against 13,442). The runs with ``--record`` wrote the tops' new rows; the
+1.6 GHz top's rows were written in the clone and copied into
+``runs/signoff.csv`` unchanged. Neither top ran again to compare with its
+new rows.
+
+.. table:: The tops' whole runs on revision 1.3
+
+   ======================= ============================ ============================
+   figure                  ``ccd_top``                  ``ccd_top_1600``
+   ======================= ============================ ============================
+   verdict                 SIGNOFF OPEN, 29 passed;     SIGNOFF OPEN, 29 passed;
+                           only drc open, on its tool   only drc open, on its tool
+                           row; record written          row; record written
+   levels                  ``ccd_r13``'s record run     ``ccd_r13_1600``'s release
+                           says PASS                    run says PASS
+   setup, SS               +257.0 ps (model)            +239.8 ps (model)
+   hold, every corner      +9.4 ps (model)              +5.0 ps (model)
+   first word from E       2,011 to 2,012               2,013
+   coverage                99.9% lines, 99.6% branches  99.9%, 99.6%
+   mutants, control        96.7%, 100%                  96.7%, 100%
+   static drop, VDD        1.43%                        1.55%
+   power, workload at TT   226.1 mW                     244.9 mW
+   drc markers             1,621 M4.W.3, all within the 1,621 M4.W.3, all within the
+                           SRAMs' M4 pin shapes         SRAMs' M4 pin shapes
+   fault top_late_stage    caught                       caught
+   ======================= ============================ ============================
+
+``scripts/check_top_verdict.py`` passed on both reports. The drc tool rows
+were tried again on this run, as sign-off's help asks of every ``tool:``
+row: the deck still reads the block's M4 wire ends at the SRAM pins as
+M4.W.3 markers at the top, 1,621 at each grade, so the rows stand. The
+top's mutant 8 survives as before and is caught by the sequencer unit bench.
+
+Own checks of the tops, after their whole runs: the top constraint check
+(6 and 6 passed in each mode, the added exception and the reset bound
+refused), flat timing of the top with the block's netlist and sign-off's
+parasitics in both modes at SS and FF (no failure; hold with each clock pin
+20 ps late in shift down to +2.43 ps at FF at 1.45 GHz), the clock pin check
+(dec/pkt skew -0.19 ps against 13.1 ps allowed at 1.45 GHz, windows within
+10 ps, both planted cases refused), the hold report and the SRAM marker
+check (1,621 markers within the SRAMs' M4 pin shapes, 0 elsewhere, and its
+five planted cases). On the 1.6 GHz top the same checks passed: dec/pkt
+skew +0.24 ps against 5.9 ps allowed at FF, the windows within 10 ps, flat
+shift hold with each pin 20 ps late down to +4.30 ps at FF, and the same
+1,621 markers within the SRAMs' pin shapes. Flat timing flags endpoints
+whose slack differs from the model's by over 4 ps without failing them: 12
+at SS and 8 at FF at 1.45 GHz, 15 and 4 on the grade, the same count in
+each mode.
+The thinnest figure is the 1.45 GHz top's flat shift hold at FF with
+dec_clk's pin 20 ps late, +2.43 ps into ``u_align.event_frame_q[0][13]``.
 
 CI
 --
 
 ``.ci/run`` on a clean clone of ``0c8b7b1`` with an empty HOME: 40 passed,
 0 failed, in 61 minutes beside two whole sign-off runs. Its layouts were
-the signed-off ones bit for bit (final DEF MD5 d79ea286 and 4109e772).
+the signed-off ones bit for bit (final DEF MD5 d79ea286 and 4109e772). The
+CI run of the landing of ``2360738`` passed in 48 minutes.
+
+DRC windows
+-----------
+
+Each whole run draws the same 71 of the die's 351 windows (seed 0). Three
+further draws of each level (seeds 1 to 3) ran with ``signoff run ... --only drc --seed N`` in folders of their
+own, and ``scripts/drc_windows.py --die 268.488 122.04`` counted the windows
+that each draw checked.
+
+.. table:: DRC windows of revision 1.3's layouts
+
+   ================== ======= ========================= =================
+   level              draws   windows checked at least  markers judged
+                              once
+   ================== ======= ========================= =================
+   ``ccd_r13``        0 to 3  194 of 351 (55.3%)        0
+   ``ccd_r13_1600``   0 to 3  193 of 351 (55.0%)        0
+   ================== ======= ========================= =================
+
+The project's own goal for the windows is 75%, which these draws do not
+reach; the script reports FAIL against it for both levels.
 
 Not run, or open
 ----------------
 
-- Sign-off under the release bars from a clean checkout, of both levels and
-  both tops.
-- The tops' whole runs and own checks on revision 1.3.
-- Further DRC draws of the new layouts.
+- The tops' drc tool rows stand (section "The tops"); the SRAM marker check
+  stands in.
+- The tops did not run again after ``--record`` to compare with their new
+  rows.
+- DRC windows: 55.3% and 55.0% of the die checked, against the project's
+  goal of 75%.
+- Mutant 25 survives sign-off's mutant check; only align's unit bench
+  catches it.
+- The release runs of the blocks used the working tree's build folder,
+  where make found every stage up to date; the last rebuild of both layouts
+  from an empty folder is CI's, on ``0c8b7b1``.
 - Finding R8.

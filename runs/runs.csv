@@ -57,3 +57,8 @@ r13-plain,working tree ahead of 16ffb70,revision 1.3 at 1.45 GHz: the two-round 
 r13,0c8b7b1,revision 1.3 at 1.45 GHz: the two-round ECO with both modes and hold repair of the missed ends only (final layout; the flow's own figures),27.7,0,,7.6,0,0,16074,91985,release_1.6.rst
 r13g,0c8b7b1,revision 1.3 of the 1.6 GHz grade (final layout; the flow's own figures),16.6,0,,7.3,0,0,15998,91550,release_1.6.rst
 r13g-so1,92d4ba1,revision 1.3 of the 1.6 GHz grade: first whole sign-off run under the release bars (31 checks passed; record failed for want of a row),23.5,0,,5.7,0,0,15998,91550,release_1.6.rst
+r13-rec,2360738,revision 1.3 at 1.45 GHz: whole sign-off run with --record (SIGNOFF PASS with 31 checks; record written; sign-off's figures),32.4,0,,5.8,0,0,16074,91985,release_1.6.rst
+r13g-rel,2360738,revision 1.3 of the 1.6 GHz grade: whole sign-off run under the release bars from a clean clone (SIGNOFF PASS with 32 checks; record 17 of 17),23.5,0,,5.7,0,0,15998,91550,release_1.6.rst
+r13-rel,def6810,revision 1.3 at 1.45 GHz: whole sign-off run under the release bars from a clean clone (SIGNOFF PASS with 32 checks; record 17 of 17; the record run's figures),32.4,0,,5.8,0,0,16074,91985,release_1.6.rst
+top-r13,def6810,the stand-in top around revision 1.3 at 1.45 GHz: whole run with --record (SIGNOFF OPEN with only drc open on its tool rows; sign-off's model timing; drc counts the SRAM markers of the tool item; every own check passed),257.0,0,,9.4,0,1621,213,1800,release_1.6.rst
+top1600-r13,def6810,the stand-in top around revision 1.3 of the 1.6 GHz grade: whole run with --record (SIGNOFF OPEN with only drc open on its tool rows; sign-off's model timing; drc counts the SRAM markers of the tool item; every own check passed),239.8,0,,5.0,0,1621,217,1861,release_1.6.rst

@@ -106,31 +106,29 @@ ccd_r13_1600,timed_endpoints,106466
 ccd_r13_1600,wire_length_um,613567
 ccd_top,bench_codeword_cycles,2048
 ccd_top,bench_latency_cycles,2012
-ccd_top,cell_area_um2,210.054
+ccd_top,cell_area_um2,213.291
 ccd_top,core_area_um2,60133.8
 ccd_top,die_area_um2,61233.9
-ccd_top,excepted_endpoints,11
-ccd_top,exceptions,10
-ccd_top,hold_slack_ns,0.007254
-ccd_top,max_delays_ns,12.857
+ccd_top,excepted_endpoints,0
+ccd_top,exceptions,2
+ccd_top,hold_slack_ns,0.009411
 ccd_top,period_ns,0.689655
-ccd_top,power_mw,225.605
-ccd_top,setup_slack_ns,0.221818
+ccd_top,power_mw,226.118
+ccd_top,setup_slack_ns,0.256999
 ccd_top,synth_cells,781
 ccd_top,timed_endpoints,1070
-ccd_top,wire_length_um,13565.8
+ccd_top,wire_length_um,14067.1
 ccd_top_1600,bench_codeword_cycles,2048
 ccd_top_1600,bench_latency_cycles,2013
-ccd_top_1600,cell_area_um2,212.926
+ccd_top_1600,cell_area_um2,216.63
 ccd_top_1600,core_area_um2,60133.8
 ccd_top_1600,die_area_um2,61233.9
-ccd_top_1600,excepted_endpoints,11
-ccd_top_1600,exceptions,10
-ccd_top_1600,hold_slack_ns,0.006944
-ccd_top_1600,max_delays_ns,12.857
+ccd_top_1600,excepted_endpoints,0
+ccd_top_1600,exceptions,2
+ccd_top_1600,hold_slack_ns,0.005023
 ccd_top_1600,period_ns,0.625
-ccd_top_1600,power_mw,244.802
-ccd_top_1600,setup_slack_ns,0.173551
+ccd_top_1600,power_mw,244.942
+ccd_top_1600,setup_slack_ns,0.239775
 ccd_top_1600,synth_cells,781
 ccd_top_1600,timed_endpoints,1070
-ccd_top_1600,wire_length_um,13442.1
+ccd_top_1600,wire_length_um,14064.3
