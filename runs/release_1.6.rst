@@ -293,8 +293,8 @@ CI run of the landing of ``2360738`` passed in 48 minutes.
 DRC windows
 -----------
 
-Each whole run draws the same 71 of the die's 351 windows (seed 0). Three
-further draws of each level (seeds 1 to 3) ran with ``signoff run ... --only drc --seed N`` in folders of their
+Each whole run draws the same 71 of the die's 351 windows (seed 0). Four
+further draws of each level (seeds 1 to 4) ran with ``signoff run ... --only drc --seed N`` in folders of their
 own, and ``scripts/drc_windows.py --die 268.488 122.04`` counted the windows
 that each draw checked.
 
@@ -304,8 +304,8 @@ that each draw checked.
    level              draws   windows checked at least  markers judged
                               once
    ================== ======= ========================= =================
-   ``ccd_r13``        0 to 3  194 of 351 (55.3%)        0
-   ``ccd_r13_1600``   0 to 3  193 of 351 (55.0%)        0
+   ``ccd_r13``        0 to 4  222 of 351 (63.2%)        0
+   ``ccd_r13_1600``   0 to 4  222 of 351 (63.2%)        0
    ================== ======= ========================= =================
 
 The project's own goal for the windows is 75%, which these draws do not
@@ -318,8 +318,8 @@ Not run, or open
   stands in.
 - The tops did not run again after ``--record`` to compare with their new
   rows.
-- DRC windows: 55.3% and 55.0% of the die checked, against the project's
-  goal of 75%.
+- DRC windows: 63.2% of the die checked at each grade, against the
+  project's goal of 75%.
 - Mutant 25 survives sign-off's mutant check; only align's unit bench
   catches it.
 - The release runs of the blocks used the working tree's build folder,
