@@ -305,8 +305,10 @@ A's frames 11 and 12 waiting and is released on arrival, so A's slots drain
 and its next frames are not lost.
 
 On release, the gap flag of the codeword is set when the head differs from
-L + 1, and the gap counter adds the forward distance. L takes the head. A
-release takes every waiting copy of the head's frame from both links.
+L + 1, and the gap counter adds the forward distance. The first release
+after a dec reset sets no gap flag and adds nothing to the gap counter.
+L takes the head. A release takes every waiting copy of the head's frame
+from both links.
 
 Align handles one arrival per link at a time. Each link captures, classifies
 and enters its own copy in three cycles, and a four-step search over the
