@@ -388,8 +388,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-tops || status=1; \
 	exit $$status
 
-TOP_OWN_CHECKS := top-sdc-check top-flat-timing top-clock-pins top-hold-report top-drc-markers
-TOP1600_OWN_CHECKS := top1600-sdc-check top1600-flat-timing top1600-clock-pins top1600-hold-report \
+TOP_OWN_CHECKS := top-sdc-check top-flat-timing top-clock-pins top-clock-slew top-hold-report top-drc-markers
+TOP1600_OWN_CHECKS := top1600-sdc-check top1600-flat-timing top1600-clock-pins top1600-clock-slew top1600-hold-report \
   top1600-drc-markers
 
 # The tops run without the release bars while their drc tool rows stand in the pending list: sign-off's drc at a top

@@ -38,6 +38,8 @@ run_step() {
         r13-reset-planted)    run_check r13-reset-planted python3 scripts/check_reset_arcs.py --dir build/r13/views --planted ;;
         r13g-reset-planted)   run_check r13g-reset-planted python3 scripts/check_reset_arcs.py --dir build/r13g/views --planted ;;
         sram-markers)         run_check sram-markers bash scripts/test_sram_markers.sh build/r13/final/ccd.def ;;
+        top-clock-slew)       run_check top-clock-slew make top-clock-slew TOP_SIGNOFF_RUN=layout ;;
+        top1600-clock-slew)   run_check top1600-clock-slew make top1600-clock-slew TOP_SIGNOFF_RUN=layout ;;
         *)                    run_check "$1" make "$1" ;;
     esac
 }
@@ -60,8 +62,8 @@ run_group() {
 # levels, so it comes last.
 setup=${CHECKS_SETUP:-"synth floorplan r13-source r13-synth top-source"}
 function_steps=${CHECKS_FUNCTION:-"top-verdict model r13-units dec r13-function r13g-function top-function"}
-r13_steps=${CHECKS_R13:-"r13-final r13-check-floorplan r13-check-route r13-whatif r13-view-files r13-reset-arcs r13-reset-planted r13-check-abstract r13-early r13-equiv sram-markers top-early top-check-layout top-equiv"}
-r13g_steps=${CHECKS_R13G:-"r13g-final r13g-check-floorplan r13g-check-route r13g-whatif r13g-view-files r13g-reset-arcs r13g-reset-planted r13g-check-abstract r13g-early r13g-equiv top1600-early top1600-check-layout top1600-equiv"}
+r13_steps=${CHECKS_R13:-"r13-final r13-check-floorplan r13-check-route r13-whatif r13-view-files r13-reset-arcs r13-reset-planted r13-check-abstract r13-early r13-equiv sram-markers top-early top-check-layout top-clock-slew top-equiv"}
+r13g_steps=${CHECKS_R13G:-"r13g-final r13g-check-floorplan r13g-check-route r13g-whatif r13g-view-files r13g-reset-arcs r13g-reset-planted r13g-check-abstract r13g-early r13g-equiv top1600-early top1600-check-layout top1600-clock-slew top1600-equiv"}
 final_steps=${CHECKS_FINAL:-"top-sdc"}
 
 run_group setup $setup

@@ -2,8 +2,9 @@
 
 .PHONY: top-flat-timing top-clock-pins top-hold-report top-sdc-check top-drc-markers top1600-drc-markers
 .PHONY: top1600-flat-timing top1600-clock-pins top1600-hold-report top1600-sdc-check
+.PHONY: top-clock-slew top1600-clock-slew
 
-TOP_CHECKS := flat-timing clock-pins hold-report sdc-check
+TOP_CHECKS := flat-timing clock-pins hold-report sdc-check clock-slew
 TOP_CHECK_LIMIT := timeout 1800
 # Sign-off runs whose parasitics the checks read: the top's, and the block's own
 # The top's netlist must be of the layout that its run extracted; the checks refuse wires that leave a net out.
@@ -36,6 +37,8 @@ top_clock_inputs = $(call top_layout_inputs,$(1),$(2),$(3)) $(2)/clock/clock_rep
   $(4)func.sdc $(4)shift.sdc scripts/top_clock_pins.tcl tests/cases/top_clock_pins_late_dec.tcl \
   tests/cases/top_clock_pins_late_rxb.tcl
 top_hold_inputs = $(call top_layout_inputs,$(1),$(2),$(3)) scripts/top_hold_report.tcl
+top_slew_inputs = $(call top_layout_inputs,$(1),$(2),$(3)) $(1)/signoff/$(TOP_SIGNOFF_RUN)/parasitics/TT.spef \
+  $(2)/views/ccd_tt.lib $(2)/views/ccd_shift_tt.lib scripts/top_clock_slew.tcl
 top_sdc_inputs = $(3)func.sdc $(3)shift.sdc $(2)/views/ccd_ss.lib $(2)/views/ccd_ff.lib $(2)/views/ccd_shift_ss.lib \
   $(2)/views/ccd_shift_ff.lib scripts/check_top_sdc.py tests/cases/top_sdc_extra_exception.sdc
 
@@ -45,6 +48,8 @@ top-clock-pins: $(call top_clock_inputs,$(BUILD)/top,$(BUILD)/r13,constraints/cc
 top1600-clock-pins: $(call top_clock_inputs,$(BUILD)/top1600,$(BUILD)/r13g,constraints/ccd_top_1600_,constraints/ccd_r13_1600_)
 top-hold-report: $(call top_hold_inputs,$(BUILD)/top,$(BUILD)/r13,constraints/ccd_top_)
 top1600-hold-report: $(call top_hold_inputs,$(BUILD)/top1600,$(BUILD)/r13g,constraints/ccd_top_1600_)
+top-clock-slew: $(call top_slew_inputs,$(BUILD)/top,$(BUILD)/r13,constraints/ccd_top_)
+top1600-clock-slew: $(call top_slew_inputs,$(BUILD)/top1600,$(BUILD)/r13g,constraints/ccd_top_1600_)
 top-sdc-check: $(call top_sdc_inputs,$(BUILD)/top,$(BUILD)/r13,constraints/ccd_top_)
 top1600-sdc-check: $(call top_sdc_inputs,$(BUILD)/top1600,$(BUILD)/r13g,constraints/ccd_top_1600_)
 
@@ -112,6 +117,26 @@ top-hold-report top1600-hold-report:
 	  grep -E '^(hold report|hold buffers|FAIL|FINDING|PASS  axi|[0-9]+ passed|Error)' $$log || { echo "FAIL  no result in $$log"; status=1; }; \
 	  awk -v scene="$$mode $$corner" '$$NF == "needed" && $$3 > 0 { print "needed in " scene ": " $$2 ", " $$3 " buffers, hold " $$4 " ps, without " $$5 " ps" }' $$log; \
 	done; done; exit $$status
+
+# Slew on every clock path pin against the constraints' clock-path transition limit, in each mode at SS, TT and FF;
+# then the check's own failing case, the functional mode at SS held to 30 ps
+top-clock-slew top1600-clock-slew:
+	@mkdir -p $(CHECK_TOP)/checks/slew
+	@status=0; for corner in SS TT FF; do for mode in func shift; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); model_mode=$$([ $$mode = shift ] && echo shift_); \
+	  log=$(CHECK_TOP)/checks/slew/$${mode}_$$corner.log; \
+	  $(TOP_SESSION) REPORT_DIR=$(CHECK_TOP)/checks/slew $(TOP_CHECK_LIMIT) $(PNR) -log $$log scripts/top_clock_slew.tcl \
+	    > /dev/null || status=1; \
+	  grep -E '^(FAIL|PASS  clock slew|Error)' $$log || { echo "FAIL  no result in $$log"; status=1; }; \
+	done; done; \
+	corner=SS; lower=ss; mode=func; model_mode=; log=$(CHECK_TOP)/checks/slew/tight.log; \
+	$(TOP_SESSION) LIMIT_PS=30 REPORT_DIR=$(CHECK_TOP)/checks/slew/tight $(TOP_CHECK_LIMIT) $(PNR) -log $$log \
+	  scripts/top_clock_slew.tcl > /dev/null; \
+	if [ $$? -eq 1 ] && grep -q '^FAIL  clock slew' $$log; then \
+	  echo "PASS  case tight fails as it should: $$(grep '^FAIL  clock slew' $$log)"; \
+	else \
+	  echo "FAIL  case tight did not fail at 30 ps, see $$log"; status=1; \
+	fi; exit $$status
 
 # No timing exception in the top's constraints and no reset arc across domains in the block's models, in each mode
 # and corner; then two added exceptions that must fail, a multicycle path and one reset bound of revision 1.2
