@@ -100,6 +100,97 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_skew 40
 report_cts -out_file $out/cts.rpt
+
+# Repeat the long wire from each register tree's root to its tree
+# Each root stands beside its port, and the tree builder puts the tree's first buffer amid the registers, so the roots
+# of the test controller's trees drive wires along one or two channels, up to 260 um from rxa_clk's port on the west
+# edge to the first buffer among the test controller's registers in the south channel. Driven by the root alone, a
+# wire that long brings its edge to that buffer well over the constraints' 90 ps on clock paths. A root's wire longer
+# than repeat_span therefore gets repeaters of the root's own cell, spaced evenly along its channels: along the port's
+# side of the block to the loads' level, then along the loads' channel.
+set repeat_span 100.0
+
+# Return the point {x y} in um at a distance along the path from a point through a corner to another point
+proc along_path {from corner to distance} {
+  lassign $from x0 y0
+  lassign $corner x1 y1
+  lassign $to x2 y2
+  set first [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$distance <= $first} {
+    set share [expr {$first > 0 ? $distance / $first : 0.0}]
+    return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+  }
+  set second [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  set share [expr {($distance - $first) / $second}]
+  list [expr {$x1 + ($x2 - $x1) * $share}] [expr {$y1 + ($y2 - $y1) * $share}]
+}
+
+# Repeat one root's output wire if it is longer than repeat_span, and return the repeaters' count
+proc repeat_root_wire {root_name} {
+  global block dbu macro repeat_span tree_cell halo
+  set root [$block findInst $root_name]
+  set output [$root findITerm Y]
+  set box [$output getBBox]
+  set from [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  set loads {}
+  set x 0.0
+  set y 0.0
+  foreach term [[$output getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      set box [$term getBBox]
+      set x [expr {$x + [$box xCenter] / double($dbu)}]
+      set y [expr {$y + [$box yCenter] / double($dbu)}]
+      lappend loads [get_pins "[get_full_name [sta::find_instance [[$term getInst] getName]]]/[[$term getMTerm] getName]"]
+    }
+  }
+  if {![llength $loads]} {
+    error "the root $root_name drives nothing"
+  }
+  set to [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+  set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  set segments [expr {int(ceil($length / $repeat_span))}]
+  if {$segments < 2} {
+    return 0
+  }
+
+  # The corner of the two legs that stands off the block, with its row cut
+  set edge [$macro getBBox]
+  set corner [list [lindex $from 0] [lindex $to 1]]
+  lassign $corner cx cy
+  if {$cx > [$edge xMin] / double($dbu) - $halo && $cx < [$edge xMax] / double($dbu) + $halo &&
+      $cy > [$edge yMin] / double($dbu) - $halo && $cy < [$edge yMax] / double($dbu) + $halo} {
+    set corner [list [lindex $to 0] [lindex $from 1]]
+  }
+
+  # Insert the repeaters from the loads back to the root, each driving the one after it
+  set master [[ord::get_db] findMaster $tree_cell]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  for {set index [expr {$segments - 1}]} {$index >= 1} {incr index -1} {
+    lassign [along_path $from $corner $to [expr {$length * $index / $segments}]] px py
+    set repeater [insert_buffer -load_pins $loads -buffer_cell $tree_cell \
+      -location [list [expr {$px - $width / 2}] [expr {$py - $height / 2}]] -buffer_name ${root_name}_repeat \
+      -net_name ${root_name}_repeat]
+    set loads [get_pins [get_full_name $repeater]/A]
+  }
+  puts [format "Root of %s: %.1f um to its loads, %d repeaters" $root_name $length [expr {$segments - 1}]]
+  return [expr {$segments - 1}]
+}
+
+set repeat_count 0
+dict for {clock roots} [tree_roots] {
+  foreach root_name $roots {
+    incr repeat_count [repeat_root_wire $root_name]
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[regexp {^(dec|pkt|rxa|rxb|cfg)_clk_u_[a-z_]+_tree[0-9]*_repeat[0-9]*$} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+puts "Root repeaters: $repeat_count"
+
 foreach clock $clocks {
   set_dont_touch [get_cells [list [pin_driver $clock] [pin_feed $clock]]]
 }
