@@ -62,3 +62,7 @@ r13g-rel,2360738,revision 1.3 of the 1.6 GHz grade: whole sign-off run under the
 r13-rel,def6810,revision 1.3 at 1.45 GHz: whole sign-off run under the release bars from a clean clone (SIGNOFF PASS with 32 checks; record 17 of 17; the record run's figures),32.4,0,,5.8,0,0,16074,91985,release_1.6.rst
 top-r13,def6810,the stand-in top around revision 1.3 at 1.45 GHz: whole run with --record (SIGNOFF OPEN with only drc open on its tool rows; sign-off's model timing; drc counts the SRAM markers of the tool item; every own check passed),257.0,0,,9.4,0,1621,213,1800,release_1.6.rst
 top1600-r13,def6810,the stand-in top around revision 1.3 of the 1.6 GHz grade: whole run with --record (SIGNOFF OPEN with only drc open on its tool rows; sign-off's model timing; drc counts the SRAM markers of the tool item; every own check passed),239.8,0,,5.0,0,1621,217,1861,release_1.6.rst
+top-slew0,d1f817c,the stand-in top around revision 1.3 at 1.45 GHz rebuilt from a clone of d1f817c: sign-off's parasitics and electrical checks only (electrical passed); the own clock path slew check failed on one pin at 142.07 ps at SS,,,,,0,,,,top_clock_slew.rst
+top1600-slew0,d1f817c,the stand-in top around the 1.6 GHz grade rebuilt from a clone of d1f817c: sign-off's parasitics and electrical checks only (electrical passed); the own clock path slew check failed on one pin at 141.02 ps at SS,,,,,0,,,,top_clock_slew.rst
+top-rep,1b469a8,the stand-in top around revision 1.3 at 1.45 GHz with the tree root repeaters: whole run (SIGNOFF OPEN with only drc open on its tool rows; record 16 of 16; sign-off's model timing; drc counts the SRAM markers of the tool item; every own check passed; worst clock path slew 47.43 ps at SS),256.7,0,,9.9,0,1571,212,1773,top_clock_slew.rst
+top1600-rep,1b469a8,the stand-in top around revision 1.3 of the 1.6 GHz grade with the tree root repeaters: whole run (SIGNOFF OPEN with only drc open on its tool rows; record 16 of 16; sign-off's model timing; drc counts the SRAM markers of the tool item; every own check passed; worst clock path slew 42.98 ps at SS),239.6,0,,7.4,0,1621,217,1882,top_clock_slew.rst
